@@ -1,0 +1,94 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst: review findings against the plan
+.. ----------------------------------------------------------------------
+
+==============================
+Lunette-BSF design review
+==============================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show. A second reading of the plan and the requirements raised three more cases (S1 to S3). The table below lists each finding with its fix and the bench run or check that covers it. Run names are those of the top-level testbench (``+test=NAME``).
+
+1. Findings
+===========
+
+The findings are listed below in the order they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Window 21 has digits 0 to 8, so about 1,920 entries fall in buckets 0 to 7. With regions of 8 buckets they share one cursor and the drain takes about 95,000 cycles.
+     - High
+     - Regions are formed by entry count at bucket granularity and never split a bucket, so those buckets get a cursor each. The drain is then bounded by 48 times the largest bucket. The remaining miss after the window 20/21 pass is a conflict between the throughput requirement and the spacing rule, recorded in the plan, section 3.6.
+     - ``workload`` (``FIGURE pass_cycles`` over a full batch, and ``max_pass_cycles``)
+   * - R2
+     - With one eligible cursor, two entries of one bucket are picked on consecutive cycles before the first one's flag is known.
+     - High
+     - A cursor is ineligible from its pick until its flag is read, then released if the flag is set or held for 48 counted cycles after the transfer.
+     - Spacing check in every run, ``buckets`` (one-bucket pass), ``backpressure``
+   * - R3
+     - Configuration N+1 is accepted as drain N starts, and prefix N+1 rewrites the region table that drain N still reads.
+     - High
+     - Each lane latches its pass record and every cursor loads both bounds when its drain starts.
+     - ``stall`` (drain N spans count and prefix of N+1, and a length-1 pass after a full one)
+   * - R4
+     - A hold that counts every cycle lets a bucket re-enter a frozen adder pipeline early.
+     - Medium
+     - The hold counts only counted cycles (section 3.5 of the plan, as amended by S1).
+     - Spacing check under ``backpressure`` and ``stall``
+   * - R5
+     - When the stall is raised, four accepted scalars are already in flight and reach a full queue, so digits are lost.
+     - High
+     - Each bank queue holds 8 entries plus the digits in flight, and the stall is raised at 8.
+     - Queue-overflow assertion in the RTL, ``buckets`` (every digit on one bank parity)
+   * - R6
+     - Clock-gated registers miss the synchronous reset, so a cursor can start active with a random pointer.
+     - High
+     - The registered reset is ORed into every clock gate's enable.
+     - ``reset`` from a random start, the four-state reset simulation
+   * - R7
+     - With the reset registered once, ``s_axis_tready`` and ``m_axisL_tvalid`` stay live one edge into reset.
+     - Medium
+     - The handshake registers are cleared by ``rst_n`` directly.
+     - ``reset`` (no transfer after the first reset edge, and an access in the first cycle after reset)
+   * - R8
+     - ``scan_en`` held constant in every mode fails the constrained check, and in shift every clock gate passes no edge, so 4,000 gated flops go untimed.
+     - High
+     - ``scan_en`` is free in ``shift`` with the west-edge budget and held at 0 only in ``func`` and ``capture``.
+     - Sign-off timing in all three modes, the scan shift simulation
+   * - R9
+     - Two index lists plus a 50 um output gap need 383 um, which may not fit the frozen outline.
+     - Medium
+     - The output gap is 20 to 25 um, and the floorplan check holds the core width against the row plus halos.
+     - Floorplan rule check in CI, outline derivation at RTL freeze
+   * - R10
+     - A 25 fF SRAM clock pin on a shared leaf breaks the 50 ps clock slew.
+     - Medium
+     - Each SRAM clock pin has its own driver at the pin, balanced as a sink.
+     - The project's clock slew check at every tree pin, each corner and mode
+   * - S1
+     - A receiver that keeps ``tready`` low until it sees ``tvalid`` never gives a hold that counts only ``tready``-high cycles any cycle to count, so a lane whose last two entries share a bucket hangs, and the whole block with it.
+     - High
+     - A counted cycle is any cycle without ``tvalid`` at 1 and ``tready`` at 0. The interface document states that the adder array advances in every counted cycle.
+     - ``protocol`` (receiver that waits for ``tvalid``), spacing check
+   * - S2
+     - After a long window-21 drain, a short next pass can finish scatter before the drain ends. The next configuration is then accepted before that pass's drain latches its record, so its entries leave with the following pass's window and base.
+     - High
+     - Each lane latches its pass record and cursor bounds when its scatter finishes, before the next configuration can be accepted. The 48-cycle wait delays only the first pick.
+     - ``buckets`` (window-21 pass followed by an 8-point pass)
+   * - S3
+     - Each lane's scatter waited only for its own drain, so with one lane back-pressured the two lanes would reread the one-port digit buffer at different points and one would lose points.
+     - High
+     - Both scatters start together once both lanes have finished prefix and both drains have finished, with one shared reread that stalls for either lane.
+     - ``stall`` (lane 1 back-pressured so its drain ends long after lane 0's)
+
+2. Checked and found sound
+==========================
+
+The reviewers found the following parts of the plan sound: the recoding rule, including scalars 0 and 2^255 - 1 and windows of 22 or more; the bank map, the field widths, and the pass-parity and first-write flags across passes; the phase order on the single-port memories; the one-cycle paths (same-bucket forward about 760 ps, cursor pick about 650 ps at 96 cursors, prefix step about 680 ps); the port budgets with registered ports; the pin pitch on every edge, the 47 um middle band and the derate arithmetic.

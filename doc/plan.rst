@@ -1,0 +1,239 @@
+.. ----------------------------------------------------------------------
+.. plan.rst: Lunette-BSF specification, floorplan and clocking
+.. ----------------------------------------------------------------------
+
+==============================
+Lunette-BSF plan
+==============================
+
+Lunette-BSF is the bucket-sort front end of one multi-scalar-multiplication engine. It takes a batch of up to 2,048 scalars from the scalar fetch unit on its north edge, recodes each scalar into 22 signed 12-bit window digits, sorts the points of two windows into buckets in each pass, and streams the sorted entries to the bucket adder array on its south edge on two lanes. It is one flat hard macro on ASAP7, placed eight times on the die, clocked at 1.0 GHz and closed at the aged slow corner for a ten-year life at full load. The port behaviour is specified in the Lunette-BSF interface document, and this plan gives the design behind it.
+
+1. Names
+========
+
+The names below are fixed, because the sign-off limits use them.
+
+====================  ==========================================================
+Item                  Name
+====================  ==========================================================
+Level                 ``bsf`` (one, flat), top module ``bsf``
+Clocks                ``core_clk`` (1.0 ns, modes ``func`` and ``capture``) and
+                      ``scan_clk`` (5.0 ns, mode ``shift``), both on port ``clk``
+Modes                 ``func`` (scan_en = 0), ``shift`` (scan_en free),
+                      ``capture`` (scan_en = 0, launch-off-capture at speed)
+Sizing parameter      ``CURSORS``, cursors per lane, 48 to 96
+Throughput figure     ``pass_cycles``, signed off as ``bench_pass_cycles``
+====================  ==========================================================
+
+2. Units
+========
+
+Each unit is one module in one file. Memories and clock gates sit behind wrappers. The units are listed in the table below with their instance names, which the floorplan scripts use.
+
+=====================  ============================  ==========================================================
+Instance               Module                        Contents
+=====================  ============================  ==========================================================
+``u_ingress``          ``bsf_ingress``               AXI4-Stream slave, configuration registers, pass
+                                                     sequencer, 256-bit input register
+``u_recoder``          ``bsf_recoder``               Window carry prefix and digit selection, two stages
+``u_digit_buffer``     ``bsf_sram_2048x39``          Both digits of every point of the batch
+``u_lane0``, ``u_lane1``  ``bsf_lane``               One window's sort
+``u_lane*/u_count``    ``bsf_count``                 Bank queues, read-modify-write with forwarding
+``u_lane*/u_prefix``   ``bsf_prefix``                Counts to start offsets, cursor regions
+``u_lane*/u_scatter``  ``bsf_scatter``               Index-list writes
+``u_lane*/u_streamer`` ``bsf_streamer``              Cursors, round-robin pick, output queue
+``u_lane*/u_bank_even``, ``u_bank_odd``  ``bsf_sram_256x64``  Count banks split by bucket parity
+``u_lane*/u_index_list``  ``bsf_sram_2048x39``       The lane's sorted entries
+(every clock gate)     ``bsf_clock_gate``            ``ICGx2_ASAP7_75t_L``, SE on ``scan_en``
+=====================  ============================  ==========================================================
+
+The SRAMs are the kit's ``fakeram7_2048x39`` (three) and ``fakeram_256x64`` (four). They have one port, a read latency of one cycle and no write mask, and their read data is undefined after a cycle without ``ce_in``. Their Liberty is typical only. The kit's behavioural models OR write data into the old word, so the project keeps its own model of each macro for simulation. The wrappers hold ``ce_in`` low while ``scan_en`` is 1.
+
+3. Operation
+============
+
+3.1 Phases
+----------
+
+Each pass runs four phases in each lane.
+
+1. Count. Each accepted scalar is recoded, both digits are written to the digit buffer at the point's position, and each lane increments the count of its digit's bucket.
+2. Prefix. Each lane rewrites its 2,048 counts as exclusive start offsets, 8 buckets per step, and records the start offset of every cursor region.
+3. Scatter. One reread of the digit buffer in position order feeds both lanes together. For each non-zero digit the lane reads the bucket's offset, writes the entry to its index list at that offset, and writes the offset plus one back. Scatter starts only when both lanes have finished prefix and both have finished draining the previous pass, so that the two lanes never need different words of the one-port digit buffer.
+4. Drain. When its scatter ends, each lane latches its pass record (window, base index, entry count, region count) and loads both bounds of every cursor, then sends the index list to the south port. The drain overlaps the next pass's count and prefix.
+
+The next configuration beat is accepted once both lanes have finished scatter, so that the configuration registers and the region table may be overwritten while the drain runs.
+
+3.2 Count banks
+---------------
+
+Each lane keeps its counts in two 256x64 banks split by bucket parity. Bucket b lives in bank b[0], word b[10:3] and field b[2:1], so one word holds four 16-bit fields and the same word of both banks holds 8 consecutive buckets for the prefix step. The field layout is given below.
+
+=========  ============================================================
+Bits       Meaning
+=========  ============================================================
+[11:0]     Count (count phase) or next offset (prefix and scatter)
+[13:12]    0
+[14]       First-write flag, set by the first scatter write of the bucket
+[15]       Pass parity
+=========  ============================================================
+
+A field whose parity differs from the current pass reads as zero, so the banks need no clearing between passes. They are cleared once after reset, with ``s_axis_tready`` held low until the clear has finished. The prefix step writes every field with the current parity, so scatter sees only current offsets.
+
+Count and scatter are read-modify-write pipelines on single-port banks, so each digit takes one read slot and one write slot on its bank. A later digit whose word has a write in flight takes its data from the forwarding path, not from the SRAM. In scatter, a field whose first-write flag is clear marks the entry that it places as first in its bucket, and the write-back sets the flag.
+
+3.3 Bank queue depth
+--------------------
+
+Each bank has a queue, and the scalar stream stalls when any queue is almost full. The stall decision reaches ``s_axis_tready`` through its register, and digits already accepted are still on their way through the input register, the two recoder stages and the wire stage. A queue therefore holds 8 entries plus every digit that can arrive after the decision, and the stall is raised at 8. The exact depth follows the RTL's pipeline and is stated in section 3.7. An empty queue passes its digit straight to the bank's address register, so that without contention a scalar accepted in cycle t has its count written back by cycle t + 8.
+
+3.4 Cursor regions
+------------------
+
+The streamer has ``CURSORS`` cursors per lane. The prefix step divides the buckets into regions of consecutive whole buckets. With E the lane's entry count and T = floor(E / ``CURSORS``), the buckets are taken in increasing order, and a new region starts at a bucket whenever the current region already holds more than T entries, until the last cursor, which takes whatever remains. A region never splits a bucket, so each bucket belongs to exactly one cursor, and a pass whose digits use only a few buckets still gets one cursor per bucket. Each region is one contiguous range of the index list.
+
+3.5 Streamer
+------------
+
+A cursor walks its range from the top down to the bottom, one index-list read per pick, and picks are made round-robin over the eligible cursors, one per cycle. Within a bucket the walk ends on the entry flagged first, so ``tlast`` is that flag and no lookahead read is needed.
+
+The same-bucket rule is kept by the cursors alone. A cursor is ineligible from its pick until its entry's flag has been read. If the flag is set, the cursor's next entry belongs to another bucket and it is released. If it is clear, the cursor stays held until 48 counted cycles have passed after that entry's transfer. A counted cycle is any cycle without ``tvalid`` at 1 and ``tready`` at 0. Counting from the transfer, not the pick, covers entries that wait in the output queue. Counting the cycles with ``tvalid`` at 0 keeps a receiver that waits for ``tvalid`` before it raises ``tready`` from deadlocking the lane, so the adder array must advance its pipeline in every counted cycle. Between passes the first pick of a lane waits 48 counted cycles after the lane's last transfer, which covers a repeated window pair.
+
+3.6 Throughput
+--------------
+
+The budget for one 2,048-point pass of uniformly random scalars with both lanes always ready is given below.
+
+===============================================  ============================
+Phase                                            Cycles
+===============================================  ============================
+Count, with bank stalls                          about 2,250
+Prefix, 256 words read and written per bank      about 530
+Scatter, with bank stalls                        about 2,250
+Turnaround and pipeline fill                     about 50
+Pass interval, windows 0 to 20                   about 5,100
+Drain (overlapped), windows 0 to 20              2,140 to 2,710
+Drain of window 21                               13,500 to 14,600
+Interval after the window 20/21 pass             about 16,300
+Mean over one 11-pass batch                      about 6,100, against 6,200
+===============================================  ============================
+
+Window 21 holds only scalar bits [254:252] plus a carry, so its digits are 0 to 8 and its entries fall in 8 buckets of about 256 each. At one transfer per bucket every 48 cycles, its drain cannot take less than 48 times its largest bucket, about 13,500 cycles, whatever the streamer does, and the next scatter into that lane waits for it. The per-pass bound of 6,200 cycles therefore cannot hold for the pass that follows the window 20/21 pass. This is a conflict between the throughput requirement and the 48-stage spacing rule, and it is recorded here rather than resolved. The figure ``pass_cycles`` is the mean of 11 consecutive configuration-to-configuration intervals of back-to-back batches in the window order (0, 1) to (20, 21), taken so that it includes the interval after the window 20/21 pass. With that interval at about 16,300 cycles, the other ten may take at most (11 x 6,200 - 16,300) / 10 = 5,190 cycles each, so the normal pass must stay within about 90 cycles of its budget.
+
+3.7 Measured pipeline
+---------------------
+
+The RTL's pipeline depths, queue depth and measured phase lengths are recorded in the run records with the run that measured them.
+
+4. Timing budgets
+=================
+
+Every register-to-register path must fit in one cycle at SS, 0.63 V, 100 C, with the 12.4% late cell derate (5% on-chip variation times 7% aging). The budget is derived below.
+
+================================================  ===========
+Item                                              ps
+================================================  ===========
+Period                                            1,000
+Setup uncertainty                                 -30
+Clock-to-output and setup of the end registers    about -80
+Available for logic and wire, derated             about 890
+Available in library delay (divided by 1.124)     about 790
+================================================  ===========
+
+The one-cycle paths that the plan keeps in one cycle are given below. Each estimate is in library delay at SS, so each must stay under about 790 ps.
+
+====================================================  =============  ===============================================
+Path                                                  Estimate (ps)  Reason it stays in one cycle
+====================================================  =============  ===============================================
+Same-bucket forward: read word, 16-bit increment,     about 760      A back-to-back hit must see the count that the
+compare with the write in flight, select                             write in flight carries
+Cursor pick: round-robin over up to 96 cursors        about 650      One entry per lane per cycle
+Prefix step: running sum over 8 buckets and the       about 680      256 steps per pass are in the throughput budget
+region compare
+====================================================  =============  ===============================================
+
+The SRAMs have a clock-to-output of 218 ps in their typical view, 257 ps with the 1.177 derate that section 7 gives them at SS, and a setup of 50 ps. Their read data is registered before any wide logic, and their inputs come from registers. Wires longer than about 100 um get a pipeline stage.
+
+5. Reset
+========
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset. ``rst_n`` is registered once and the registered reset is fanned out. The handshake registers (``s_axis_tready`` and both ``m_axisL_tvalid``) are cleared by ``rst_n`` directly, so that they go low from the first edge that samples ``rst_n`` at 0. A gated register with a reset sees the reset only through its clock, so the registered reset is ORed into every clock gate's enable.
+
+The minimum reset length follows from this. The first edge that samples ``rst_n`` at 0 clears the handshake registers and sets the reset register. During the low phase of that cycle every clock gate's latch takes the reset into its enable, so the second edge clears every register, gated or not. Every pipeline stage carries a valid bit that the reset clears, so no deeper control pipeline needs more edges. The minimum is therefore 2 edges. After the release, the count banks are cleared (256 words, written in parallel in all four banks) before ``s_axis_tready`` rises, which takes under 300 cycles.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is a rectangle with a 4:1 aspect ratio and its long edges north and south. It is fixed at RTL freeze from 53% starting utilization: the scan-inserted cell area plus the macro area fills 53% of the core. Until then it is about 400 x 100 um. The macro area is 3 x (20.33 x 166.6) + 4 x (16.72 x 42.0) = 12,970 um2. With a cell area A, the core area is (A + 12,970) / 0.53 and the core height is the square root of a quarter of that. For example, 8,000 um2 of cells give a core of 39,570 um2, 397.8 x 99.5 um.
+
+6.2 Macros
+----------
+
+The three 166.6 x 20.3 um strips lie along the long axis (rotated 90 degrees), and the banks (16.7 x 42 um) stand upright. The layout is sketched below, not to scale.
+
+::
+
+  north: s_axis pins (M5/M7), crossing the digit buffer
+  +--------------------------------------------------------------------------+
+  |                [=== digit buffer, flush north, pins south ===]           |
+  |  lane 0: banks B0|B1 facing a    ingress + recoder    lane 1: mirror     |
+  |  shared count datapath                                                   |
+  |  streamer 0 (cursors)                                  streamer 1        |
+  |  [=== index list 0, flush south, pins north ===] out [=== index list 1 ==]|
+  +--------------------------------------------------------------------------+
+  west: clk (mid-height), rst_n, scan           south: m_axis0/1 pins, centre gap
+
+The strips sit flush with the north and south core edges, so that no short row is left beside them and the middle band (about 50 um tall) is one contiguous logic region. Each strip is oriented so that its pin edge faces the logic that drives it. Each lane's two banks face each other across a channel that holds the count datapath. The lane's logic lies between the digit buffer's pins and its index list. Registers sit at every macro pin group. Along each strip's pin edge a 5 um channel is kept free of logic for hold buffers, because the SRAMs need 50 ps of hold at every corner.
+
+6.3 South row
+-------------
+
+The output pins sit in a gap of 20 to 25 um between the two index lists, beside the output registers. The 86 output pins need about 17 um at the pin pitch. The south row is therefore 2 x 166.6 + 25 um plus halos, about 362 um, which fits inside any core width that the 53% outline gives (378 to 394 um for 35,000 to 50,000 instances). The floorplan rule check holds the core width against this row.
+
+7. Clock, power and test
+========================
+
+7.1 Clock
+---------
+
+The clock enters at the west edge at mid-height. A trunk runs east along the middle band on M6, with M5 and M7 drops to the cluster buffers. Every clock net above the leaf level routes on M5 to M7, apart from pin access, which is the via stack and the wire within 1 um of a pin on any layer. The leaf nets, whose loads are only register and macro clock pins, may use any layer. The tree is built to a 50 ps slew at SS. Each SRAM clock pin (25 fF, as much as 54 flip-flop clock pins) has its own driver placed at the pin and balanced as a sink of the register tree, so that the 50 ps slew holds there too. Clock buffers and flip-flops are LVT. RVT takes hold buffers and non-critical logic, and SLVT is used only by timing repair, up to 35% of cells.
+
+7.2 Power
+---------
+
+The grid has M1 and M2 followpins, M5 and M6 straps, and M7, M8 and M9 straps, with the M9 straps as the block's supply pins. The rotated strips' M4 supply pins run north to south, so they are joined from the M6 straps through stacked vias, and the upright banks are joined from M5. The static drop is held to 3% per rail at the typical corner, with the SRAM load of 5 mW per 2048x39 and 3 mW per 256x64 added to the workload power. The estimated total is 60 mW, about 86 mA at 0.7 V.
+
+7.3 Test
+--------
+
+There are eight scan chains of about equal length, stitched by placement. ASAP7's SDFH flip-flop has only an inverted output, so the chains invert. Scan shifts at 200 MHz through the same ``clk`` pin. ``scan_en`` is held by case analysis only in ``func`` and ``capture``. In ``shift`` it is a free input with the west-edge budget, so that sign-off sees it change between modes and the flow repairs hold on the shift paths behind clock gates (OpenSTA passes no edge through a clock gate whose SE is held at 1).
+
+8. Constraints and corners
+==========================
+
+The constraints are one SDC per mode, arranged by clock and then by interface, in ps and fF. Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF. The derates and limits are given below.
+
+=============================================  ==========================================
+Item                                           Value
+=============================================  ==========================================
+Setup and hold uncertainty                     30 ps and 8 ps, every mode
+Early derate, cells and nets                   0.95
+Late derate, nets                              1.05
+Late derate, cells, SS                         1.124 (5% OCV times 7% aging), data and clock
+Late derate, cells, TT and FF                  1.05
+SRAM (typical-only view)                       late 1.10 x 1.07 at SS, 1.10 elsewhere, early 0.90
+Maximum transition                             90 ps data, 50 ps on clock paths
+Port delay                                     400 ps north and west, 450 ps south, minimum 0,
+                                               from the mean clock arrival
+Driver and load                                ``BUFx2_ASAP7_75t_R`` and 5 fF
+=============================================  ==========================================
+
+The aging derate is also present in SS hold, where it adds a little pessimism. A run-time copy of the kit's SS Liberty, made at build time and never committed, carries the tighter transition limits for the repair steps. The clock layer range is set in the flow.
+
+9. Flow and checks
+==================
+
+The flow is the project's own Yosys and OpenROAD Tcl, one script per stage (synthesis, floorplan, power grid, scan replacement, placement, clock tree, routing, ECO and finish), each writing a checkpoint, driven by make. It uses the installed platform in place. The project's own scripts cover the scan shift simulation, the four-state reset simulation, the clock-layer report, the clock slew at every tree pin, the SLVT share, cell counts, utilization, and the floorplan and scan rules checked in CI. The block is flat, so there is no flat-timing script.

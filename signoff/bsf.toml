@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------
+# bsf.toml: sign-off configuration of the flat block
+# ----------------------------------------------------------------------
+
+include  = "signoff/bsf.limits.toml"
+design   = "design.json"
+patience = 4
+
+# ---- built files -----------------------------------------------------
+
+[files]
+synth = "build/bsf/1_synth.v"
+odb   = "build/bsf/6_final.odb"
+gds   = "build/bsf/6_final.gds"
+
+# ---- modes -----------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bsf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bsf_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/bsf_capture.sdc"]
+
+# ---- memories --------------------------------------------------------
+
+# The kit's behavioural models OR a write into the old word, so the
+# project's own models stand in for simulation.
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# ---- scan ------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+# ---- power -----------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload"
