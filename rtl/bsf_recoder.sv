@@ -1,0 +1,194 @@
+// ----------------------------------------------------------------------
+// bsf_recoder.sv: signed window recoding and lane wire stage
+// ----------------------------------------------------------------------
+
+module bsf_recoder (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic [254:0] scalar,
+  input  logic         scalar_valid,
+  input  logic         scalar_last,
+  input  logic [10:0]  scalar_position,
+  input  logic [4:0]   window0,
+  input  logic [4:0]   window1,
+
+  input  logic         fetched_valid,
+  input  logic         fetched_last,
+  input  logic [10:0]  fetched_position,
+  input  logic [25:0]  fetched_digits,
+
+  output logic         stored_valid,
+  output logic [10:0]  stored_position,
+  output logic [25:0]  stored_digits,
+
+  output logic         digit_valid,
+  output logic         digit_last,
+  output logic [10:0]  digit_position,
+  output logic [12:0]  digit0,
+  output logic [12:0]  digit1
+);
+
+  localparam int WINDOWS = 22;
+
+  // ----------------------------------------------------------------------
+  // Stage 1: window carries
+  // ----------------------------------------------------------------------
+
+  logic [WINDOWS-1:0][11:0] raw;
+  logic [WINDOWS-1:0]       carry_generate;
+  logic [WINDOWS-1:0]       carry_propagate;
+  logic [WINDOWS-1:0]       carry_out;
+
+  for (genvar window = 0; window < WINDOWS; window++) begin : g_window
+    if (window < WINDOWS - 1) begin : g_full
+      assign raw[window] = scalar[12*window +: 12];
+    end
+    else begin : g_top
+      assign raw[window] = {9'd0, scalar[254:252]};
+    end
+    assign carry_generate[window]  = raw[window][11];
+    assign carry_propagate[window] = raw[window] == 12'd2047;
+  end
+
+  // Kogge-Stone prefix over the windows
+  always_comb begin
+    logic [WINDOWS-1:0] group_generate;
+    logic [WINDOWS-1:0] group_propagate;
+    logic [WINDOWS-1:0] next_generate;
+    logic [WINDOWS-1:0] next_propagate;
+
+    group_generate  = carry_generate;
+    group_propagate = carry_propagate;
+    for (int distance = 1; distance < WINDOWS; distance = 2 * distance) begin
+      next_generate  = group_generate;
+      next_propagate = group_propagate;
+      for (int window = distance; window < WINDOWS; window++) begin
+        next_generate[window]  = group_generate[window] | (group_propagate[window] & group_generate[window-distance]);
+        next_propagate[window] = group_propagate[window] & group_propagate[window-distance];
+      end
+      group_generate  = next_generate;
+      group_propagate = next_propagate;
+    end
+    carry_out = group_generate;
+  end
+
+  logic         carry_clock;
+  logic [254:0] stage1_scalar;
+  logic [21:1]  stage1_carry;
+  logic         stage1_valid;
+  logic         stage1_last;
+  logic [10:0]  stage1_position;
+
+  bsf_clock_gate u_stage1_gate (
+    .clk       (clk),
+    .enable    (scalar_valid),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (carry_clock)
+  );
+
+  always_ff @(posedge carry_clock) begin
+    stage1_scalar   <= scalar;
+    stage1_carry    <= carry_out[20:0];
+    stage1_last     <= scalar_last;
+    stage1_position <= scalar_position;
+  end
+
+  always_ff @(posedge clk)
+    if (reset)
+      stage1_valid <= 1'b0;
+    else
+      stage1_valid <= scalar_valid;
+
+  // Window 21 never carries out
+  logic unused_carry;
+
+  assign unused_carry = carry_out[21];
+
+  // ----------------------------------------------------------------------
+  // Stage 2: digit selection
+  // ----------------------------------------------------------------------
+
+  // Windows 22 to 31 read as zero with no carry
+  logic [31:0][11:0] window_raw;
+  logic [31:0]       window_carry;
+
+  always_comb begin
+    window_raw   = '0;
+    window_carry = '0;
+    for (int window = 0; window < WINDOWS - 1; window++)
+      window_raw[window] = stage1_scalar[12*window +: 12];
+    window_raw[WINDOWS-1] = {9'd0, stage1_scalar[254:252]};
+    window_carry[WINDOWS-1:1] = stage1_carry;
+  end
+
+  // Digit {nonzero, sign, bucket} of window value r with carry-in c. The
+  // bucket |r + c - 4096| - 1 or r + c - 1 is taken from r - 1, r, ~r or
+  // ~(r + 1), so no carry chain follows the sum.
+  function automatic logic [12:0] recode(input logic [11:0] value, input logic carry);
+    logic        negative;
+    logic        zero;
+    logic [10:0] bucket;
+
+    negative = value[11] | (carry & (&value[10:0]));
+    zero     = carry ? (&value) : (value == 12'd0);
+    case ({negative, carry})
+      2'b00:   bucket = value[10:0] - 11'd1;
+      2'b01:   bucket = value[10:0];
+      2'b10:   bucket = ~value[10:0];
+      default: bucket = ~(value[10:0] + 11'd1);
+    endcase
+    return zero ? 13'd0 : {1'b1, negative, bucket};
+  endfunction
+
+  logic [12:0] stage2_digit0;
+  logic [12:0] stage2_digit1;
+  logic        stage2_valid;
+  logic        stage2_last;
+
+  always_ff @(posedge clk)
+    if (stage1_valid) begin
+      stage2_digit0   <= recode(window_raw[window0], window_carry[window0]);
+      stage2_digit1   <= recode(window_raw[window1], window_carry[window1]);
+      stage2_last     <= stage1_last;
+      stored_position <= stage1_position;
+    end
+
+  always_ff @(posedge clk)
+    if (reset)
+      stage2_valid <= 1'b0;
+    else
+      stage2_valid <= stage1_valid;
+
+  assign stored_valid  = stage2_valid;
+  assign stored_digits = {stage2_digit1, stage2_digit0};
+
+  // ----------------------------------------------------------------------
+  // Stage 3: wire stage toward the lanes
+  // ----------------------------------------------------------------------
+
+  // Count digits come from stage 2 and scatter digits from the digit
+  // buffer, never both in one cycle
+  always_ff @(posedge clk)
+    if (stage2_valid) begin
+      digit0         <= stage2_digit0;
+      digit1         <= stage2_digit1;
+      digit_last     <= stage2_last;
+      digit_position <= stored_position;
+    end
+    else if (fetched_valid) begin
+      digit0         <= fetched_digits[12:0];
+      digit1         <= fetched_digits[25:13];
+      digit_last     <= fetched_last;
+      digit_position <= fetched_position;
+    end
+
+  always_ff @(posedge clk)
+    if (reset)
+      digit_valid <= 1'b0;
+    else
+      digit_valid <= stage2_valid | fetched_valid;
+
+endmodule

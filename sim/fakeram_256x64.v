@@ -1,0 +1,44 @@
+// ----------------------------------------------------------------------
+// fakeram_256x64.v: simulation model of the fakeram_256x64 macro
+// ----------------------------------------------------------------------
+
+// A write replaces the addressed word and the read port returns the word
+// held before the edge. The output is unknown after a cycle without ce_in,
+// and an unknown write enable or address spoils the whole array.
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg  [63:0] rd_out;
+  input  wire [7:0]  addr_in;
+  input  wire        we_in;
+  input  wire [63:0] wd_in;
+  input  wire        clk;
+  input  wire        ce_in;
+
+  reg [63:0] memory [0:255];
+
+  integer index;
+
+  always @(posedge clk)
+    if (ce_in) begin
+      if (we_in === 1'bx || ^addr_in === 1'bx) begin
+        for (index = 0; index < 256; index = index + 1)
+          memory[index] <= {64{1'bx}};
+        rd_out <= {64{1'bx}};
+      end
+      else begin
+        if (we_in)
+          memory[addr_in] <= wd_in;
+        rd_out <= memory[addr_in];
+      end
+    end
+    else
+      rd_out <= {64{1'bx}};
+
+endmodule
