@@ -273,9 +273,14 @@ module bsf_count (
     assign unused_field_bits = ^field[13:12];
     assign modify_first[bank] = ~(current & field[14]);
 
-    always_comb begin
-      modified_word = word;
-      modified_word[16*modify_entry.field +: 16] = {parity, scatter, 2'b00, old_count + 12'd1};
+    // Each field is selected by its own compare: Yosys reads a variable
+    // part-select write in always_comb as a zero field.
+    logic [15:0] new_field;
+
+    assign new_field = {parity, scatter, 2'b00, old_count + 12'd1};
+
+    for (genvar field_index = 0; field_index < 4; field_index++) begin : g_field
+      assign modified_word[16*field_index +: 16] = (modify_entry.field == 2'(field_index)) ? new_field : word[16*field_index +: 16];
     end
 
     assign bank_idle[bank] = (count == 4'd0) & ~port_valid & ~fetch_valid & ~modify;
