@@ -5,6 +5,7 @@
 module bsf_count (
   input  logic             clk,
   input  logic             reset,
+  input  logic             port_reset,
   input  logic             scan_en,
   input  logic             parity,
   input  logic             scatter,
@@ -266,15 +267,16 @@ module bsf_count (
     assign old_count = current ? field[11:0] : 12'd0;
 
     assign modify_count[bank] = old_count;
+    assign modify_first[bank] = ~(current & field[14]);
 
     // Bits 13:12 of a field are always zero
     logic unused_field_bits;
 
     assign unused_field_bits = ^field[13:12];
-    assign modify_first[bank] = ~(current & field[14]);
 
-    // Each field is selected by its own compare: Yosys reads a variable
-    // part-select write in always_comb as a zero field.
+    // Each field has its own select, because Yosys reads a variable
+    // part-select on the left of an assignment in always_comb as a zero
+    // field
     logic [15:0] new_field;
 
     assign new_field = {parity, scatter, 2'b00, old_count + 12'd1};
@@ -295,7 +297,7 @@ module bsf_count (
     assign latency = cycle - modify_entry.stamp;
 
     always_ff @(posedge clk)
-      if (!reset) begin
+      if (!(reset | port_reset)) begin
         assert (!(push & ~pop & (count == 4'(QUEUE_DEPTH))));
         assert (!(modify & (slot == bank[0])));
         assert (!(modify & modify_entry.prompt & (latency > 4'd4)));
@@ -324,7 +326,7 @@ module bsf_count (
   assign result_bucket   = {modify_request[result_bank].word, modify_request[result_bank].field, result_bank};
 
   always_ff @(posedge clk)
-    if (!reset)
+    if (!(reset | port_reset))
       assert (!(&modify_valid));
 
 endmodule

@@ -97,8 +97,9 @@ module bsf_lane #(
   assign lane_ready = phase == PHASE_READY;
   assign lane_idle  = phase == PHASE_IDLE;
 
+  // The checks start once the reset has acted
   always_ff @(posedge clk)
-    if (!reset) begin
+    if (!(reset | port_reset)) begin
       assert (!(pass_start & (phase != PHASE_IDLE)));
       assert (!(digit_valid & ((phase == PHASE_IDLE) | (phase == PHASE_COUNT_FLUSH) | (phase == PHASE_PREFIX))));
     end
@@ -127,6 +128,7 @@ module bsf_lane #(
   bsf_count u_count (
     .clk             (clk),
     .reset           (reset),
+    .port_reset      (port_reset),
     .scan_en         (scan_en),
     .parity          (parity),
     .scatter         (scatter),
@@ -190,6 +192,7 @@ module bsf_lane #(
   ) u_prefix (
     .clk          (clk),
     .reset        (reset),
+    .port_reset   (port_reset),
     .parity       (parity),
     .pass_start   (pass_start),
     .entry        (entry),
@@ -222,6 +225,7 @@ module bsf_lane #(
   bsf_scatter u_scatter (
     .clk               (clk),
     .reset             (reset),
+    .port_reset        (port_reset),
     .result_valid      (result_valid),
     .result_offset     (result_offset),
     .result_first      (result_first),

@@ -8,6 +8,7 @@ module bsf_prefix #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   port_reset,
   input  logic                   parity,
   input  logic                   pass_start,
   input  logic                   entry,
@@ -28,7 +29,11 @@ module bsf_prefix #(
   output logic                   done
 );
 
-  localparam int CREDITS = 4;
+  // A step holds a credit for seven cycles or more, and three more for
+  // each region that starts in it. With both scan registers full, the
+  // queue ahead of them holds at most CREDITS - 2 steps.
+  localparam int CREDITS    = 6;
+  localparam int FIFO_DEPTH = CREDITS - 2;
 
   // ----------------------------------------------------------------------
   // Entries and region size
@@ -60,23 +65,24 @@ module bsf_prefix #(
   // ----------------------------------------------------------------------
 
   // Reads go out on even cycles of the walk and their writes five cycles
-  // later, so the two never meet on a bank port.
+  // later, so the two never meet on a bank port. A step holds a credit from
+  // its read until the region scan releases it.
   logic       walking;
   logic       read_phase;
   logic [7:0] read_word;
   logic [5:1] step_valid;
   logic [7:0] step_word [5:1];
-  logic [2:0] in_flight;
-  logic [2:0] fifo_count;
+  logic [2:0] occupancy;
+  logic       scan_release;
 
-  assign in_flight = 3'(step_valid[1]) + 3'(step_valid[2]) + 3'(step_valid[3]) + 3'(step_valid[4]) + 3'(step_valid[5]);
-  assign read      = walking & read_phase & ((in_flight + fifo_count) < 3'(CREDITS));
+  assign read = walking & read_phase & (occupancy < 3'(CREDITS));
 
   always_ff @(posedge clk)
     if (reset) begin
       walking    <= 1'b0;
       read_phase <= 1'b0;
       step_valid <= '0;
+      occupancy  <= '0;
     end
     else begin
       if (start) begin
@@ -93,6 +99,7 @@ module bsf_prefix #(
         end
       end
       step_valid <= {step_valid[4:1], read};
+      occupancy  <= occupancy + 3'(read) - 3'(scan_release);
     end
 
   always_ff @(posedge clk) begin
@@ -185,78 +192,167 @@ module bsf_prefix #(
   // Region scan
   // ----------------------------------------------------------------------
 
-  logic [7:0][11:0] fifo [CREDITS];
-  logic [1:0]       fifo_head;
-  logic [1:0]       fifo_tail;
+  // The queue shifts toward entry 0, so a scan register loads from a fixed
+  // entry
+  logic [7:0][11:0] fifo_offset [FIFO_DEPTH];
+  logic [2:0]       fifo_count;
+  logic [2:0]       fifo_slot;
   logic             fifo_pop;
 
-  always_ff @(posedge clk)
-    if (step_valid[5])
-      fifo[fifo_tail] <= offset;
+  assign fifo_slot = fifo_pop ? fifo_count - 3'd1 : fifo_count;
 
   always_ff @(posedge clk)
-    if (reset) begin
-      fifo_head  <= '0;
-      fifo_tail  <= '0;
+    for (int slot = 0; slot < FIFO_DEPTH; slot++)
+      if (step_valid[5] & (fifo_slot == 3'(slot)))
+        fifo_offset[slot] <= offset;
+      else if (fifo_pop & (slot < FIFO_DEPTH - 1))
+        fifo_offset[slot] <= fifo_offset[slot+1];
+
+  always_ff @(posedge clk)
+    if (reset | start)
       fifo_count <= '0;
+    else
+      fifo_count <= fifo_count + 3'(step_valid[5]) - 3'(fifo_pop);
+
+  // Two scan registers take turns. The next step loads into the idle one,
+  // so the load never waits for the scan result.
+  logic [1:0]             buffer_valid;
+  logic [7:0][11:0]       buffer_offset [2];
+  logic                   current;
+  logic                   target;
+  logic                   scan_valid;
+  logic [7:0]             scan_mask;
+
+  assign target   = buffer_valid[current] ? ~current : current;
+  assign fifo_pop = (fifo_count != 3'd0) & ~buffer_valid[target];
+
+  always_ff @(posedge clk)
+    for (int buffer = 0; buffer < 2; buffer++)
+      if (fifo_pop & (target == buffer[0]))
+        buffer_offset[buffer] <= fifo_offset[0];
+
+  always_ff @(posedge clk)
+    if (reset | start) begin
+      buffer_valid <= '0;
+      current      <= 1'b0;
     end
     else begin
-      if (step_valid[5])
-        fifo_tail <= fifo_tail + 2'd1;
-      if (fifo_pop)
-        fifo_head <= fifo_head + 2'd1;
-      fifo_count <= fifo_count + 3'(step_valid[5]) - 3'(fifo_pop);
+      for (int buffer = 0; buffer < 2; buffer++)
+        if (fifo_pop & (target == buffer[0]))
+          buffer_valid[buffer] <= 1'b1;
+        else if (scan_release & (current == buffer[0]))
+          buffer_valid[buffer] <= 1'b0;
+      if (scan_release)
+        current <= ~current;
     end
 
-  // A new region starts at the first bucket past the scan point whose start
-  // offset lies more than the region size above the current region's start.
-  logic [7:0][11:0]       scan_offset;
-  logic [2:0]             scan_from;
+  assign scan_valid = buffer_valid[current];
+
+  // A new region starts at the first unscanned bucket whose start offset
+  // lies more than the region size above the current region's start. The
+  // compares against the threshold are registered, so a region start takes
+  // a scan cycle, an update cycle that moves the threshold and a refresh
+  // cycle that compares again, and a step without a start takes one cycle.
   logic [12:0]            threshold;
   logic [CURSOR_BITS-1:0] region;
+  logic                   region_full;
+  logic [7:0]             above [2];
+  logic [7:0]             buffer_above [2];
+  logic [7:0][11:0]       scan_offset;
+  logic [7:0]             head_above;
+  logic                   compare;
+  logic                   update;
+  logic                   refresh;
   logic [7:0]             candidate;
+  logic [7:0]             below;
+  logic                   seen;
   logic                   found;
-  logic [2:0]             found_bucket;
-  logic                   scan_valid;
+  logic [7:0]             first;
+  logic [7:0]             after_first;
+  logic [11:0]            found_offset;
+  logic [12:0]            found_limit;
 
-  assign scan_valid  = fifo_count != 3'd0;
-  assign scan_offset = fifo[fifo_head];
-
-  always_comb begin
-    for (int bucket = 0; bucket < 8; bucket++)
-      candidate[bucket] = (3'(bucket) >= scan_from) & ({1'b0, scan_offset[bucket]} > threshold);
-    found        = scan_valid & (|candidate) & (region != CURSOR_BITS'(CURSORS - 1));
-    found_bucket = '0;
-    for (int bucket = 7; bucket >= 0; bucket--)
-      if (candidate[bucket])
-        found_bucket = 3'(bucket);
+  for (genvar bucket = 0; bucket < 8; bucket++) begin : g_compare
+    assign head_above[bucket]      = {1'b0, fifo_offset[0][bucket]} > threshold;
+    assign buffer_above[0][bucket] = {1'b0, buffer_offset[0][bucket]} > threshold;
+    assign buffer_above[1][bucket] = {1'b0, buffer_offset[1][bucket]} > threshold;
   end
 
-  assign fifo_pop = scan_valid & (~found | (found_bucket == 3'd7));
+  // A step loaded while the threshold moves is compared again in the
+  // refresh cycle with the other scan register
+  always_ff @(posedge clk)
+    for (int buffer = 0; buffer < 2; buffer++)
+      if (fifo_pop & (target == buffer[0]))
+        above[buffer] <= head_above;
+      else if (refresh)
+        above[buffer] <= buffer_above[buffer];
+
+  always_comb begin
+    compare   = scan_valid & ~update & ~refresh;
+    candidate = scan_mask & above[current];
+    seen      = 1'b0;
+    for (int bucket = 0; bucket < 8; bucket++) begin
+      below[bucket] = seen;
+      seen          = seen | candidate[bucket];
+    end
+    found = compare & (|candidate) & ~region_full;
+  end
+
+  assign scan_release = update ? first[7] : compare & ~found;
+
+  always_ff @(posedge clk)
+    if (reset | start) begin
+      update  <= 1'b0;
+      refresh <= 1'b0;
+    end
+    else begin
+      update  <= found;
+      refresh <= update;
+    end
+
+  always_ff @(posedge clk)
+    if (found) begin
+      first       <= candidate & ~below;
+      after_first <= below;
+    end
+
+  assign scan_offset = buffer_offset[current];
+
+  always_comb begin
+    found_offset = '0;
+    for (int bucket = 0; bucket < 8; bucket++)
+      found_offset = found_offset | (scan_offset[bucket] & {12{first[bucket]}});
+  end
+
+  assign found_limit = {1'b0, found_offset} + {1'b0, quotient};
+
+  always_ff @(posedge clk)
+    if (start | scan_release)
+      scan_mask <= '1;
+    else if (update)
+      scan_mask <= after_first;
 
   always_ff @(posedge clk)
     if (reset)
       region_write <= 1'b0;
     else
-      region_write <= start | found;
+      region_write <= start | update;
 
   always_ff @(posedge clk)
     if (start) begin
       region       <= '0;
+      region_full  <= 1'b0;
       region_index <= '0;
       region_start <= '0;
       threshold    <= {1'b0, quotient};
-      scan_from    <= '0;
     end
-    else if (found) begin
+    else if (update) begin
       region       <= region + 1'b1;
+      region_full  <= region == CURSOR_BITS'(CURSORS - 2);
       region_index <= region + 1'b1;
-      region_start <= scan_offset[found_bucket];
-      threshold    <= {1'b0, scan_offset[found_bucket]} + {1'b0, quotient};
-      scan_from    <= found_bucket + 3'd1;
+      region_start <= found_offset;
+      threshold    <= found_limit;
     end
-    else if (fifo_pop)
-      scan_from <= '0;
 
   // ----------------------------------------------------------------------
   // Completion
@@ -266,12 +362,14 @@ module bsf_prefix #(
     if (reset | start)
       done <= 1'b0;
     else
-      done <= ~walking & (step_valid == '0) & ~scan_valid;
+      done <= ~walking & (occupancy == 3'd0);
 
   assign regions = (entries != 12'd0) ? {1'b0, region} + 1'b1 : '0;
 
   always_ff @(posedge clk)
-    if (!reset)
+    if (!(reset | port_reset)) begin
       assert (!(read & write));
+      assert (!(step_valid[5] & (fifo_count == 3'(FIFO_DEPTH))));
+    end
 
 endmodule

@@ -33,21 +33,23 @@ module bsf_recoder (
   localparam int WINDOWS = 22;
 
   // ----------------------------------------------------------------------
-  // Stage 1: window carries
+  // Stage 1: window carries and raw values
   // ----------------------------------------------------------------------
 
-  logic [WINDOWS-1:0][11:0] raw;
-  logic [WINDOWS-1:0]       carry_generate;
-  logic [WINDOWS-1:0]       carry_propagate;
-  logic [WINDOWS-1:0]       carry_out;
+  // Windows 22 to 31 read as zero with no carry
+  logic [31:0][11:0] raw;
+  logic [21:0]       carry_generate;
+  logic [21:0]       carry_propagate;
+  logic [21:0]       carry_out;
+
+  always_comb begin
+    raw = '0;
+    for (int window = 0; window < WINDOWS - 1; window++)
+      raw[window] = scalar[12*window +: 12];
+    raw[WINDOWS-1] = {9'd0, scalar[254:252]};
+  end
 
   for (genvar window = 0; window < WINDOWS; window++) begin : g_window
-    if (window < WINDOWS - 1) begin : g_full
-      assign raw[window] = scalar[12*window +: 12];
-    end
-    else begin : g_top
-      assign raw[window] = {9'd0, scalar[254:252]};
-    end
     assign carry_generate[window]  = raw[window][11];
     assign carry_propagate[window] = raw[window] == 12'd2047;
   end
@@ -74,23 +76,32 @@ module bsf_recoder (
     carry_out = group_generate;
   end
 
-  logic         carry_clock;
-  logic [254:0] stage1_scalar;
-  logic [21:1]  stage1_carry;
-  logic         stage1_valid;
-  logic         stage1_last;
-  logic [10:0]  stage1_position;
+  // Window 21 never carries out
+  logic unused_carry;
+
+  assign unused_carry = carry_out[21];
+
+  // The raw values are selected here, beside the carry prefix, so that
+  // stage 2 selects only a carry.
+  logic        stage1_clock;
+  logic [11:0] stage1_raw0;
+  logic [11:0] stage1_raw1;
+  logic [21:1] stage1_carry;
+  logic        stage1_valid;
+  logic        stage1_last;
+  logic [10:0] stage1_position;
 
   bsf_clock_gate u_stage1_gate (
     .clk       (clk),
     .enable    (scalar_valid),
     .reset     (reset),
     .scan_en   (scan_en),
-    .gated_clk (carry_clock)
+    .gated_clk (stage1_clock)
   );
 
-  always_ff @(posedge carry_clock) begin
-    stage1_scalar   <= scalar;
+  always_ff @(posedge stage1_clock) begin
+    stage1_raw0     <= raw[window0];
+    stage1_raw1     <= raw[window1];
     stage1_carry    <= carry_out[20:0];
     stage1_last     <= scalar_last;
     stage1_position <= scalar_position;
@@ -102,27 +113,14 @@ module bsf_recoder (
     else
       stage1_valid <= scalar_valid;
 
-  // Window 21 never carries out
-  logic unused_carry;
-
-  assign unused_carry = carry_out[21];
-
   // ----------------------------------------------------------------------
   // Stage 2: digit selection
   // ----------------------------------------------------------------------
 
-  // Windows 22 to 31 read as zero with no carry
-  logic [31:0][11:0] window_raw;
-  logic [31:0]       window_carry;
+  // Both digits of a window are formed while its carry is selected
+  logic [31:0] window_carry;
 
-  always_comb begin
-    window_raw   = '0;
-    window_carry = '0;
-    for (int window = 0; window < WINDOWS - 1; window++)
-      window_raw[window] = stage1_scalar[12*window +: 12];
-    window_raw[WINDOWS-1] = {9'd0, stage1_scalar[254:252]};
-    window_carry[WINDOWS-1:1] = stage1_carry;
-  end
+  assign window_carry = {10'd0, stage1_carry, 1'b0};
 
   // Digit {nonzero, sign, bucket} of window value r with carry-in c. The
   // bucket |r + c - 4096| - 1 or r + c - 1 is taken from r - 1, r, ~r or
@@ -150,8 +148,8 @@ module bsf_recoder (
 
   always_ff @(posedge clk)
     if (stage1_valid) begin
-      stage2_digit0   <= recode(window_raw[window0], window_carry[window0]);
-      stage2_digit1   <= recode(window_raw[window1], window_carry[window1]);
+      stage2_digit0   <= window_carry[window0] ? recode(stage1_raw0, 1'b1) : recode(stage1_raw0, 1'b0);
+      stage2_digit1   <= window_carry[window1] ? recode(stage1_raw1, 1'b1) : recode(stage1_raw1, 1'b0);
       stage2_last     <= stage1_last;
       stored_position <= stage1_position;
     end

@@ -5,6 +5,7 @@
 module bsf_scatter (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,
 
   input  logic        result_valid,
   input  logic [11:0] result_offset,
@@ -51,7 +52,7 @@ module bsf_scatter (
   assign busy              = list_write;
 
   always_ff @(posedge clk)
-    if (!reset) begin
+    if (!(reset | port_reset)) begin
       assert (!(result_valid & result_offset[11]));
       assert (!(list_write & list_read));
     end

@@ -33,12 +33,14 @@ module bsf_streamer #(
 );
 
   // ----------------------------------------------------------------------
-  // Constants
+  // Constants and types
   // ----------------------------------------------------------------------
 
+  // Hold limits in counted cycles. A pick reaches the port six cycles later
+  // at the earliest, and a head load needs two more counted cycles.
   localparam int SPACING     = 48;
   localparam int HOLD_LIMIT  = SPACING - 2;
-  localparam int PICK_LIMIT  = SPACING - 6;
+  localparam int PICK_LIMIT  = SPACING - 7;
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
@@ -51,8 +53,11 @@ module bsf_streamer #(
   } entry_t;
 
   // ----------------------------------------------------------------------
-  // Pipeline registers shared with the cursors
+  // Pipeline registers seen by the cursors
   // ----------------------------------------------------------------------
+
+  // Cursor load, the cycle after drain_load
+  logic                   loading;
 
   // Pick
   logic [CURSORS-1:0]     picked;
@@ -74,7 +79,7 @@ module bsf_streamer #(
   logic [CURSOR_BITS-1:0] output_cursor;
 
   // ----------------------------------------------------------------------
-  // Port handshake and counted cycles
+  // Port handshake and pass gap
   // ----------------------------------------------------------------------
 
   logic transfer;
@@ -83,7 +88,6 @@ module bsf_streamer #(
   assign transfer = m_axis_tvalid & m_axis_tready;
   assign counted  = ~m_axis_tvalid | m_axis_tready;
 
-  // Gap between passes
   logic [5:0] quiet_count;
   logic       pass_open;
   logic       pick_gate;
@@ -120,8 +124,7 @@ module bsf_streamer #(
   logic                   line_clock;
   logic [HOLD_LIMIT-1:0]  line_valid;
   logic [CURSOR_BITS-1:0] line_cursor [HOLD_LIMIT];
-  logic                   pick_tap;
-  logic                   settle_tap;
+  logic                   line_shifted;
 
   bsf_clock_gate u_line_gate (
     .clk       (clk),
@@ -131,26 +134,28 @@ module bsf_streamer #(
     .gated_clk (line_clock)
   );
 
+  // No reset: m_axis_tvalid is low during and after reset, so the timeline
+  // has emptied before the first pick can arrive at the head
   always_ff @(posedge line_clock) begin
-    if (reset)
-      line_valid <= '0;
-    else
-      line_valid <= {line_valid[HOLD_LIMIT-2:0], transfer && !m_axis_tlast};
+    line_valid     <= {line_valid[HOLD_LIMIT-2:0], transfer && !m_axis_tlast};
     line_cursor[0] <= output_cursor;
     for (int i = 1; i < HOLD_LIMIT; i++)
       line_cursor[i] <= line_cursor[i - 1];
   end
 
-  assign pick_tap   = counted && line_valid[PICK_LIMIT-1];
-  assign settle_tap = counted && line_valid[HOLD_LIMIT-1];
+  // Marks the cycle after a shift, so that a stage is seen once per entry
+  always_ff @(posedge clk)
+    line_shifted <= counted;
 
   // ----------------------------------------------------------------------
   // Pass record
   // ----------------------------------------------------------------------
 
-  logic        record_clock;
-  logic [4:0]  window;
-  logic [22:0] base;
+  logic                 record_clock;
+  logic [4:0]           window;
+  logic [22:0]          base;
+  logic [11:0]          entries;
+  logic [CURSOR_BITS:0] regions;
 
   bsf_clock_gate u_record_gate (
     .clk       (clk),
@@ -161,8 +166,19 @@ module bsf_streamer #(
   );
 
   always_ff @(posedge record_clock) begin
-    window <= pass_window;
-    base   <= pass_base;
+    window  <= pass_window;
+    base    <= pass_base;
+    entries <= pass_entries;
+    regions <= pass_regions;
+  end
+
+  // The cursors load from the record a cycle later, so that drain_load
+  // itself drives only a few registers
+  always_ff @(posedge clk) begin
+    if (reset)
+      loading <= 1'b0;
+    else
+      loading <= drain_load;
   end
 
   // ----------------------------------------------------------------------
@@ -196,7 +212,6 @@ module bsf_streamer #(
   logic [11:0]        cursor_top [CURSORS];
   logic [CURSORS-1:0] cursor_nonempty;
   logic [CURSORS-1:0] cursor_waiting;
-  logic [CURSORS-1:0] cursor_settling;
   logic [CURSORS-1:0] eligible;
 
   for (genvar k = 0; k < CURSORS; k++) begin : g_cursor
@@ -205,30 +220,30 @@ module bsf_streamer #(
     logic [11:0] bottom;
     logic        nonempty;
 
-    // Bounds at drain_load
+    // Bounds of region k
     logic [11:0] load_top;
     logic        load_used;
 
     if (k == CURSORS - 1) begin : g_last
-      assign load_top = pass_entries;
+      assign load_top = entries;
     end else begin : g_inner
-      assign load_top = (pass_regions == (CURSOR_BITS + 1)'(k + 1)) ? pass_entries : region_table[k + 1];
+      assign load_top = (regions == (CURSOR_BITS + 1)'(k + 1)) ? entries : region_table[k + 1];
     end
 
-    assign load_used = pass_regions > (CURSOR_BITS + 1)'(k);
+    assign load_used = regions > (CURSOR_BITS + 1)'(k);
 
-    // Top and bottom, written at drain_load and by the pointer write-back
+    // Top and bottom, written at the load and by the pointer write-back
     logic        write_back;
     logic [11:0] next_top;
     logic [11:0] next_bottom;
 
     assign write_back  = list_read && read_cursor == CURSOR_BITS'(k);
-    assign next_top    = drain_load ? load_top : {1'b0, list_address};
-    assign next_bottom = drain_load ? region_table[k] : bottom;
+    assign next_top    = loading ? load_top : {1'b0, list_address};
+    assign next_bottom = loading ? region_table[k] : bottom;
 
     bsf_clock_gate u_bounds_gate (
       .clk       (clk),
-      .enable    (drain_load | write_back),
+      .enable    (loading | write_back),
       .reset     (reset),
       .scan_en   (scan_en),
       .gated_clk (bounds_clock)
@@ -240,104 +255,118 @@ module bsf_streamer #(
       if (reset)
         nonempty <= 1'b0;
       else
-        nonempty <= (load_used || !drain_load) && next_top != next_bottom;
+        nonempty <= (load_used || !loading) && next_top != next_bottom;
     end
 
     // Same-bucket hold
     logic waiting;
-    logic settling;
     logic status_clock;
     logic release_hold;
-    logic restart_hold;
-    logic settle_hold;
 
     assign release_hold = (return_valid && return_first && return_cursor == CURSOR_BITS'(k))
-                       || (pick_tap && line_cursor[PICK_LIMIT-1] == CURSOR_BITS'(k));
-    assign restart_hold = transfer && !m_axis_tlast && output_cursor == CURSOR_BITS'(k);
-    assign settle_hold  = settle_tap && line_cursor[HOLD_LIMIT-1] == CURSOR_BITS'(k);
+                       || (line_shifted && line_valid[PICK_LIMIT-1] && line_cursor[PICK_LIMIT-1] == CURSOR_BITS'(k));
 
     bsf_clock_gate u_status_gate (
       .clk       (clk),
-      .enable    (drain_load | picked[k] | release_hold | restart_hold | settle_hold),
+      .enable    (loading | picked[k] | release_hold),
       .reset     (reset),
       .scan_en   (scan_en),
       .gated_clk (status_clock)
     );
 
     always_ff @(posedge status_clock) begin
-      if (drain_load)
+      if (loading)
         waiting <= 1'b0;
       else if (picked[k])
         waiting <= 1'b1;
       else if (release_hold)
         waiting <= 1'b0;
-
-      if (reset)
-        settling <= 1'b0;
-      else if (restart_hold)
-        settling <= 1'b1;
-      else if (settle_hold)
-        settling <= 1'b0;
     end
 
-    // A held cursor is released six counted cycles early, so that its entry
-    // reaches the queue head as the hold ends. The head check then keeps the
-    // entry back until the full spacing has passed.
+    // A held cursor is released seven counted cycles early, so that its
+    // entry reaches the queue head as the hold ends. The head check then
+    // keeps the entry back until the full spacing has passed.
     assign eligible[k]        = nonempty && !waiting && !picked[k];
     assign cursor_top[k]      = top;
     assign cursor_nonempty[k] = nonempty;
     assign cursor_waiting[k]  = waiting;
-    assign cursor_settling[k] = settling;
   end
 
   // ----------------------------------------------------------------------
   // Round-robin pick
   // ----------------------------------------------------------------------
 
+  // Binary tree over the cursors above the last pick followed by all the
+  // cursors, so that the lowest requester in that order wins
+  localparam int LEAVES    = 2 * CURSORS;
+  localparam int LEAF_BITS = $clog2(LEAVES);
+
   logic [QUEUE_BITS:0] occupancy;
-  logic                pick_room;
-  logic [CURSORS-1:0]  request;
+  logic                pick_enable;
   logic [CURSORS-1:0]  priority_mask;
-  logic [CURSORS-1:0]  masked_scan [CURSOR_BITS + 1];
-  logic [CURSORS-1:0]  full_scan   [CURSOR_BITS + 1];
-  logic [CURSORS-1:0]  masked_above;
-  logic [CURSORS-1:0]  full_above;
-  logic                masked_any;
-  logic                request_any;
+  logic [LEAVES-1:0]   leaf_grant;
+  logic                eligible_any;
   logic [CURSORS-1:0]  pick;
-  logic [CURSORS-1:0]  next_mask;
 
-  // Room for one more entry besides those in flight and queued
-  assign pick_room = occupancy + (QUEUE_BITS + 1)'(picked_valid) < (QUEUE_BITS + 1)'(QUEUE_DEPTH);
-  assign request   = eligible & {CURSORS{pick_room && pick_gate}};
+  for (genvar level = 0; level <= LEAF_BITS; level++) begin : g_tree
+    localparam int NODES    = ((LEAVES - 1) >> (LEAF_BITS - level)) + 1;
+    localparam int CHILDREN = level < LEAF_BITS ? ((LEAVES - 1) >> (LEAF_BITS - level - 1)) + 1 : 0;
 
-  // Prefix OR, Kogge-Stone
-  assign masked_scan[0] = request & priority_mask;
-  assign full_scan[0]   = request;
+    logic [NODES-1:0] any;
+    logic [NODES-1:0] grant;
 
-  for (genvar level = 0; level < CURSOR_BITS; level++) begin : g_scan
-    assign masked_scan[level + 1] = masked_scan[level] | (masked_scan[level] << (1 << level));
-    assign full_scan[level + 1]   = full_scan[level] | (full_scan[level] << (1 << level));
+    if (level == LEAF_BITS) begin : g_leaf
+      assign any = {eligible, eligible & priority_mask};
+    end else begin : g_node
+      for (genvar node = 0; node < NODES; node++) begin : g_any
+        if (2 * node + 1 < CHILDREN) begin : g_pair
+          assign any[node] = g_tree[level + 1].any[2 * node] | g_tree[level + 1].any[2 * node + 1];
+        end else begin : g_single
+          assign any[node] = g_tree[level + 1].any[2 * node];
+        end
+      end
+    end
+
+    if (level == 0) begin : g_root
+      assign grant = 1'b1;
+    end else begin : g_branch
+      for (genvar node = 0; node < NODES; node++) begin : g_grant
+        if (node % 2 == 0) begin : g_low
+          assign grant[node] = g_tree[level - 1].grant[node / 2] & any[node];
+        end else begin : g_high
+          assign grant[node] = g_tree[level - 1].grant[node / 2] & ~any[node - 1];
+        end
+      end
+    end
   end
 
-  assign masked_above = masked_scan[CURSOR_BITS] << 1;
-  assign full_above   = full_scan[CURSOR_BITS] << 1;
-  assign masked_any   = masked_scan[CURSOR_BITS][CURSORS - 1];
-  assign request_any  = full_scan[CURSOR_BITS][CURSORS - 1];
-  assign pick         = masked_any ? masked_scan[0] & ~masked_above : request & ~full_above;
-  assign next_mask    = masked_any ? masked_above : full_above;
+  assign leaf_grant   = g_tree[LEAF_BITS].grant & g_tree[LEAF_BITS].any;
+  assign eligible_any = g_tree[0].any[0];
+  assign pick         = leaf_grant[CURSORS-1:0] | leaf_grant[LEAVES-1:CURSORS];
+
+  // Room for one more entry besides those in flight and queued
+  assign pick_enable = pick_gate && occupancy + (QUEUE_BITS + 1)'(picked_valid) < (QUEUE_BITS + 1)'(QUEUE_DEPTH);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      picked        <= '0;
-      picked_valid  <= 1'b0;
-      priority_mask <= '0;
+      picked       <= '0;
+      picked_valid <= 1'b0;
     end else begin
-      picked       <= pick;
-      picked_valid <= request_any;
-      if (request_any)
-        priority_mask <= next_mask;
+      picked       <= pick & {CURSORS{pick_enable}};
+      picked_valid <= eligible_any && pick_enable;
     end
+  end
+
+  // The mask follows the pick a cycle late, which keeps it off the pick
+  // path. The cursor just picked is held off by its own flag.
+  logic [CURSOR_BITS-1:0] selected_cursor;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      priority_mask <= '0;
+    else if (picked_valid)
+      for (int k = 0; k < CURSORS; k++)
+        priority_mask[k] <= selected_cursor < CURSOR_BITS'(k);
   end
 
   // ----------------------------------------------------------------------
@@ -345,7 +374,6 @@ module bsf_streamer #(
   // ----------------------------------------------------------------------
 
   logic [11:0]            selected_top;
-  logic [CURSOR_BITS-1:0] selected_cursor;
   logic [11:0]            read_offset;
 
   always_comb begin
@@ -383,9 +411,8 @@ module bsf_streamer #(
   logic [QUEUE_BITS:0] queue_head;
   logic [QUEUE_BITS:0] queue_tail;
   entry_t              queue_slot [QUEUE_DEPTH];
-  entry_t              head;
+  entry_t              oldest;
   logic                queue_empty;
-  logic                head_load;
 
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
     logic   slot_clock;
@@ -406,8 +433,39 @@ module bsf_streamer #(
   end
 
   assign queue_empty = queue_head == queue_tail;
-  assign head        = queue_slot[queue_head[QUEUE_BITS-1:0]];
-  assign head_load   = !queue_empty && !cursor_settling[head.cursor] && counted;
+  assign oldest      = queue_slot[queue_head[QUEUE_BITS-1:0]];
+
+  // Head register
+  logic                   head_valid;
+  entry_t                 head;
+  logic                   head_held;
+  logic                   head_load;
+  logic                   head_take;
+
+  // Kept as a net so that synthesis cannot fold the late m_axis_tready into
+  // the timeline compare, whose inputs all come from registers
+  (* keep *) logic head_ready;
+
+  // The head waits while its cursor is still on the hold timeline
+  always_comb begin
+    head_held = 1'b0;
+    for (int i = 0; i < HOLD_LIMIT; i++)
+      head_held = head_held | (line_valid[i] && line_cursor[i] == head.cursor);
+  end
+
+  assign head_ready = head_valid && !head_held;
+  assign head_load  = head_ready && counted;
+  assign head_take  = head_load || !head_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      head_valid <= 1'b0;
+    else if (head_take)
+      head_valid <= !queue_empty;
+
+    if (head_take)
+      head <= oldest;
+  end
 
   // Occupancy counts entries from the address stage to the output register
   always_ff @(posedge clk) begin
@@ -416,7 +474,7 @@ module bsf_streamer #(
       queue_tail <= '0;
       occupancy  <= '0;
     end else begin
-      if (head_load)
+      if (head_take && !queue_empty)
         queue_head <= queue_head + 1'b1;
       if (data_valid)
         queue_tail <= queue_tail + 1'b1;
@@ -428,15 +486,15 @@ module bsf_streamer #(
   // Output register
   // ----------------------------------------------------------------------
 
+  // The word is reloaded in every counted cycle, so that only the handshake
+  // selects it. It is held whenever m_axis_tvalid is high and not accepted.
   always_ff @(posedge clk) begin
     if (port_reset || reset)
       m_axis_tvalid <= 1'b0;
-    else if (head_load)
-      m_axis_tvalid <= 1'b1;
-    else if (m_axis_tready)
-      m_axis_tvalid <= 1'b0;
+    else if (counted)
+      m_axis_tvalid <= head_ready;
 
-    if (head_load) begin
+    if (counted) begin
       m_axis_tdata  <= {window, head.sign, head.bucket, base + 23'(head.position)};
       m_axis_tlast  <= head.first;
       output_cursor <= head.cursor;
@@ -449,7 +507,7 @@ module bsf_streamer #(
 
   logic drain_done;
 
-  assign drain_done = cursor_nonempty == '0 && occupancy == '0 && counted;
+  assign drain_done = !loading && cursor_nonempty == '0 && occupancy == '0 && counted;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -467,7 +525,7 @@ module bsf_streamer #(
   // Port spacing, over the last SPACING - 1 counted cycles
   localparam int HISTORY = SPACING - 1;
 
-  logic              pass_tag;
+  logic               pass_tag;
   logic [HISTORY-1:0] history_valid;
   logic [HISTORY-1:0] history_tag;
   logic [10:0]        history_bucket [HISTORY];
@@ -501,6 +559,8 @@ module bsf_streamer #(
         if (picked[k])
           assert (cursor_nonempty[k] && !cursor_waiting[k]);
       end
+      if (drain_busy && pick_gate && line_shifted && line_valid[PICK_LIMIT-1])
+        assert (cursor_waiting[line_cursor[PICK_LIMIT-1]] || !cursor_nonempty[line_cursor[PICK_LIMIT-1]]);
       if (transfer) begin
         for (int i = 0; i < HISTORY; i++) begin
           if (history_valid[i])
