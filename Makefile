@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------
+# Makefile: Lunette-BSF build, checks and sign-off
+# ----------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DEFAULT_GOAL := ci
+
+SIGNOFF_CFG  := signoff/bsf.toml
+SIGNOFF_OUT  := build/signoff
+SIGNOFF_JOBS ?= 8
+
+include Makefile.flow
+-include Makefile.route
+-include Makefile.checks
+
+.PHONY: ci bench mutants early signoff signoff_run
+
+# ---- function --------------------------------------------------------
+
+bench:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CFG) --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
+
+# ---- constraints on the placed design --------------------------------
+
+early: $(B)/3_3_place.odb
+	signoff run $(SIGNOFF_CFG) --early $(B)/3_3_place.odb --out $(SIGNOFF_OUT)/early
+
+# ---- continuous integration ------------------------------------------
+
+# Function checks, the flow through placement with its own stops, the
+# floorplan and scan rules with their failing case, and the early sign-off
+ci: bench mutants flow floorplan_check_bad flow_checks_bad early
+	@echo "CI PASS"
+
+# ---- full sign-off ---------------------------------------------------
+
+signoff_run:
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bsf
+
+signoff: final signoff_run checks
