@@ -34,7 +34,7 @@ early: $(B)/3_3_place.odb
 # Function checks, the flow through placement with its own stops, the
 # floorplan and scan rules with their failing case, and the early sign-off
 ci: bench mutants flow floorplan_check_bad flow_checks_bad early
-	@echo "CI PASS"
+	@echo "ci: 6 passed, 0 failed"
 
 # ---- full sign-off ---------------------------------------------------
 

@@ -1,0 +1,18 @@
+.. ----------------------------------------------------------------------
+.. README.rst: Lunette-BSF runs table
+.. ----------------------------------------------------------------------
+
+=====================
+Lunette-BSF runs
+=====================
+
+Each row below is one run of the flow that decided something, with the commit it ran on. Setup and hold are at SS with the aged derate unless the row says otherwise. Placement rows use ideal clocks and estimated wires. A dash means the stage was not reached.
+
+======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
+Run     Commit   Stage reached   WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Cells      Note
+======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
+P1      352d582  placement       -299.6    -8,237      +22.5     \-        \-     58,552     Parity wire to lane 1 and
+                                                                                             the prefix adder
+======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
+
+The records of the runs follow in this folder, one file each.
