@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module bsf #(
-  parameter int CURSORS = 64
+  parameter int CURSORS = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,
