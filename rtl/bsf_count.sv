@@ -38,10 +38,10 @@ module bsf_count (
   output logic             result_sign
 );
 
-  // A queue takes 8 digits plus the 5 that can still arrive once the stall
-  // is raised: the tready register, the input register, both recoder
-  // stages and the wire stage.
-  localparam int QUEUE_DEPTH = 13;
+  // A queue takes 8 digits plus the 6 that can still arrive once the stall
+  // is raised: the ingress stall register, the tready register, the input
+  // register, both recoder stages and the lane input register.
+  localparam int QUEUE_DEPTH = 14;
   localparam int STALL_LEVEL = 8;
 
   // prompt and stamp serve only the latency assertion
@@ -94,7 +94,7 @@ module bsf_count (
   // Per-bank engine
   // ----------------------------------------------------------------------
 
-  logic [1:0] full_flag;
+  logic [1:0] fill_high;
   logic [1:0] bank_idle;
   logic [1:0] modify_valid;
 
@@ -138,14 +138,11 @@ module bsf_count (
       if (push)
         queue[tail] <= incoming;
 
-    logic       full;
-
     always_ff @(posedge clk)
       if (reset) begin
         head  <= '0;
         tail  <= '0;
         count <= '0;
-        full  <= 1'b0;
       end
       else begin
         if (pop)
@@ -153,10 +150,9 @@ module bsf_count (
         if (push)
           tail <= (tail == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : tail + 4'd1;
         count <= next_count;
-        full  <= next_count >= 4'(STALL_LEVEL);
       end
 
-    assign full_flag[bank] = full;
+    assign fill_high[bank] = next_count >= 4'(STALL_LEVEL);
 
     // ---- port register -------------------------------------------------
 
@@ -250,39 +246,55 @@ module bsf_count (
       .gated_clk (word_clock)
     );
 
+    // A field of the other pass parity is cleared as the word is loaded,
+    // so that it reads as a zero count without the first-write flag. It
+    // is written back as zero, which any later pass also reads as zero.
+    logic [63:0] fetched_word;
     logic [63:0] word;
+    logic [3:0]  fetched_current;
+    logic [3:0]  word_current;
+
+    assign fetched_word = forward ? port_data : bank_read_data[bank];
+
+    for (genvar field_index = 0; field_index < 4; field_index++) begin : g_current
+      assign fetched_current[field_index] = fetched_word[16*field_index+15] == parity;
+    end
 
     always_ff @(posedge word_clock)
-      word <= forward ? port_data : bank_read_data[bank];
+      for (int field_index = 0; field_index < 4; field_index++) begin
+        word[16*field_index +: 16] <= fetched_word[16*field_index +: 16] & {16{fetched_current[field_index]}};
+        word_current[field_index]  <= fetched_current[field_index];
+      end
 
     assign bank_word[bank] = word;
 
-    // A field of the other pass parity reads as zero
     logic [15:0] field;
     logic        current;
     logic [11:0] old_count;
 
     assign field     = word[16*modify_entry.field +: 16];
-    assign current   = field[15] == parity;
-    assign old_count = current ? field[11:0] : 12'd0;
+    assign current   = word_current[modify_entry.field];
+    assign old_count = field[11:0];
 
     assign modify_count[bank] = old_count;
-    assign modify_first[bank] = ~(current & field[14]);
+    assign modify_first[bank] = ~field[14];
 
     // Bits 13:12 of a field are always zero
     logic unused_field_bits;
 
     assign unused_field_bits = ^field[13:12];
 
-    // Each field has its own select, because Yosys reads a variable
-    // part-select on the left of an assignment in always_comb as a zero
-    // field
-    logic [15:0] new_field;
-
-    assign new_field = {parity, scatter, 2'b00, old_count + 12'd1};
-
+    // Every field has its own increment and select, so the field number
+    // only steers the last mux. Yosys reads a variable part-select on the
+    // left of an assignment in always_comb as a zero field.
     for (genvar field_index = 0; field_index < 4; field_index++) begin : g_field
-      assign modified_word[16*field_index +: 16] = (modify_entry.field == 2'(field_index)) ? new_field : word[16*field_index +: 16];
+      logic [15:0] old_field;
+      logic [15:0] new_field;
+
+      assign old_field = word[16*field_index +: 16];
+      assign new_field = {parity, scatter, 2'b00, old_field[11:0] + 12'd1};
+
+      assign modified_word[16*field_index +: 16] = (modify_entry.field == 2'(field_index)) ? new_field : old_field;
     end
 
     assign bank_idle[bank] = (count == 4'd0) & ~port_valid & ~fetch_valid & ~modify;
@@ -290,8 +302,9 @@ module bsf_count (
     // ---- invariants ----------------------------------------------------
 
     // A digit that found its queue empty has its write in the port register
-    // at most five cycles after it reached the lane, which with the three
-    // stages ahead of the lane puts it at t + 8 for a scalar accepted at t.
+    // at most five cycles after the lane input register took it, which with
+    // the three stages ahead of that register puts it at t + 8 for a scalar
+    // accepted at t.
     logic [3:0] latency;
 
     assign latency = cycle - modify_entry.stamp;
@@ -311,8 +324,13 @@ module bsf_count (
   // Status and scatter results
   // ----------------------------------------------------------------------
 
-  assign almost_full = |full_flag;
-  assign idle        = &bank_idle;
+  assign idle = &bank_idle;
+
+  always_ff @(posedge clk)
+    if (reset)
+      almost_full <= 1'b0;
+    else
+      almost_full <= |fill_high;
 
   // The two banks modify on alternate cycles, so at most one result is live
   logic result_bank;

@@ -36,6 +36,35 @@ module bsf_ingress (
 );
 
   // ----------------------------------------------------------------------
+  // Lane status registers
+  // ----------------------------------------------------------------------
+
+  // The lanes' status comes from their own registers at the far ends of the
+  // die and is registered again here before any logic. The stall register
+  // adds a cycle to the stall loop, which the bank queues' depth covers.
+  logic stall;
+  logic banks_clear;
+  logic lanes_at_ready;
+  logic lanes_at_idle;
+  logic drains_done;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      stall          <= 1'b0;
+      banks_clear    <= 1'b0;
+      lanes_at_ready <= 1'b0;
+      lanes_at_idle  <= 1'b0;
+      drains_done    <= 1'b0;
+    end
+    else begin
+      stall          <= bank_full;
+      banks_clear    <= clear_done;
+      lanes_at_ready <= lanes_ready;
+      lanes_at_idle  <= lanes_idle;
+      drains_done    <= drains_idle;
+    end
+
+  // ----------------------------------------------------------------------
   // Pass sequencer
   // ----------------------------------------------------------------------
 
@@ -61,13 +90,13 @@ module bsf_ingress (
   assign accept       = s_axis_tvalid & s_axis_tready;
   assign final_beat   = position == length_m1;
   assign final_reread = reread_position == length_m1;
-  assign reread_issue = (state == STATE_SCATTER) & ~bank_full;
+  assign reread_issue = (state == STATE_SCATTER) & ~stall;
 
   always_comb begin
     next_state = state;
     case (state)
       STATE_CLEAR:
-        if (clear_done)
+        if (banks_clear)
           next_state = STATE_CONFIG;
       STATE_CONFIG:
         if (accept & s_axis_tuser)
@@ -76,13 +105,13 @@ module bsf_ingress (
         if (accept & final_beat)
           next_state = STATE_PREFIX;
       STATE_PREFIX:
-        if (lanes_ready & drains_idle)
+        if (lanes_at_ready & drains_done)
           next_state = STATE_SCATTER;
       STATE_SCATTER:
         if (reread_issue & final_reread)
           next_state = STATE_FINISH;
       STATE_FINISH:
-        if (lanes_idle)
+        if (lanes_at_idle)
           next_state = STATE_CONFIG;
       default:
         next_state = STATE_CLEAR;
@@ -101,7 +130,7 @@ module bsf_ingress (
     if (port_reset | reset)
       s_axis_tready <= 1'b0;
     else
-      s_axis_tready <= (next_state == STATE_CONFIG) | ((next_state == STATE_DATA) & ~bank_full);
+      s_axis_tready <= (next_state == STATE_CONFIG) | ((next_state == STATE_DATA) & ~stall);
 
   // ----------------------------------------------------------------------
   // Configuration

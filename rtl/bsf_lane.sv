@@ -34,6 +34,42 @@ module bsf_lane #(
 );
 
   // ----------------------------------------------------------------------
+  // Lane input registers
+  // ----------------------------------------------------------------------
+
+  // Every signal from the ingress and recoder is registered here, so that
+  // the wire across the die is a whole cycle and the lane's logic sees only
+  // its own copy. This register is also the digit stream's wire stage.
+  logic        lane_pass_start;
+  logic        lane_parity;
+  logic [4:0]  lane_window;
+  logic [22:0] lane_base;
+  logic        lane_digit_valid;
+  logic        lane_digit_last;
+  logic [10:0] lane_digit_position;
+  logic [12:0] lane_digit;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      lane_pass_start  <= 1'b0;
+      lane_parity      <= 1'b0;
+      lane_digit_valid <= 1'b0;
+    end
+    else begin
+      lane_pass_start  <= pass_start;
+      lane_parity      <= parity;
+      lane_digit_valid <= digit_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    lane_window         <= window;
+    lane_base           <= base;
+    lane_digit_last     <= digit_last;
+    lane_digit_position <= digit_position;
+    lane_digit          <= digit;
+  end
+
+  // ----------------------------------------------------------------------
   // Lane phases
   // ----------------------------------------------------------------------
 
@@ -47,6 +83,7 @@ module bsf_lane #(
   } phase_t;
 
   phase_t phase;
+  phase_t next_phase;
   logic   count_idle;
   logic   prefix_done;
   logic   scatter_busy;
@@ -55,53 +92,67 @@ module bsf_lane #(
   logic   scatter;
   logic   entry;
 
+  always_comb begin
+    next_phase = phase;
+    case (phase)
+      PHASE_IDLE:
+        if (lane_pass_start)
+          next_phase = PHASE_COUNT;
+      PHASE_COUNT:
+        if (lane_digit_valid & lane_digit_last)
+          next_phase = PHASE_COUNT_FLUSH;
+      PHASE_COUNT_FLUSH:
+        if (count_idle)
+          next_phase = PHASE_PREFIX;
+      PHASE_PREFIX:
+        if (prefix_done & ~prefix_start)
+          next_phase = PHASE_READY;
+      PHASE_READY:
+        if (lane_digit_valid & lane_digit_last)
+          next_phase = PHASE_SCATTER_FLUSH;
+      PHASE_SCATTER_FLUSH:
+        if (count_idle & ~scatter_busy)
+          next_phase = PHASE_IDLE;
+      default:
+        next_phase = PHASE_IDLE;
+    endcase
+  end
+
+  // The status toward the ingress leaves from registers that follow the
+  // phase, so it takes no cycle at this end
   always_ff @(posedge clk)
     if (reset) begin
       phase        <= PHASE_IDLE;
       prefix_start <= 1'b0;
       drain_load   <= 1'b0;
+      lane_ready   <= 1'b0;
+      lane_idle    <= 1'b1;
     end
     else begin
-      prefix_start <= 1'b0;
-      drain_load   <= 1'b0;
-      case (phase)
-        PHASE_IDLE:
-          if (pass_start)
-            phase <= PHASE_COUNT;
-        PHASE_COUNT:
-          if (digit_valid & digit_last)
-            phase <= PHASE_COUNT_FLUSH;
-        PHASE_COUNT_FLUSH:
-          if (count_idle) begin
-            phase        <= PHASE_PREFIX;
-            prefix_start <= 1'b1;
-          end
-        PHASE_PREFIX:
-          if (prefix_done & ~prefix_start)
-            phase <= PHASE_READY;
-        PHASE_READY:
-          if (digit_valid & digit_last)
-            phase <= PHASE_SCATTER_FLUSH;
-        PHASE_SCATTER_FLUSH:
-          if (count_idle & ~scatter_busy) begin
-            phase      <= PHASE_IDLE;
-            drain_load <= 1'b1;
-          end
-        default:
-          phase <= PHASE_IDLE;
-      endcase
+      phase        <= next_phase;
+      prefix_start <= (phase == PHASE_COUNT_FLUSH) & (next_phase == PHASE_PREFIX);
+      drain_load   <= (phase == PHASE_SCATTER_FLUSH) & (next_phase == PHASE_IDLE);
+      lane_ready   <= next_phase == PHASE_READY;
+      lane_idle    <= next_phase == PHASE_IDLE;
     end
 
-  assign scatter    = (phase == PHASE_READY) | (phase == PHASE_SCATTER_FLUSH);
-  assign entry      = (phase == PHASE_COUNT) & digit_valid & digit[12];
-  assign lane_ready = phase == PHASE_READY;
-  assign lane_idle  = phase == PHASE_IDLE;
+  assign scatter = (phase == PHASE_READY) | (phase == PHASE_SCATTER_FLUSH);
+
+  // The entry strobe is registered beside the entry counters, so that the
+  // digit stream's fanout does not lead into their carry chains. The count
+  // settles two cycles after the last digit, and the prefix starts later,
+  // once the bank pipelines have emptied.
+  always_ff @(posedge clk)
+    if (reset)
+      entry <= 1'b0;
+    else
+      entry <= (phase == PHASE_COUNT) & lane_digit_valid & lane_digit[12];
 
   // The checks start once the reset has acted
   always_ff @(posedge clk)
     if (!(reset | port_reset)) begin
-      assert (!(pass_start & (phase != PHASE_IDLE)));
-      assert (!(digit_valid & ((phase == PHASE_IDLE) | (phase == PHASE_COUNT_FLUSH) | (phase == PHASE_PREFIX))));
+      assert (!(lane_pass_start & (phase != PHASE_IDLE)));
+      assert (!(lane_digit_valid & ((phase == PHASE_IDLE) | (phase == PHASE_COUNT_FLUSH) | (phase == PHASE_PREFIX))));
     end
 
   // ----------------------------------------------------------------------
@@ -130,11 +181,11 @@ module bsf_lane #(
     .reset           (reset),
     .port_reset      (port_reset),
     .scan_en         (scan_en),
-    .parity          (parity),
+    .parity          (lane_parity),
     .scatter         (scatter),
-    .digit_valid     (digit_valid),
-    .digit           (digit),
-    .digit_position  (digit_position),
+    .digit_valid     (lane_digit_valid),
+    .digit           (lane_digit),
+    .digit_position  (lane_digit_position),
     .prefix_read     (prefix_read),
     .prefix_write    (prefix_write),
     .prefix_address  (prefix_address),
@@ -193,8 +244,8 @@ module bsf_lane #(
     .clk          (clk),
     .reset        (reset),
     .port_reset   (port_reset),
-    .parity       (parity),
-    .pass_start   (pass_start),
+    .parity       (lane_parity),
+    .pass_start   (lane_pass_start),
     .entry        (entry),
     .start        (prefix_start),
     .bank_word    (bank_word),
@@ -266,8 +317,8 @@ module bsf_lane #(
     .region_index  (region_index),
     .region_start  (region_start),
     .drain_load    (drain_load),
-    .pass_window   (window),
-    .pass_base     (base),
+    .pass_window   (lane_window),
+    .pass_base     (lane_base),
     .pass_entries  (pass_entries),
     .pass_regions  (pass_regions),
     .drain_busy    (drain_busy),

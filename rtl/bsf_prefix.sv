@@ -109,71 +109,82 @@ module bsf_prefix #(
   end
 
   // ----------------------------------------------------------------------
-  // Stage 3: partial sums of the eight counts
+  // Stage 3: partial sums within each half word
   // ----------------------------------------------------------------------
 
-  // Buckets 8w+j: even j in the even bank, odd j in the odd bank
+  // Buckets 8w+j: even j in the even bank, odd j in the odd bank. The count
+  // path clears fields of the other parity as it loads the word.
   logic [7:0][11:0] counts;
-  logic [8:1][11:0] partial;
-
-  logic [7:0] flags;
+  logic [7:0]       flags;
 
   for (genvar bucket = 0; bucket < 8; bucket++) begin : g_count
     logic [15:0] field;
 
     assign field          = bank_word[bucket % 2][16*(bucket / 2) +: 16];
-    assign counts[bucket] = (field[15] == parity) ? field[11:0] : 12'd0;
-    assign flags[bucket]  = ^field[14:12];
+    assign counts[bucket] = field[11:0];
+    assign flags[bucket]  = ^field[15:12];
   end
 
-  // The first-write flags are not needed here
+  // The parity and first-write flags are not needed here
   logic unused_flags;
 
   assign unused_flags = ^flags;
 
-  // Three adder levels, as a Sklansky tree
-  logic [11:0] pair01;
-  logic [11:0] pair23;
-  logic [11:0] pair45;
-  logic [11:0] pair67;
-  logic [11:0] quad0123;
+  // Two adder levels here and one in stage 4, so that no stage carries
+  // more than two chained adders
+  logic [4:1][11:0] low;
+  logic [4:1][11:0] high;
+  logic [11:0]      pair01;
+  logic [11:0]      pair45;
 
-  assign pair01   = counts[0] + counts[1];
-  assign pair23   = counts[2] + counts[3];
-  assign pair45   = counts[4] + counts[5];
-  assign pair67   = counts[6] + counts[7];
-  assign quad0123 = pair01 + pair23;
+  assign pair01 = counts[0] + counts[1];
+  assign pair45 = counts[4] + counts[5];
 
   always_ff @(posedge clk)
     if (step_valid[3]) begin
-      partial[1] <= counts[0];
-      partial[2] <= pair01;
-      partial[3] <= pair01 + counts[2];
-      partial[4] <= quad0123;
-      partial[5] <= quad0123 + counts[4];
-      partial[6] <= quad0123 + pair45;
-      partial[7] <= quad0123 + (pair45 + counts[6]);
-      partial[8] <= quad0123 + (pair45 + pair67);
+      low[1]  <= counts[0];
+      low[2]  <= pair01;
+      low[3]  <= pair01 + counts[2];
+      low[4]  <= pair01 + (counts[2] + counts[3]);
+      high[1] <= counts[4];
+      high[2] <= pair45;
+      high[3] <= pair45 + counts[6];
+      high[4] <= pair45 + (counts[6] + counts[7]);
     end
 
   // ----------------------------------------------------------------------
   // Stage 4: start offsets
   // ----------------------------------------------------------------------
 
+  // The upper half adds the running sum and the lower half's total in
+  // carry-save form ahead of its one carry-propagate adder
   logic [11:0]      running;
+  logic [11:0]      next_running;
   logic [7:0][11:0] offset;
+  logic [4:1][11:0] base_sum;
+  logic [4:1][11:0] base_carry;
+
+  for (genvar bucket = 1; bucket <= 4; bucket++) begin : g_carry_save
+    assign base_sum[bucket]   = running ^ low[4] ^ high[bucket];
+    assign base_carry[bucket] = {(running[10:0] & low[4][10:0]) | (running[10:0] & high[bucket][10:0]) | (low[4][10:0] & high[bucket][10:0]), 1'b0};
+  end
+
+  assign next_running = base_sum[4] + base_carry[4];
 
   always_ff @(posedge clk)
     if (start)
       running <= '0;
     else if (step_valid[4])
-      running <= running + partial[8];
+      running <= next_running;
 
   always_ff @(posedge clk)
     if (step_valid[4]) begin
       offset[0] <= running;
-      for (int bucket = 1; bucket < 8; bucket++)
-        offset[bucket] <= running + partial[bucket];
+      for (int bucket = 1; bucket <= 3; bucket++)
+        offset[bucket] <= running + low[bucket];
+      offset[4] <= running + low[4];
+      for (int bucket = 5; bucket <= 7; bucket++)
+        offset[bucket] <= base_sum[bucket-4] + base_carry[bucket-4];
     end
 
   // ----------------------------------------------------------------------

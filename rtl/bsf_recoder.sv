@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// bsf_recoder.sv: signed window recoding and lane wire stage
+// bsf_recoder.sv: signed window recoding and lane digit select
 // ----------------------------------------------------------------------
 
 module bsf_recoder (
@@ -33,17 +33,31 @@ module bsf_recoder (
   localparam int WINDOWS = 22;
 
   // ----------------------------------------------------------------------
+  // Window selects
+  // ----------------------------------------------------------------------
+
+  // One-hot copies of the lane windows, taken a cycle after the
+  // configuration beat and before its first scalar. A window of 22 or more
+  // selects nothing, so its raw value and carry read as zero.
+  logic [WINDOWS-1:0] select0;
+  logic [WINDOWS-1:0] select1;
+
+  always_ff @(posedge clk)
+    for (int window = 0; window < WINDOWS; window++) begin
+      select0[window] <= window0 == 5'(window);
+      select1[window] <= window1 == 5'(window);
+    end
+
+  // ----------------------------------------------------------------------
   // Stage 1: window carries and raw values
   // ----------------------------------------------------------------------
 
-  // Windows 22 to 31 read as zero with no carry
-  logic [31:0][11:0] raw;
-  logic [21:0]       carry_generate;
-  logic [21:0]       carry_propagate;
-  logic [21:0]       carry_out;
+  logic [WINDOWS-1:0][11:0] raw;
+  logic [21:0]              carry_generate;
+  logic [21:0]              carry_propagate;
+  logic [21:0]              carry_out;
 
   always_comb begin
-    raw = '0;
     for (int window = 0; window < WINDOWS - 1; window++)
       raw[window] = scalar[12*window +: 12];
     raw[WINDOWS-1] = {9'd0, scalar[254:252]};
@@ -84,12 +98,23 @@ module bsf_recoder (
   // The raw values are selected here, beside the carry prefix, so that
   // stage 2 selects only a carry.
   logic        stage1_clock;
+  logic [11:0] raw0;
+  logic [11:0] raw1;
   logic [11:0] stage1_raw0;
   logic [11:0] stage1_raw1;
   logic [21:1] stage1_carry;
   logic        stage1_valid;
   logic        stage1_last;
   logic [10:0] stage1_position;
+
+  always_comb begin
+    raw0 = '0;
+    raw1 = '0;
+    for (int window = 0; window < WINDOWS; window++) begin
+      raw0 = raw0 | (raw[window] & {12{select0[window]}});
+      raw1 = raw1 | (raw[window] & {12{select1[window]}});
+    end
+  end
 
   bsf_clock_gate u_stage1_gate (
     .clk       (clk),
@@ -100,8 +125,8 @@ module bsf_recoder (
   );
 
   always_ff @(posedge stage1_clock) begin
-    stage1_raw0     <= raw[window0];
-    stage1_raw1     <= raw[window1];
+    stage1_raw0     <= raw0;
+    stage1_raw1     <= raw1;
     stage1_carry    <= carry_out[20:0];
     stage1_last     <= scalar_last;
     stage1_position <= scalar_position;
@@ -118,9 +143,13 @@ module bsf_recoder (
   // ----------------------------------------------------------------------
 
   // Both digits of a window are formed while its carry is selected
-  logic [31:0] window_carry;
+  logic [WINDOWS-1:0] window_carry;
+  logic               carry0;
+  logic               carry1;
 
-  assign window_carry = {10'd0, stage1_carry, 1'b0};
+  assign window_carry = {stage1_carry, 1'b0};
+  assign carry0       = |(window_carry & select0);
+  assign carry1       = |(window_carry & select1);
 
   // Digit {nonzero, sign, bucket} of window value r with carry-in c. The
   // bucket |r + c - 4096| - 1 or r + c - 1 is taken from r - 1, r, ~r or
@@ -148,8 +177,8 @@ module bsf_recoder (
 
   always_ff @(posedge clk)
     if (stage1_valid) begin
-      stage2_digit0   <= window_carry[window0] ? recode(stage1_raw0, 1'b1) : recode(stage1_raw0, 1'b0);
-      stage2_digit1   <= window_carry[window1] ? recode(stage1_raw1, 1'b1) : recode(stage1_raw1, 1'b0);
+      stage2_digit0   <= carry0 ? recode(stage1_raw0, 1'b1) : recode(stage1_raw0, 1'b0);
+      stage2_digit1   <= carry1 ? recode(stage1_raw1, 1'b1) : recode(stage1_raw1, 1'b0);
       stage2_last     <= stage1_last;
       stored_position <= stage1_position;
     end
@@ -164,29 +193,16 @@ module bsf_recoder (
   assign stored_digits = {stage2_digit1, stage2_digit0};
 
   // ----------------------------------------------------------------------
-  // Stage 3: wire stage toward the lanes
+  // Digits toward the lanes
   // ----------------------------------------------------------------------
 
   // Count digits come from stage 2 and scatter digits from the digit
-  // buffer, never both in one cycle
-  always_ff @(posedge clk)
-    if (stage2_valid) begin
-      digit0         <= stage2_digit0;
-      digit1         <= stage2_digit1;
-      digit_last     <= stage2_last;
-      digit_position <= stored_position;
-    end
-    else if (fetched_valid) begin
-      digit0         <= fetched_digits[12:0];
-      digit1         <= fetched_digits[25:13];
-      digit_last     <= fetched_last;
-      digit_position <= fetched_position;
-    end
-
-  always_ff @(posedge clk)
-    if (reset)
-      digit_valid <= 1'b0;
-    else
-      digit_valid <= stage2_valid | fetched_valid;
+  // buffer, never both in one cycle. The select sits at the source and
+  // the lanes register the result.
+  assign digit_valid    = stage2_valid | fetched_valid;
+  assign digit0         = stage2_valid ? stage2_digit0 : fetched_digits[12:0];
+  assign digit1         = stage2_valid ? stage2_digit1 : fetched_digits[25:13];
+  assign digit_last     = stage2_valid ? stage2_last : fetched_last;
+  assign digit_position = stage2_valid ? stored_position : fetched_position;
 
 endmodule

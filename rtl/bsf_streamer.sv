@@ -467,7 +467,15 @@ module bsf_streamer #(
       head <= oldest;
   end
 
-  // Occupancy counts entries from the address stage to the output register
+  // Occupancy counts entries from the address stage to the output register.
+  // Both next values are kept as nets, so that the late m_axis_tready only
+  // steers the final select.
+  (* keep *) logic [QUEUE_BITS:0] occupancy_held;
+  (* keep *) logic [QUEUE_BITS:0] occupancy_taken;
+
+  assign occupancy_held  = occupancy + (QUEUE_BITS + 1)'(picked_valid);
+  assign occupancy_taken = occupancy_held - 1'b1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_head <= '0;
@@ -478,7 +486,7 @@ module bsf_streamer #(
         queue_head <= queue_head + 1'b1;
       if (data_valid)
         queue_tail <= queue_tail + 1'b1;
-      occupancy <= occupancy + (QUEUE_BITS + 1)'(picked_valid) - (QUEUE_BITS + 1)'(head_load);
+      occupancy <= head_load ? occupancy_taken : occupancy_held;
     end
   end
 
@@ -505,9 +513,12 @@ module bsf_streamer #(
   // Drain status
   // ----------------------------------------------------------------------
 
-  logic drain_done;
+  // The empty test is kept as a net for the same reason
+  (* keep *) logic drain_empty;
+  logic            drain_done;
 
-  assign drain_done = !loading && cursor_nonempty == '0 && occupancy == '0 && counted;
+  assign drain_empty = !loading && cursor_nonempty == '0 && occupancy == '0;
+  assign drain_done  = drain_empty && counted;
 
   always_ff @(posedge clk) begin
     if (reset)
