@@ -85,7 +85,20 @@ Count and scatter are read-modify-write pipelines on single-port banks, so each 
 3.3 Bank queue depth
 --------------------
 
-Each bank has a queue, and the scalar stream stalls when any queue is almost full. The stall decision reaches ``s_axis_tready`` through its register, and digits already accepted are still on their way through the input register, the two recoder stages and the wire stage. A queue therefore holds 8 entries plus every digit that can arrive after the decision, and the stall is raised at 8. The exact depth follows the RTL's pipeline and is stated in section 3.7. An empty queue passes its digit straight to the bank's address register, so that without contention a scalar accepted in cycle t has its count written back by cycle t + 8.
+Each bank has a queue, and the scalar stream stalls when any queue is almost full. The queue's almost-full flag is a register, and the ingress registers it again before it clears ``s_axis_tready``. Each register between the flag and the queue can hold one more digit, as listed below.
+
+===================================  ===========================
+Register                             Digits still on their way
+===================================  ===========================
+Ingress stall register               1
+``s_axis_tready`` register           1
+Input register                       1
+Recoder stage 1                      1
+Recoder stage 2                      1
+Lane input register                  1
+===================================  ===========================
+
+Six digits can therefore reach a queue after it has been found at 8 entries, so each queue holds 8 + 6 = 14 entries and the stall is raised at 8. The RTL asserts that no queue overflows. An empty queue passes its digit straight to the bank's address register. The bank reads at t + 4 in its own slot or t + 5 otherwise, and the write-back reaches the bank port in cycle t + 7 or t + 8, so without contention a scalar accepted on edge t has its count written back by cycle t + 8. The RTL asserts this for every digit that met an empty queue.
 
 3.4 Cursor regions
 ------------------
@@ -120,10 +133,21 @@ Mean over one 11-pass batch                      about 6,100, against 6,200
 
 Window 21 holds only scalar bits [254:252] plus a carry, so its digits are 0 to 8 and its entries fall in 8 buckets of about 256 each. At one transfer per bucket every 48 cycles, its drain cannot take less than 48 times its largest bucket, about 13,500 cycles, whatever the streamer does, and the next scatter into that lane waits for it. The per-pass bound of 6,200 cycles therefore cannot hold for the pass that follows the window 20/21 pass. This is a conflict between the throughput requirement and the 48-stage spacing rule, and it is recorded here rather than resolved. The figure ``pass_cycles`` is the mean of 11 consecutive configuration-to-configuration intervals of back-to-back batches in the window order (0, 1) to (20, 21), taken so that it includes the interval after the window 20/21 pass. With that interval at about 16,300 cycles, the other ten may take at most (11 x 6,200 - 16,300) / 10 = 5,190 cycles each, so the normal pass must stay within about 90 cycles of its budget.
 
-3.7 Measured pipeline
----------------------
+3.7 Measured phases
+-------------------
 
-The RTL's pipeline depths, queue depth and measured phase lengths are recorded in the run records with the run that measured them.
+The phase lengths measured on the RTL for 2,048 uniformly random scalars with both lanes ready are given below (Verilator, 64 cursors, commit 64038b4, unit runs of the datapath). The bench's figures at 48 cursors on commit a644877 follow them.
+
+=========================================  ===========================
+Phase                                      Cycles
+=========================================  ===========================
+Count, from the configuration beat         2,170 to 2,282 (mean 2,250)
+Prefix                                     520 to 523 (538 for window 21)
+Scatter                                    2,178 to 2,271 (mean 2,247)
+Normal pass interval, bench workload       5,138
+``pass_cycles``, bench workload            5,982
+Largest interval, bench workload           15,239
+=========================================  ===========================
 
 4. Timing budgets
 =================
