@@ -193,6 +193,20 @@ The minimum reset length follows from this. The first edge that samples ``rst_n`
 
 The outline is a rectangle with a 4:1 aspect ratio and its long edges north and south. It is fixed at RTL freeze from 53% starting utilization: the scan-inserted cell area plus the macro area fills 53% of the core. Until then it is about 400 x 100 um. The macro area is 3 x (20.33 x 166.6) + 4 x (16.72 x 42.0) = 12,970 um2. With a cell area A, the core area is (A + 12,970) / 0.53 and the core height is the square root of a quarter of that. For example, 8,000 um2 of cells give a core of 39,570 um2, 397.8 x 99.5 um.
 
+The RTL was frozen at commit a644877. Its scan-inserted cells take 6,924 um2, so the core is (6,924 + 12,970) / 0.53 = 37,535 um2, and the outline figures below follow.
+
+================================  ==========================
+Item                              Value
+================================  ==========================
+Core                              387.234 x 96.930 um
+Die (5 rows of margin each side)  389.934 x 99.630 um
+Die area                          38,849 um2
+Middle band                       52.27 um
+South row with halos              359.17 um, against 387.23 um
+================================  ==========================
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test, and the outline stays fixed.
+
 6.2 Macros
 ----------
 

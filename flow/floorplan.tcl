@@ -44,6 +44,13 @@ foreach inst [$block getInsts] {
 set core_area   [expr {($scan_area + $macro_area) / $fp_utilization}]
 set core_height [snap [expr {sqrt($core_area / $fp_aspect)}] $fp_row_height]
 set core_width  [snap [expr {$core_area / $core_height}] $fp_grid]
+
+# After RTL freeze the outline stays put, and the derived one is only reported
+set derived_core [list $core_width $core_height]
+if {[llength $fp_frozen_core] == 2} {
+    lassign $fp_frozen_core core_width core_height
+}
+
 set margin      [expr {5 * $fp_row_height}]
 set core_x0     $margin
 set core_y0     $margin
@@ -311,6 +318,7 @@ write_report floorplan.txt [list \
     [format "macro area                  %10.1f um2" $macro_area] \
     [format "target utilization          %10.2f" $fp_utilization] \
     [format "core                        %10.3f x %.3f um" $core_width $core_height] \
+    [format "core derived from netlist   %10.3f x %.3f um" {*}$derived_core] \
     [format "die                         %10.3f x %.3f um" $die_x1 $die_y1] \
     [format "utilization, scan cells     %10.3f" [expr {($scan_area + $macro_area) / ($core_width * $core_height)}]] \
     [format "middle band                 %10.3f um" [expr {$band_y1 - $band_y0}]] \

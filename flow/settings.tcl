@@ -62,6 +62,10 @@ set synth_dont_use  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* IC
 # ---- floorplan -------------------------------------------------------
 
 set fp_utilization  0.53
+
+# Core outline fixed at RTL freeze (commit a644877), where the scan-inserted
+# cells (6,924 um2) and the macros (12,970 um2) filled 53% of it
+set fp_frozen_core  {387.234 96.930}
 set fp_aspect       4.0
 set fp_site         asap7sc7p5t
 set fp_grid         0.054

@@ -13,6 +13,8 @@ Run     Commit   Stage reached   WNS (ps)  TNS (ps)    Hold      Overflow  DRC  
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 P1      352d582  placement       -299.6    -8,237      +22.5     \-        \-     58,552     Parity wire to lane 1 and
                                                                                              the prefix adder
+P2      a644877  placement       +9.7      0           +26.3     \-        \-     51,901     Lane-local control registers,
+                                                                                             48 cursors; RTL freeze
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each.
