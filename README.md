@@ -1,27 +1,39 @@
 # Lunette-BSF
 
-Lunette-BSF is the bucket-sort front end of a multi-scalar-multiplication engine: one flat hard macro on ASAP7 at 1.0 GHz, placed eight times on the die between the scalar fetch unit (north) and the bucket adder array (south). It recodes each 255-bit scalar into 22 signed 12-bit window digits, sorts the points of two windows per pass into 2,048 buckets with three 2048x39 and four 256x64 SRAMs, and streams the sorted entries south on two 40-bit lanes, keeping two entries of one bucket at least 48 pipeline steps apart. Setup closes at SS with a 7% aging derate on top of 5% OCV, for a ten-year life at full load.
+Lunette-BSF is the bucket-sort front end of a multi-scalar-multiplication engine: one flat hard macro on ASAP7 at 1.0 GHz, placed eight times on the die between the scalar fetch unit (north) and the bucket adder array (south). It recodes each 255-bit scalar into 22 signed 12-bit window digits, sorts the points of two windows per pass into 2,048 buckets with three 2048x39 and four 256x64 SRAMs, and streams the sorted entries south on two 40-bit lanes, keeping two entries of one bucket at least 48 adder pipeline steps apart. Setup closes at SS with a 7% aging derate on top of 5% OCV, for a ten-year life at full load.
 
-The design is **not signed off**. The table below gives each target against the latest measured figure.
+The layout picture is added with the first routed run.
+
+The design is **not signed off**. The RTL is frozen at commit a644877, with the core fixed at 387.234 x 96.930 um (die 389.934 x 99.630 um, 38,849 um2). No routed layout exists yet, so every layout and sign-off timing figure below is still open. The table gives each target against the latest measured figure and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, mean pass interval | 6,200 cycles | not yet run | |
-| Setup at SS aged | WNS >= 0 | not yet run | |
+| Throughput, mean pass interval (`pass_cycles`) | at most 6,200 cycles | 5,982 | bench workload, commit a644877 |
+| Interval after the window 20/21 pass | none (recorded conflict) | 15,239 | bench workload, commit a644877 |
+| Setup at SS aged, placed, ideal clocks | WNS at least 0 | +9.7 ps, TNS 0 | P2, commit a644877 |
+| Hold at SS, placed, ideal clocks | WNS at least 0 | +26.3 ps | P2, commit a644877 |
+| Setup and hold after routing, every mode and corner | slack at least 0 | not run | |
+| Instances, scan-stitched, before the clock tree | about 50,000 | 51,901 | P2, commit a644877 |
+| Starting utilization | 53% | 53.0% | P2, commit a644877 |
+| SLVT share | at most 35% | 0% (placed) | P2, commit a644877 |
+| Clock slew at SS | at most 50 ps | not run | |
+| Clock nets above the leaf level on M5 to M7 | full compliance | not run | |
+| Static IR drop | at most 3% per rail | not run | |
+| Bench mutants caught | 26 of 30 and 14 of 20 | passed | CI, commit 352d582 |
+| RTL coverage | 90% of lines and branches | passed | CI, commit 352d582 |
+
+Window 21 holds only scalar bits 254 to 252 plus a carry, so its entries fall in 8 buckets, and at one transfer per bucket every 48 cycles its drain takes over 13,000 cycles. The interval after the window 20/21 pass therefore misses the per-pass bound of 6,200 cycles, and the throughput figure is the mean over a full 11-pass batch. The plan records this conflict between the throughput requirement and the spacing rule (section 3.6).
 
 ## Use
 
-The project needs the tools of the machine image: Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. The ASAP7 platform is used in place from `$FLOW_HOME/platforms/asap7`.
+The project needs the tools of the machine image: Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. The ASAP7 platform is used in place from `$FLOW_HOME/platforms/asap7`, and nothing of the kit is copied into the repository.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`make signoff` rebuilds every result from a clean checkout to GDS and runs the sign-off and the project's own checks.
+It runs the bench, coverage and mutants through `signoff`, the flow through placement with its own stops, the floorplan and scan rule check with its failing case, and `signoff run --early` on the placed database. `make signoff` rebuilds every result from a clean checkout to GDS and runs the whole sign-off and the project's own checks. The flow uses 8 threads (`NUM_THREADS`), and a given thread count repeats exactly.
 
 ## Documents
 
-- doc/plan.rst: the specification, with floorplan, clocking and budgets
-- doc/interface.rst: ports, protocol and reset
-- doc/design_review.rst: review findings and the tests that cover them
-- runs/: run records, the runs table and the layout picture
+The documents are in doc/: the Lunette-BSF plan (the specification, with floorplan, clocking and budgets), the Lunette-BSF interface (ports, protocol and reset) and the Lunette-BSF design review (findings and the tests that cover them). The run records and the runs table are in runs/.
