@@ -46,7 +46,7 @@
       "+test=protocol +seed=6",
       "+test=reset +seed=7",
       "+test=reset +seed=17",
-      "+test=stall +seed=13",
+      "+test=cursors +seed=13",
       "+test=limits +seed=14",
       "+test=buckets +seed=15"
     ]

@@ -14,6 +14,10 @@ package bsf_ref_pkg;
   localparam int SPACING      = 48;
   localparam int POINT_SPAN   = 1 << 23;
 
+  // Cursors per lane, the design's CURSORS parameter as built.  Only the
+  // targeting of the cursor sweep depends on it, not any check.
+  localparam int CURSORS      = 48;
+
   typedef bit [254:0] scalar_t;
   typedef bit [39:0]  entry_t;
 

@@ -73,6 +73,7 @@ module bsf_tb;
   localparam longint MAX_CYCLES = 400_000;
   localparam int     IDLE_LIMIT = 25_000;
   localparam int     READY_WAIT = 300;
+  localparam int     PASS_LIMIT = 6_200;
 
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_REACTIVE} ready_mode_t;
 
@@ -454,6 +455,112 @@ module bsf_tb;
     push_pass(window0, window1, 23'($urandom), scalars);
   endfunction
 
+  // ---- dense passes --------------------------------------------------
+
+  // A lane's entries come from a bucket list.  A drawn list gives each
+  // point a bucket at random, so a bucket listed n times gets n shares.
+  // A dealt list holds one bucket per point, in any order, and a bucket
+  // of -1 gives a zero digit.
+  typedef int bucket_list_t [$];
+
+  function automatic bucket_list_t some_buckets(int count, bit contiguous, int copies);
+    bucket_list_t buckets;
+    int           first;
+    int           bucket;
+    bit           used [int];
+
+    first = $urandom_range(BUCKETS - count);
+    for (int i = 0; i < count; i++) begin
+      if (contiguous)
+        bucket = first + i;
+      else
+        do
+          bucket = $urandom_range(BUCKETS - 1);
+        while (used.exists(bucket));
+      used[bucket] = 1'b1;
+      repeat (copies)
+        buckets.push_back(bucket);
+    end
+    return buckets;
+  endfunction
+
+  // Bucket 2047 holds only the digit -2048
+  function automatic int bucket_digit(int bucket);
+    if (bucket < 0)
+      return 0;
+    if (bucket == BUCKETS - 1 || $urandom_range(1) == 1)
+      return -(bucket + 1);
+    return bucket + 1;
+  endfunction
+
+  // Both windows must be 20 or less, because compose() needs a window-21
+  // digit of 1 to 7
+  function automatic void dense_scalars(int length, int window0, int window1, bit deal,
+                                        int buckets0[$], int buckets1[$], ref scalar_t scalars[$]);
+    int digits [WINDOWS];
+
+    if (deal) begin
+      buckets0.shuffle();
+      buckets1.shuffle();
+    end
+    scalars.delete();
+    for (int p = 0; p < length; p++) begin
+      for (int i = 0; i < WINDOWS - 1; i++)
+        digits[i] = int'($urandom_range(4095)) - 2048;
+      digits[WINDOWS - 1] = $urandom_range(7, 1);
+      if (deal) begin
+        digits[window0] = bucket_digit(buckets0[p]);
+        digits[window1] = bucket_digit(buckets1[p]);
+      end else begin
+        digits[window0] = bucket_digit(buckets0[$urandom_range(buckets0.size() - 1)]);
+        digits[window1] = bucket_digit(buckets1[$urandom_range(buckets1.size() - 1)]);
+      end
+      scalars.push_back(compose(digits));
+    end
+  endfunction
+
+  task automatic push_dense_pass(int length, bit deal, int buckets0[$], int buckets1[$]);
+    scalar_t scalars [$];
+    int      window0;
+    int      window1;
+
+    window0 = $urandom_range(20);
+    do
+      window1 = $urandom_range(20);
+    while (window1 == window0);
+    dense_scalars(length, window0, window1, deal, buckets0, buckets1, scalars);
+    push_pass(window0, window1, 23'($urandom), scalars);
+  endtask
+
+  // Entries for which the given cursor drains the lane's only bucket of
+  // several entries.  By the Lunette-BSF plan, section 3.4, a region
+  // closes once it holds more than T = floor(E / CURSORS) entries, and the
+  // last cursor takes the rest.  So the cursor gets the bucket when every
+  // region below it holds T + 1 single entries.
+  function automatic bucket_list_t lone_bucket(int cursor);
+    bucket_list_t buckets;
+    bucket_list_t chosen;
+    int           singles;
+    int           size;
+
+    size = 0;
+    for (int threshold = 0; size == 0; threshold++)
+      for (int entries = 3; entries >= 2 && size == 0; entries--)
+        if ((cursor * (threshold + 1) + entries) / CURSORS == threshold
+            && (entries > threshold || cursor == CURSORS - 1)) begin
+          singles = cursor * (threshold + 1);
+          size    = entries;
+        end
+
+    chosen = some_buckets(singles + 1, 1'b0, 1);
+    chosen.sort();
+    for (int i = 0; i < singles; i++)
+      buckets.push_back(chosen[i]);
+    repeat (size)
+      buckets.push_back(chosen[singles]);
+    return buckets;
+  endfunction
+
   task automatic wait_sent();
     while (north_queue.size() > 0)
       step();
@@ -494,12 +601,16 @@ module bsf_tb;
   // and (2, 3) of the second.  pass_cycles is the mean of the eleven
   // intervals from the configuration of pass (2, 3) of the first batch
   // to that of the second, which include the interval after (20, 21).
+  // Interval 11, that of pass (0, 1) of the second batch, is exempt from
+  // the per-pass limit, because its scatter waits for the window-21 drain.
   task automatic run_workload();
     scalar_t   first [$];
     scalar_t   second [$];
     bit [22:0] base;
     longint    interval;
     longint    longest;
+    longint    normal;
+    longint    pass_cycles;
 
     base = 23'($urandom);
     random_scalars(MAX_LENGTH, first);
@@ -514,14 +625,27 @@ module bsf_tb;
       fail($sformatf("workload saw %0d configuration beats, expected 13", config_cycle.size()));
       return;
     end
+
     longest = 0;
-    for (int i = 1; i < 12; i++) begin
+    normal  = 0;
+    for (int i = 0; i < 12; i++) begin
       interval = config_cycle[i + 1] - config_cycle[i];
-      if (interval > longest)
+      $display("pass %0d (%0d, %0d): %0d cycles", i, 2 * (i % 11), 2 * (i % 11) + 1, interval);
+      if (i > 0 && interval > longest)
         longest = interval;
+      if (i != 11 && interval > normal)
+        normal = interval;
     end
-    $display("FIGURE pass_cycles %0d", (config_cycle[12] - config_cycle[1] + 5) / 11);
+    pass_cycles = (config_cycle[12] - config_cycle[1] + 5) / 11;
+    $display("FIGURE pass_cycles %0d", pass_cycles);
     $display("FIGURE max_pass_cycles %0d", longest);
+    $display("FIGURE normal_pass_cycles %0d", normal);
+
+    if (normal > PASS_LIMIT)
+      fail($sformatf("a pass of windows 0 to 20 took %0d cycles, above the limit of %0d",
+                     normal, PASS_LIMIT));
+    if (pass_cycles > PASS_LIMIT)
+      fail($sformatf("pass_cycles %0d above the limit of %0d", pass_cycles, PASS_LIMIT));
   endtask
 
   // ---- run: backpressure ---------------------------------------------
@@ -578,10 +702,13 @@ module bsf_tb;
 
   // ---- run: limits ---------------------------------------------------
 
+  localparam int ODD_LENGTHS [6] = '{3, 7, 33, 257, 1023, 2047};
+
   task automatic run_limits();
     scalar_t   scalars [$];
     scalar_t   special [$];
     bit [22:0] base;
+    int        long_pass;
 
     noise       = 1'b1;
     gap_percent = 10;
@@ -620,6 +747,42 @@ module bsf_tb;
     push_beat('0, 1'b0);
     push_beat({1'b1, 255'(1) << 252}, 1'b0);
     wait_drained();
+
+    // one lane empty, then both busy, then passes of one and two points
+    noise = 1'b1;
+    push_random_pass($urandom_range(400, 100), $urandom_range(31, 22), $urandom_range(20));
+    push_random_pass($urandom_range(400, 100), $urandom_range(20), $urandom_range(20));
+    push_random_pass($urandom_range(400, 100), $urandom_range(20), $urandom_range(31, 22));
+    push_random_pass(1, $urandom_range(20), $urandom_range(20));
+    push_random_pass(2, $urandom_range(20), $urandom_range(20));
+    push_random_pass(1, $urandom_range(31, 22), $urandom_range(20));
+    push_random_pass(2, $urandom_range(20), $urandom_range(31, 22));
+    push_random_pass(2, $urandom_range(20), $urandom_range(20));
+    push_random_pass(1, $urandom_range(20), $urandom_range(20));
+
+    // odd lengths
+    foreach (ODD_LENGTHS[i])
+      push_random_pass(ODD_LENGTHS[i], $urandom_range(20), $urandom_range(20));
+    wait_drained();
+
+    // The next configuration while only one lane still drains.  That lane
+    // then stalls before its last entry, while the short pass behind it
+    // waits to scatter.
+    for (int lane = 0; lane < 2; lane++) begin
+      long_pass = passes_started + 1;
+      if (lane == 0)
+        push_random_pass(256, 21, $urandom_range(20));
+      else
+        push_random_pass(256, $urandom_range(20), 21);
+      push_random_pass($urandom_range(3, 1), $urandom_range(20), $urandom_range(20));
+      push_random_pass($urandom_range(200, 20), $urandom_range(31), $urandom_range(31));
+
+      while (!(board[lane].passes.size() > 0 && board[lane].passes[0].id == long_pass
+               && board[lane].passes[0].left() == 1))
+        step();
+      stall_until[lane] = cycle + 200;
+      wait_drained();
+    end
   endtask
 
   // ---- run: buckets --------------------------------------------------
@@ -631,6 +794,7 @@ module bsf_tb;
     int      window0;
     int      window1;
     int      magnitude;
+    int      lists [2][$];
 
     noise       = 1'b1;
     gap_percent = 5;
@@ -677,6 +841,81 @@ module bsf_tb;
     push_random_pass(1024, 21, $urandom_range(20));
     push_random_pass(8, $urandom_range(20), 21);
     wait_drained();
+
+    // Dense passes keep most cursors on hold at once.  Over 2,048 points,
+    // 40 buckets give regions of one bucket of about 50 entries, with
+    // region starts up to about 2,000, and 200 to 300 buckets give regions
+    // of several buckets of about 8 entries.
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        ready_mode       = '{READY_RANDOM, READY_RANDOM};
+        ready_percent[0] = $urandom_range(70, 30);
+        ready_percent[1] = $urandom_range(70, 30);
+      end
+
+      lists[0] = some_buckets(40, round == 0, 1);
+      lists[1] = some_buckets(40, round == 1, 1);
+      push_dense_pass(MAX_LENGTH, 1'b0, lists[0], lists[1]);
+
+      lists[0] = some_buckets($urandom_range(300, 200), round == 1, 1);
+      lists[1] = some_buckets($urandom_range(300, 200), round == 0, 1);
+      push_dense_pass(MAX_LENGTH, 1'b0, lists[0], lists[1]);
+
+      // a few large buckets among single entries
+      lists[0] = {some_buckets(8, 1'b0, 100), some_buckets(800, 1'b0, 1)};
+      lists[1] = {some_buckets(12, 1'b1, 60), some_buckets(600, 1'b0, 1)};
+      push_dense_pass(MAX_LENGTH, 1'b0, lists[0], lists[1]);
+      wait_drained();
+    end
+    ready_mode = '{READY_ALWAYS, READY_ALWAYS};
+  endtask
+
+  // ---- run: cursors --------------------------------------------------
+
+  // One bucket per cursor: all buckets of the given size but the highest,
+  // which is one entry short, so that every region closes after one bucket
+  function automatic bucket_list_t bucket_per_cursor(int size);
+    bucket_list_t buckets;
+    bucket_list_t chosen;
+
+    chosen = some_buckets(CURSORS, 1'b0, 1);
+    chosen.sort();
+    foreach (chosen[i])
+      repeat ((i == CURSORS - 1) ? size - 1 : size)
+        buckets.push_back(chosen[i]);
+    return buckets;
+  endfunction
+
+  // In sweep pass j, lane 0's cursor j and lane 1's cursor CURSORS - 1 - j
+  // drain the only bucket of several entries.  A held cursor then sees no other
+  // hold end while it waits, and under backpressure its next entry would
+  // queue right behind the last if it were released early.
+  task automatic run_cursors();
+    int lists [2][$];
+    int length;
+
+    noise      = 1'b1;
+    ready_mode = '{READY_RANDOM, READY_RANDOM};
+    for (int cursor = 0; cursor < CURSORS; cursor++) begin
+      ready_percent[0] = $urandom_range(95, 50);
+      ready_percent[1] = $urandom_range(95, 50);
+      lists[0] = lone_bucket(cursor);
+      lists[1] = lone_bucket(CURSORS - 1 - cursor);
+      length = (lists[0].size() > lists[1].size()) ? lists[0].size() : lists[1].size();
+      for (int lane = 0; lane < 2; lane++)
+        while (lists[lane].size() < length)
+          lists[lane].push_back(-1);
+      push_dense_pass(length, 1'b1, lists[0], lists[1]);
+      wait_sent();
+    end
+    wait_drained();
+
+    // every cursor of both lanes on hold at once
+    ready_mode = '{READY_ALWAYS, READY_ALWAYS};
+    lists[0] = bucket_per_cursor(32);
+    lists[1] = bucket_per_cursor(32);
+    push_dense_pass(lists[0].size(), 1'b1, lists[0], lists[1]);
+    wait_drained();
   endtask
 
   // ---- run: protocol -------------------------------------------------
@@ -708,10 +947,49 @@ module bsf_tb;
 
   // ---- run: reset ----------------------------------------------------
 
-  typedef enum int {AT_CLEAR, AT_WAIT, AT_DATA, AT_SORT, AT_DRAIN, AT_DRAIN_COUNT} reset_phase_t;
+  typedef enum int {AT_CLEAR, AT_WAIT, AT_DATA, AT_SORT, AT_DRAIN, AT_DRAIN_COUNT, AT_HOLD} reset_phase_t;
 
   task automatic push_any_pass();
     push_random_pass($urandom_range(400, 100), $urandom_range(20), $urandom_range(20));
+  endtask
+
+  // A reset drops the entries in flight of cursors that are on hold.
+  // Every cursor gets one bucket of two entries, and with the round-robin
+  // starting from cursor 0 after reset, a lane stalled after n transfers
+  // holds the first entries of about cursors n to n + 8.  A reset every
+  // eight cursors reaches them all, and the full drain at the end needs
+  // every cursor again.
+  task automatic reset_held();
+    int     lists [2][$];
+    longint start [2];
+    bit     stalled [2];
+
+    reset_block(2);
+    for (int first = 0; first < CURSORS; first += 8) begin
+      lists[0] = bucket_per_cursor(2);
+      lists[1] = bucket_per_cursor(2);
+      start[0] = board[0].matched;
+      start[1] = board[1].matched;
+      push_dense_pass(lists[0].size(), 1'b1, lists[0], lists[1]);
+
+      stalled = '{1'b0, 1'b0};
+      while (!(stalled[0] && stalled[1] && lane_valid == 2'b11)) begin
+        for (int lane = 0; lane < 2; lane++)
+          if (!stalled[lane] && board[lane].matched - start[lane] >= first) begin
+            stall_until[lane] = MAX_CYCLES;
+            stalled[lane]     = 1'b1;
+          end
+        step();
+      end
+      step(30);
+      reset_block(2);
+      stall_until = '{0, 0};
+    end
+
+    lists[0] = bucket_per_cursor(2);
+    lists[1] = bucket_per_cursor(2);
+    push_dense_pass(lists[0].size(), 1'b1, lists[0], lists[1]);
+    wait_drained();
   endtask
 
   task automatic run_reset();
@@ -726,7 +1004,7 @@ module bsf_tb;
     ready_mode[1]    = READY_RANDOM;
     ready_percent[1] = 40;
 
-    phases = '{AT_CLEAR, AT_WAIT, AT_DATA, AT_SORT, AT_DRAIN, AT_DRAIN_COUNT};
+    phases = '{AT_CLEAR, AT_WAIT, AT_DATA, AT_SORT, AT_DRAIN, AT_DRAIN_COUNT, AT_HOLD};
     phases.shuffle();
     long_reset = $urandom_range(phases.size() - 1);
 
@@ -777,6 +1055,9 @@ module bsf_tb;
           while (!(passes_started == target && longint'(pass_scalars.size()) >= entries))
             step();
         end
+        AT_HOLD: begin
+          reset_held();
+        end
       endcase
 
       edges = (i == long_reset) ? $urandom_range(40, 3) : 2;
@@ -810,6 +1091,7 @@ module bsf_tb;
       "buckets":      run_buckets();
       "protocol":     run_protocol();
       "reset":        run_reset();
+      "cursors":      run_cursors();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
