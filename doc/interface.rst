@@ -140,7 +140,7 @@ The minimum length of 2 edges follows from the registered reset: the first edge 
 5. Throughput
 =============
 
-A pass of 2,048 uniformly random scalars, with both lanes always ready, takes about 5,100 cycles from configuration beat to configuration beat. Window 21 holds only scalar bits [254:252] plus a carry, so its digits are 0 to 8 and its entries fall in 8 buckets of about 256 each. Its drain cannot take less than 48 times its largest bucket (about 13,500 cycles), and the next scatter into that lane waits for it, so the interval after the window 20/21 pass is about 16,300 cycles.
+A pass of 2,048 uniformly random scalars, with both lanes always ready, takes about 5,100 cycles from configuration beat to configuration beat. Window 21 holds only scalar bits [254:252] plus a carry, so its digits are 0 to 8 and its entries fall in 8 buckets of about 256 each. Its drain cannot take less than 48 times its largest bucket (about 13,500 cycles), and the next scatter into that lane waits for it. The interval that starts with the configuration beat of the pass after the window 20/21 pass (the first pass of the next batch, whose scatter waits for that drain) is therefore about 16,300 cycles. It is called the interval after the window 20/21 pass below.
 
 The throughput figure ``pass_cycles`` is the mean of 11 consecutive configuration-to-configuration intervals of back-to-back 2,048-point batches in the window order (0, 1) to (20, 21), taken so that it includes the interval after the window 20/21 pass. It must not exceed 6,200 cycles. The per-pass requirement of 6,200 cycles cannot hold for the interval after the window 20/21 pass. This conflict between the throughput requirement and the 48-stage spacing rule is recorded in the plan, section 3, with its figures.
 
