@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 8
 
 include Makefile.flow
 -include Makefile.route
--include Makefile.checks
+include Makefile.checks
 
 .PHONY: ci bench mutants early signoff signoff_run
 
