@@ -3,8 +3,9 @@
 // ----------------------------------------------------------------------
 
 // A write replaces the addressed word and the read port returns the word
-// held before the edge. The output is unknown after a cycle without ce_in,
-// and an unknown write enable or address spoils the whole array.
+// held before the edge. The output is unknown after a cycle without ce_in
+// or with an unknown address. A write with an unknown enable or address
+// spoils the whole array, and a read never does.
 module fakeram_256x64 (
   rd_out,
   addr_in,
@@ -27,9 +28,12 @@ module fakeram_256x64 (
 
   always @(posedge clk)
     if (ce_in) begin
-      if (we_in === 1'bx || ^addr_in === 1'bx) begin
+      if (we_in === 1'bx || (we_in && ^addr_in === 1'bx)) begin
         for (index = 0; index < 256; index = index + 1)
           memory[index] <= {64{1'bx}};
+        rd_out <= {64{1'bx}};
+      end
+      else if (^addr_in === 1'bx) begin
         rd_out <= {64{1'bx}};
       end
       else begin
