@@ -11,28 +11,11 @@ source flow/settings_route.tcl
 set cts_step [expr {[info exists ::env(BSF_CTS_STEP)] ? $::env(BSF_CTS_STEP) : "tree"}]
 set reports  $build_dir/reports
 
-proc repair_hold {mode} {
-    global hold_dont_use repair_dont_use hold_margin_ps place_displacement
-    set before [count_insts hold*]
-    set_dont_use [concat $repair_dont_use $hold_dont_use]
-    repair_timing -hold -hold_margin $hold_margin_ps
-    set_dont_use $repair_dont_use
-    set added [expr {[count_insts hold*] - $before}]
-    puts [format "hold buffers added, %s mode: %d" $mode $added]
-    return $added
-}
-
-proc legalize {} {
-    global place_displacement
-    detailed_placement -max_displacement $place_displacement
-    check_placement -verbose
-}
-
 if {$cts_step eq "shift"} {
 
     # ---- shift mode hold ---------------------------------------------
 
-    load_repair_stage 4_1_cts
+    load_repair_stage 4_1_tree
     set block [ord::get_db_block]
     set ::clock_tree_built 1
     read_sdc [dict get $sdc_modes shift]
@@ -75,20 +58,49 @@ foreach inst [$block getInsts] {
 
 # ---- clock tree ------------------------------------------------------
 
+# Cluster size and diameter are left to the tree builder. Fixed values of
+# 20 sinks and 40 um, with levels balanced across the gates, spread the
+# insertion delay from 350 to 730 ps. With two corners loaded the builder
+# finds no master for its dummy loads (CTS-0118), so it runs without them.
 clock_tree_synthesis \
-    -root_buf                     $cts_root_buffer \
-    -buf_list                     $cts_buffers \
+    -root_buf  $cts_buffer \
+    -buf_list  [list $cts_buffer] \
     -sink_clustering_enable \
-    -sink_clustering_size         $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_um \
-    -sink_clustering_buffer       $cts_leaf_buffer \
-    -balance_levels \
-    -dont_use_dummy_load \
-    -repair_clock_nets
+    -dont_use_dummy_load
+
+# ---- trunk -----------------------------------------------------------
+
+# The root net runs from the west pin to the root buffers near the middle.
+# Repeated by the resizer it took nine small buffers and 280 ps, so BUFx12
+# repeaters are placed along the pin's row instead.
+set dbu       [$block getDefUnits]
+set clock_pin [$block findBTerm clk]
+lassign [centre_of [$clock_pin getBBox]] trunk_x trunk_y
+set trunk_net [$clock_pin getNet]
+set root_x    0.0
+foreach iterm [$trunk_net getITerms] {
+    set root_x [expr {$root_x + [lindex [[$iterm getInst] getLocation] 0]}]
+}
+set root_x    [expr {$root_x / [llength [$trunk_net getITerms]]}]
+set trunk_count 0
+set step [expr {$trunk_first_um * $dbu}]
+while {$trunk_x + $step + 0.5 * $trunk_step_um * $dbu < $root_x} {
+    set trunk_x [expr {$trunk_x + $step}]
+    set step    [expr {$trunk_step_um * $dbu}]
+    set repeater [sta::sta_to_db_inst [insert_buffer \
+        -buffer_cell $trunk_buffer \
+        -net         [get_nets [$trunk_net getName]] \
+        -location    [list [expr {double($trunk_x) / $dbu}] [expr {double($trunk_y) / $dbu}]] \
+        -buffer_name clkbuf_trunk \
+        -net_name    clknet_trunk]]
+    set trunk_net [[$repeater findITerm Y] getNet]
+    incr trunk_count
+}
+repair_clock_nets
 
 # ---- SRAM clock drivers ----------------------------------------------
 
-# Leaf buffers reached from a net without passing a clock gate
+# Buffers that drive flip-flops, reached from a net without passing a gate
 proc leaf_buffers {net} {
     set leaves {}
     foreach iterm [$net getITerms] {
@@ -96,43 +108,19 @@ proc leaf_buffers {net} {
         set inst [$iterm getInst]
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm Y] getNet]
-        set below [leaf_buffers $output]
-        if {[llength $below] == 0} {
-            lappend leaves $inst
-        } else {
-            lappend leaves {*}$below
+        lappend leaves {*}[leaf_buffers $output]
+        foreach load [$output getITerms] {
+            if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+                lappend leaves $inst
+                break
+            }
         }
     }
     return $leaves
 }
 
-# Every input and output pin on the tree, through buffers and clock gates
-proc clock_tree_pins {net} {
-    set pins {}
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        lappend pins $pin
-        set cell     [get_cells -of_objects $pin]
-        set lib_cell [get_lib_cells -quiet -of_objects $cell]
-        if {$lib_cell eq ""} continue
-        if {![get_property $lib_cell is_buffer] && ![string match ICG* [get_property $cell ref_name]]} continue
-        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-            lappend pins $output
-            set next [get_nets -quiet -of_objects $output]
-            if {$next ne ""} {
-                lappend pins {*}[clock_tree_pins $next]
-            }
-        }
-    }
-    return $pins
-}
-
-proc centre_of {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Each SRAM gets a buffer of the leaf's size at its pin, on the net that
 # feeds the nearest leaf buffer, so it is one level deep like the registers
-set dbu         [$block getDefUnits]
 set sram_lines  {}
 foreach entry $srams {
     lassign $entry inst net
@@ -164,6 +152,30 @@ foreach entry $srams {
         [get_full_name $driver] [[$nearest getMaster] getName] [expr {double($best) / $dbu}] [$nearest getName]]
 }
 
+# ---- clock net types -------------------------------------------------
+
+proc clock_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets {*}[clock_nets [$output getNet]]
+            }
+        }
+    }
+    return $nets
+}
+
+# Nets that the resizer inserted come as signal nets. The global router
+# keeps only clock nets above the leaves on the clock layers.
+foreach net [clock_nets [$clock_pin getNet]] {
+    $net setSigType CLOCK
+}
+global_connect
+
 legalize
 
 # ---- func mode repair ------------------------------------------------
@@ -184,6 +196,7 @@ if {$setup_repair} {
 }
 set hold_added [repair_hold func]
 legalize
+save_stage 4_1_tree
 
 # ---- report ----------------------------------------------------------
 
@@ -201,13 +214,14 @@ foreach pin [sta::all_registers -clock_pins] {
     lappend insertion [get_property $pin arrival_max_rise]
 }
 set worst_slew 0.0
-foreach pin [clock_tree_pins [get_nets -of_objects [get_ports clk]]] {
+foreach pin [clock_tree_pins [get_nets [[$clock_pin getNet] getName]]] {
     set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
 }
 set clock_buffers [expr {[count_insts clkbuf*] + [count_insts clkload*]}]
 
 write_report cts_summary.txt [concat [list \
     [format "clock buffers                 %10d" $clock_buffers] \
+    [format "trunk repeaters               %10d" $trunk_count] \
     [format "insertion, min and max       %6.1f %6.1f ps" [tcl::mathfunc::min {*}$insertion] [tcl::mathfunc::max {*}$insertion]] \
     [format "worst clock slew, SS          %10.1f ps" $worst_slew] \
     [format "hold buffers, func mode       %10d" $hold_added] \
@@ -215,5 +229,3 @@ write_report cts_summary.txt [concat [list \
     [format "setup TNS, func, SS aged      %10.1f ps" [sta::total_negative_slack -max]] \
     [format "hold WNS, func, SS and FF     %10.1f ps" [sta::worst_slack -min]]] \
     $sram_lines]
-
-save_stage 4_1_cts

@@ -12,6 +12,22 @@ link_design $design_top
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# ---- unread macro outputs --------------------------------------------
+
+# A macro output that nothing reads is disconnected, so that the router looks
+# for no access to it: rd_out[0] of the rotated 2048x39 strips has none.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            puts "unread macro output [$inst getName]/[[$iterm getMTerm] getName] disconnected"
+            $iterm disconnect
+        }
+    }
+}
+
 proc um {value} { return [expr {round($value * $::dbu)}] }
 proc snap {value step} { return [expr {round($value / $step) * $step}] }
 proc snap_down {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }

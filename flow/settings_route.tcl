@@ -1,24 +1,31 @@
 # ----------------------------------------------------------------------
-# settings_route.tcl: clock tree, routing and finish settings
+# settings_route.tcl: clock tree to finish settings and procedures
 # ----------------------------------------------------------------------
 
 # ---- clock tree ------------------------------------------------------
 
-set cts_root_buffer    BUFx12_ASAP7_75t_L
-set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_leaf_buffer    BUFx4_ASAP7_75t_L
-set cts_cluster_size   20
-set cts_cluster_um     40
+set cts_buffer         BUFx12_ASAP7_75t_L
 set cts_sram_pin       clk
+
+# Trunk repeaters from the west clock pin toward the tree's root buffers
+set trunk_buffer       BUFx12_ASAP7_75t_L
+set trunk_first_um     10.0
+set trunk_step_um      40.0
 
 # ---- timing repair ---------------------------------------------------
 
-set hold_margin_ps     15
+set hold_margin_ps     10
+set hold_buffer_pct    40
 set setup_margin_ps    0
 set setup_repair       [expr {![info exists ::env(BSF_SKIP_SETUP_REPAIR)] || !$::env(BSF_SKIP_SETUP_REPAIR)}]
 
-# Hold buffers are RVT, so LVT and SLVT buffers are barred while hold is repaired
+# Hold buffers are RVT. The HB delay cells, barred elsewhere with every xp
+# cell, are freed for hold alone: with BUFx2 only, the repair stopped at its
+# buffer limit (RSZ-0060) after 12,800 buffers with hold still 54 ps short.
 set hold_dont_use      {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
+set hold_cells         {HB*xp67_ASAP7_75t_R}
+
+# Legalization reaches as far as the placement stage's
 set place_displacement {50 40}
 
 # ---- routing ---------------------------------------------------------
@@ -33,8 +40,9 @@ set upper_layer_rc     {M8 8.4e-3 M9 8.9e-3}
 
 # ---- finish ----------------------------------------------------------
 
-# Plain fill only: decap cells placed after routing can break spacing to wires
-set fill_masters       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fill only: decap cells placed after routing can break spacing to
+# wires. Each Vt gets its own fill, so that a gap keeps its neighbours' implant.
+set fill_masters       [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 set gds_files          [lmap vt {L R SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
 set klayout_tech       $platform_dir/KLayout/asap7.lyt
 set picture_width      1200
@@ -43,7 +51,7 @@ set picture_width      1200
 
 set report_paths       20
 
-# ---- corners ---------------------------------------------------------
+# ---- procedures ------------------------------------------------------
 
 # Repair sessions load SS and FF together. The SDC's derates have no corner
 # argument, so both take the SS role, which only adds pessimism to FF hold.
@@ -68,7 +76,6 @@ proc load_repair_stage {name} {
     set_parasitic_model
 }
 
-# Instances whose name starts with one of the prefixes
 proc count_insts {pattern} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -77,4 +84,47 @@ proc count_insts {pattern} {
         }
     }
     return $count
+}
+
+proc repair_hold {mode} {
+    global hold_dont_use hold_cells repair_dont_use hold_margin_ps hold_buffer_pct
+    set before [count_insts hold*]
+    set_dont_use [get_lib_cells $hold_dont_use]
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
+    unset_dont_use [get_lib_cells $hold_dont_use]
+    set_dont_use $repair_dont_use
+    set added [expr {[count_insts hold*] - $before}]
+    puts [format "hold buffers added, %s mode: %d" $mode $added]
+    return $added
+}
+
+proc centre_of {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc legalize {} {
+    global place_displacement
+    detailed_placement -max_displacement $place_displacement
+    check_placement -verbose
+}
+
+# Every input and output pin on the tree, through buffers and clock gates
+proc clock_tree_pins {net} {
+    set pins {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lappend pins $pin
+        set cell     [get_cells -of_objects $pin]
+        set lib_cell [get_lib_cells -quiet -of_objects $cell]
+        if {$lib_cell eq ""} continue
+        if {![get_property $lib_cell is_buffer] && ![string match ICG* [get_property $cell ref_name]]} continue
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend pins $output
+            set next [get_nets -quiet -of_objects $output]
+            if {$next ne "" && $next ne "NULL"} {
+                lappend pins {*}[clock_tree_pins $next]
+            }
+        }
+    }
+    return $pins
 }
