@@ -14,7 +14,7 @@ include Makefile.flow
 -include Makefile.route
 include Makefile.checks
 
-.PHONY: ci bench mutants early signoff signoff_run
+.PHONY: ci bench mutants early signoff signoff_run picture
 
 # ---- function --------------------------------------------------------
 
@@ -42,3 +42,10 @@ signoff_run:
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bsf
 
 signoff: final signoff_run checks
+
+# ---- layout picture --------------------------------------------------
+
+# The picture in runs/ is generated here from the newest clock-tree database
+picture: $(B)/4_cts.odb
+	BSF_PICTURE_STAGE=4_cts QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	cp $(B)/reports/layout_4_cts.png runs/layout.png

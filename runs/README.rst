@@ -15,6 +15,8 @@ P1      352d582  placement       -299.6    -8,237      +22.5     \-        \-   
                                                                                              the prefix adder
 P2      a644877  placement       +9.7      0           +26.3     \-        \-     51,901     Lane-local control registers,
                                                                                              48 cursors; RTL freeze
+C1      e8c92fb  clock tree      -3.1      -3.1        +4.1      \-        \-     \-         Clock slew 113.6 ps; global
+                                                                                             route stops in pin access
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each.
