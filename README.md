@@ -34,7 +34,7 @@ Window 21 holds only scalar bits 254 to 252 plus a carry, so its entries fall in
 
 - Global routing stops with DRT-0073 (no access point) on the first connected read pin of each rotated 2048x39 strip (run C1). The cause is not found.
 - The clock tree misses the 50 ps clock slew limit (113.6 ps at SS), and the clock gates sit about 250 ps earlier in the tree than the registers they feed.
-- The four-state reset simulation of the synthesized netlist shows unknown control outputs from the first count write-back on. The RTL passes, and the cause in the netlist is not traced.
+- The four-state reset simulation of the synthesized netlist shows unknown control outputs once the first pass starts (edge 440). A trace of that run shows the first unknown in the ingress's next-state gates, where the never-reset `length_m1` and `position` registers meet the accept term that the state decode should mask. The RTL reads those registers only in the data phase, so this looks like gate-level X pessimism rather than a fault, but it is not proved, and the check stays failed and listed.
 - No routed database exists, so the full sign-off (timing with extracted parasitics in every mode and corner, power, IR drop, DRC, LVS, equivalence, gate-level simulation) and the clock-layer and clock-slew scripts have not run.
 
 ## Use
