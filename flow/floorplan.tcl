@@ -172,11 +172,32 @@ set list_east_x [snap [expr {$core_mid_x + $fp_output_gap / 2}] $fp_grid]
 place_facing [find_macro [lindex $index_lists 0]] $list_west_x $core_y0 N E
 place_facing [find_macro [lindex $index_lists 1]] $list_east_x $core_y0 N W
 
+# A rotated strip's pins are reached only by a via up to M5, whose wire must
+# leave on an M5 track, so each strip moves east until its pins sit on them
+proc align_pins {inst layer_name} {
+    set tracks [[$::block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]] getGridX]
+    set pitch  [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set box    [[$inst findITerm {rd_out[1]}] getBBox]
+    set shift  [expr {([lindex $tracks 0] - ([$box xMin] + [$box xMax]) / 2) % $pitch}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-40s moved %d nm east onto %s tracks" [$inst getName] $shift $layer_name]
+}
+
+foreach pattern [concat [list $digit_buffer] $index_lists] {
+    align_pins [find_macro $pattern] M5
+}
+
 # Banks centred in the middle band, clear of the strips' halos; they may cut
-# into a pin channel where the band is lower than bank, halos and channels
+# into a pin channel where the band is lower than bank, halos and channels.
+# The bank's pins lie on the M4 tracks, and so get planar access, only when
+# its origin is on the 48 nm M4 pitch.
 set band_y0 [expr {$core_y0 + $strip_short + $fp_macro_halo}]
 set band_y1 [expr {$core_y1 - $strip_short - $fp_macro_halo}]
 set bank_y  [snap_down [expr {($band_y0 + $band_y1 - $bank_height) / 2}] $fp_row_height]
+set bank_y  [snap_down $bank_y $fp_m4_pitch]
 if {$bank_y - $fp_macro_halo < $band_y0 || $bank_y + $bank_height + $fp_macro_halo > $band_y1} {
     error [format "middle band %.2f um is too low for the banks (%.2f um with halos)" \
         [expr {$band_y1 - $band_y0}] [expr {$bank_height + 2 * $fp_macro_halo}]]

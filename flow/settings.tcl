@@ -21,7 +21,10 @@ set cell_lefs       [list \
     $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set sram_masters    {fakeram7_2048x39 fakeram_256x64}
-set macro_lefs      [lmap name $sram_masters {string cat $lef_dir/$name.lef}]
+# The rotated strips use a run-time abstract that strip_lef.py writes, whose
+# M4 obstruction and rails clear the pin edge so that the router reaches them
+set strip_lef       $build_dir/lef/fakeram7_2048x39.lef
+set macro_lefs      [list $strip_lef $lef_dir/fakeram_256x64.lef]
 set macro_libs      [lmap name $sram_masters {string cat $lib_dir/$name.lib}]
 
 # Kit Liberty by corner and Vt; the SS set is replaced by the tightened copy
@@ -69,6 +72,7 @@ set fp_frozen_core  {387.234 96.930}
 set fp_aspect       4.0
 set fp_site         asap7sc7p5t
 set fp_grid         0.054
+set fp_m4_pitch     0.048
 set fp_row_height   0.270
 set fp_macro_halo   2.0
 set fp_pin_channel  5.0

@@ -31,8 +31,11 @@ sdc  = ["constraints/bsf_capture.sdc"]
 
 # The kit's behavioural models OR a write into the old word, so the
 # project's own models stand in for simulation.
+# The strips lie rotated, and the layout is made with a run-time abstract
+# whose M4 obstruction and rails clear the pin edge (flow/strip_lef.py).
 [[macro]]
 name  = "fakeram7_2048x39"
+lef   = "build/bsf/lef/fakeram7_2048x39.lef"
 model = ["sim/fakeram7_2048x39.v"]
 
 [[macro]]
