@@ -17,6 +17,8 @@ P2      a644877  placement       +9.7      0           +26.3     \-        \-   
                                                                                              48 cursors; RTL freeze
 C1      e8c92fb  clock tree      -3.1      -3.1        +4.1      \-        \-     \-         Clock slew 113.6 ps; global
                                                                                              route stops in pin access
+P3      30d5a1a  placement       -43.5     -1,422      +25.2     \-        \-     51,961     Strip abstract and pin
+                                                                                             alignment for pin access
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each.

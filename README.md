@@ -6,16 +6,16 @@ Lunette-BSF is the bucket-sort front end of a multi-scalar-multiplication engine
 
 The picture shows the clock-tree database of run C1 (commit daaad60): the digit buffer flush north, the two index lists flush south with the output gap between them, the four count banks standing in the middle band, and the hold-buffer channels along the strips' pin edges.
 
-The design is **not signed off**. The RTL is frozen at commit a644877, with the core fixed at 387.234 x 96.930 um (die 389.934 x 99.630 um, 38,849 um2). No routed layout exists yet: global routing stops in pin access on the rotated 2048x39 strips (run C1), so every layout and sign-off timing figure below is still open, and no full sign-off run has been made. The table gives each target against the latest measured figure and the run that measured it.
+The design is **not signed off**. The RTL is frozen at commit a644877, with the core fixed at 387.234 x 96.930 um (die 389.934 x 99.630 um, 38,849 um2). No routed layout exists yet: global routing stopped in pin access on the rotated 2048x39 strips (run C1), which a run-time strip abstract and a pin-track alignment now clear in trials (run P3), but the design has not been routed since, so every layout and sign-off timing figure below is still open, and no full sign-off run has been made. The table gives each target against the latest measured figure and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, mean pass interval (`pass_cycles`) | at most 6,200 cycles | 5,982 | bench workload, commit a644877 |
 | Interval after the window 20/21 pass | none (recorded conflict) | 15,239 | bench workload, commit a644877 |
-| Setup at SS aged, placed, ideal clocks | WNS at least 0 | +9.7 ps, TNS 0 | P2, commit a644877 |
-| Hold at SS, placed, ideal clocks | WNS at least 0 | +26.3 ps | P2, commit a644877 |
+| Setup at SS aged, placed, ideal clocks | WNS at least 0 | -43.5 ps, TNS -1,422 ps (+9.7 ps before the strip fix, P2) | P3, commit 30d5a1a |
+| Hold at SS, placed, ideal clocks | WNS at least 0 | +25.2 ps | P3, commit 30d5a1a |
 | Setup and hold after routing, every mode and corner | slack at least 0 | not run | |
-| Instances, scan-stitched, before the clock tree | about 50,000 | 51,901 | P2, commit a644877 |
+| Instances, scan-stitched, before the clock tree | about 50,000 | 51,961 | P3, commit 30d5a1a |
 | Starting utilization | 53% | 53.0% | P2, commit a644877 |
 | SLVT share | at most 35% | 0% (placed) | P2, commit a644877 |
 | Clock slew at SS, after the tree, placement estimates | at most 50 ps | 113.6 ps (missed) | C1, commit e8c92fb |
@@ -32,7 +32,8 @@ Window 21 holds only scalar bits 254 to 252 plus a carry, so its entries fall in
 
 ## Open items
 
-- Global routing stops with DRT-0073 (no access point) on the first connected read pin of each rotated 2048x39 strip (run C1). The cause is not found.
+- Global routing stopped with DRT-0073 (no access point) on the rotated 2048x39 strips (run C1). The cause is the kit abstract's M4 obstruction and rails at the pin edge, and the fix is a run-time abstract whose obstruction and rails start 96 nm behind the edge, with the strips moved onto the M5 tracks (run P3). It has passed pin access, global routing and one detailed-route iteration in trials only. The 96 nm band is open to M4 wires in the abstract, which the real macro may not allow.
+- Placement setup moved to -43.5 ps with the macro moves of run P3 (worst paths from `s_axis_tuser`).
 - The clock tree misses the 50 ps clock slew limit (113.6 ps at SS), and the clock gates sit about 250 ps earlier in the tree than the registers they feed.
 - The four-state reset simulation of the synthesized netlist shows unknown control outputs once the first pass starts (edge 440). A trace of that run shows the first unknown in the ingress's next-state gates, where the never-reset `length_m1` and `position` registers meet the accept term that the state decode should mask. The RTL reads those registers only in the data phase, so this looks like gate-level X pessimism rather than a fault, but it is not proved, and the check stays failed and listed.
 - No routed database exists, so the full sign-off (timing with extracted parasitics in every mode and corner, power, IR drop, DRC, LVS, equivalence, gate-level simulation) and the clock-layer and clock-slew scripts have not run.
