@@ -43,7 +43,7 @@ Global routing stopped as follows (log excerpt).
   [ERROR DRT-0073] No access point for u_lane1.u_index_list.u_macro/rd_out[1] (fakeram7_2048x39).
   Error: route.tcl, 78 DRT-0073
 
-The first run stopped the same way on ``rd_out[0]``. That pin is now left unused by the SRAM wrapper, and the floorplan disconnects macro outputs that nothing reads, but the failure moved to the next pin. Separate pin-access runs on copies of the clock-tree database showed the same behaviour when ``rd_out[1]`` was disconnected as well (``rd_out[2]`` then failed), with the strips shifted by 8, 24, 48 or -40 nm, with signal layers M1 to M7 and with ``-min_access_points 1``. Allowing vias in M4 and M5 pins made the upright banks' ``rd_out[0]`` fail too. The first connected read pin of each rotated strip, which is also the one nearest its east end, always fails, and every other macro pin passes. The cause is not found yet.
+The first run stopped the same way on ``rd_out[0]``. That pin is now left unused by the SRAM wrapper, and the floorplan disconnects macro outputs that nothing reads, but the failure moved to the next pin. Separate pin-access runs on copies of the clock-tree database showed the same behaviour when ``rd_out[1]`` was disconnected as well (``rd_out[2]`` then failed), with the strips shifted by 8, 24, 48 or -40 nm, with signal layers M1 to M7 and with ``-min_access_points 1``. Allowing vias in M4 and M5 pins made the upright banks' ``rd_out[0]`` fail too. The first connected read pin of each rotated strip, which is also the one nearest its east end, failed each time, because pin access stops at the first failing pin of an instance. Run P3 gives the cause and the fix.
 
 3. Not checked
 ==============
