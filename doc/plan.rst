@@ -205,7 +205,16 @@ Middle band                       52.27 um
 South row with halos              359.17 um, against 387.23 um
 ================================  ==========================
 
-After the freeze an RTL change needs a reason from a report, a review or a failing test, and the outline stays fixed.
+After the freeze an RTL change needs a reason from a report, a review or a failing test, and the outline stays fixed. The changes made since are listed below.
+
+================================  ==================================================================
+Change                            Reason
+================================  ==================================================================
+Reset on the prefix unit's        The four-state reset simulation of the synthesized netlist failed:
+word counter (16 flip-flops)      synthesis built the counter's clear on start as Q AND NOT Q, which
+                                  stays unknown when the counter was never written, and the unknown
+                                  reached the bank addresses and the lane phases.
+================================  ==================================================================
 
 6.2 Macros
 ----------

@@ -77,10 +77,14 @@ module bsf_prefix #(
 
   assign read = walking & read_phase & (occupancy < 3'(CREDITS));
 
+  // The word counter is reset as well as cleared on start. Synthesis can
+  // build its clear as Q & ~Q, which a four-state netlist simulation keeps
+  // unknown when the counter has never been written.
   always_ff @(posedge clk)
     if (reset) begin
       walking    <= 1'b0;
       read_phase <= 1'b0;
+      read_word  <= '0;
       step_valid <= '0;
       occupancy  <= '0;
     end
