@@ -23,6 +23,7 @@ if {$cts_step eq "shift"} {
     check_constrained $reports/cts_shift_check_setup.txt
 
     set added [repair_hold shift]
+    repair_design
     legalize
     estimate_parasitics -placement
 
@@ -191,10 +192,12 @@ report_cts -out_file $reports/cts.txt
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_clock_skew -hold -digits 1 >> $reports/cts_skew.txt
 
+repair_design
 if {$setup_repair} {
     repair_timing -setup -setup_margin $setup_margin_ps
 }
 set hold_added [repair_hold func]
+repair_design
 legalize
 save_stage 4_1_tree
 
