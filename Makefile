@@ -39,9 +39,14 @@ ci: bench mutants flow floorplan_check_bad flow_checks_bad early
 # ---- full sign-off ---------------------------------------------------
 
 signoff_run:
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bsf
+	signoff run $(SIGNOFF_CFG) -D build=$(B) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bsf
 
-signoff: final signoff_run checks
+# The flow to GDS, then the command and every own check, whatever fails first
+signoff: route_flow
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_run || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 # ---- layout picture --------------------------------------------------
 

@@ -6,12 +6,16 @@ include  = "signoff/bsf.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The flow's build folder; another run is judged with -D build=FOLDER
+[vars]
+build = "build/bsf"
+
 # ---- built files -----------------------------------------------------
 
 [files]
-synth = "build/bsf/1_synth.v"
-odb   = "build/bsf/6_final.odb"
-gds   = "build/bsf/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ---- modes -----------------------------------------------------------
 
@@ -35,7 +39,7 @@ sdc  = ["constraints/bsf_capture.sdc"]
 # whose M4 obstruction and rails clear the pin edge (flow/strip_lef.py).
 [[macro]]
 name  = "fakeram7_2048x39"
-lef   = "build/bsf/lef/fakeram7_2048x39.lef"
+lef   = "$build/lef/fakeram7_2048x39.lef"
 model = ["sim/fakeram7_2048x39.v"]
 
 [[macro]]
