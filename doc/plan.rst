@@ -214,6 +214,11 @@ Reset on the prefix unit's        The four-state reset simulation of the synthes
 word counter (16 flip-flops)      synthesis built the counter's clear on start as Q AND NOT Q, which
                                   stays unknown when the counter was never written, and the unknown
                                   reached the bank addresses and the lane phases.
+Scalar register loads whenever    Timing after the clock tree (run R2): s_axis_tvalid reached the
+s_axis_tready is high             scalar register's gate enable at -104.7 ps, with the gate clocked
+                                  255 ps ahead of the registers. The enable is now a register.
+Hold timeline shifts by register  Timing at global route (run R1): m_axis1_tready reached the
+enable, without a clock gate      timeline's gate enable at -98.7 ps, with the gate 194 ps early.
 ================================  ==================================================================
 
 6.2 Macros

@@ -185,9 +185,12 @@ module bsf_ingress (
       scalar_last     <= final_beat;
     end
 
+  // The scalar register loads in every cycle that s_axis_tready is high,
+  // and the recoder reads it only after an accepted beat. The gate's enable
+  // is then a register, not the late s_axis_tvalid.
   bsf_clock_gate u_scalar_gate (
     .clk       (clk),
-    .enable    (take_scalar),
+    .enable    (s_axis_tready),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (scalar_clock)

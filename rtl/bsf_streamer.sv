@@ -121,27 +121,21 @@ module bsf_streamer #(
 
   // Stage i holds the cursor whose entry without the first flag left i
   // counted cycles ago. The timeline only shifts on counted cycles.
-  logic                   line_clock;
   logic [HOLD_LIMIT-1:0]  line_valid;
   logic [CURSOR_BITS-1:0] line_cursor [HOLD_LIMIT];
   logic                   line_shifted;
 
-  bsf_clock_gate u_line_gate (
-    .clk       (clk),
-    .enable    (counted),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (line_clock)
-  );
-
   // No reset: m_axis_tvalid is low during and after reset, so the timeline
-  // has emptied before the first pick can arrive at the head
-  always_ff @(posedge line_clock) begin
-    line_valid     <= {line_valid[HOLD_LIMIT-2:0], transfer && !m_axis_tlast};
-    line_cursor[0] <= output_cursor;
-    for (int i = 1; i < HOLD_LIMIT; i++)
-      line_cursor[i] <= line_cursor[i - 1];
-  end
+  // has emptied before the first pick can arrive at the head. The shift is
+  // a register enable, not a clock gate: the late m_axis_tready would
+  // otherwise meet a gate clocked well ahead of the registers.
+  always_ff @(posedge clk)
+    if (counted) begin
+      line_valid     <= {line_valid[HOLD_LIMIT-2:0], transfer && !m_axis_tlast};
+      line_cursor[0] <= output_cursor;
+      for (int i = 1; i < HOLD_LIMIT; i++)
+        line_cursor[i] <= line_cursor[i - 1];
+    end
 
   // Marks the cycle after a shift, so that a stage is seen once per entry
   always_ff @(posedge clk)
