@@ -228,7 +228,7 @@ The three 166.6 x 20.3 um strips lie along the long axis (rotated 90 degrees), a
 
 ::
 
-  north: s_axis pins (M5/M7), crossing the digit buffer
+  north: s_axis_tdata pins (M5/M7) crossing the digit buffer, handshake at its west end
   +--------------------------------------------------------------------------+
   |                [=== digit buffer, flush north, pins south ===]           |
   |  lane 0: banks B0|B1 facing a    ingress + recoder    lane 1: mirror     |
@@ -238,7 +238,7 @@ The three 166.6 x 20.3 um strips lie along the long axis (rotated 90 degrees), a
   +--------------------------------------------------------------------------+
   west: clk (mid-height), rst_n, scan           south: m_axis0/1 pins, centre gap
 
-The strips sit flush with the north and south core edges, so that no short row is left beside them and the middle band (about 50 um tall) is one contiguous logic region. Each strip is oriented so that its pin edge faces the logic that drives it. Each lane's two banks face each other across a channel that holds the count datapath. The lane's logic lies between the digit buffer's pins and its index list. Registers sit at every macro pin group. Along each strip's pin edge a 5 um channel is kept free of logic for hold buffers, because the SRAMs need 50 ps of hold at every corner.
+The strips sit flush with the north and south core edges, so that no short row is left beside them and the middle band (about 50 um tall) is one contiguous logic region. Each strip is oriented so that its pin edge faces the logic that drives it. Each lane's two banks face each other across a channel that holds the count datapath. The lane's logic lies between the digit buffer's pins and its index list. Registers sit at every macro pin group. Along each strip's pin edge a 5 um channel is kept free of logic for hold buffers, because the SRAMs need 50 ps of hold at every corner. The north handshake pins (``s_axis_tuser``, ``s_axis_tvalid`` and ``s_axis_tready``) sit within 4 um west of the digit buffer, above the ingress control, which lies beside the buffer's address pins.
 
 6.3 South row
 -------------

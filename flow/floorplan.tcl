@@ -295,14 +295,16 @@ proc bus {name msb} {
 }
 
 # North: scalar stream spread over the digit buffer's width and crossing it
-# on M5/M7, so that the input register sits above the ingress; the handshake
-# takes the middle
-set north_data [bus s_axis_tdata 255]
-set north [concat [lrange $north_data 0 127] s_axis_tuser s_axis_tvalid s_axis_tready \
-    [lrange $north_data 128 end]]
+# on M5/M7, so that the input register sits above the ingress. The handshake
+# sits just west of the buffer, above the ingress control, which placement
+# puts beside the buffer's address pins. In the middle of the edge it was
+# 90 um from that control, and s_axis_tvalid missed by 66 ps (run R3).
 set digit_box [[find_macro $digit_buffer] getBBox]
-place_edge_pins $north N [expr {[$digit_box xMin] / double($dbu) + 1}] \
+set digit_x0  [expr {[$digit_box xMin] / double($dbu)}]
+place_edge_pins [bus s_axis_tdata 255] N [expr {$digit_x0 + 1}] \
     [expr {[$digit_box xMax] / double($dbu) - 1}] $fp_pin_layer_v
+place_edge_pins {s_axis_tuser s_axis_tvalid s_axis_tready} N \
+    [expr {$digit_x0 - $fp_handshake}] [expr {$digit_x0 - 1}] $fp_pin_layer_v
 
 # South: both lanes in the output gap, lane 0 to the west
 set south {}

@@ -48,13 +48,15 @@ if {$route_step eq "global"} {
     # ---- timing at global route --------------------------------------
 
     estimate_parasitics -global_routing
-    set hold_before [sta::worst_slack -min]
-
+    set hold_before  [sta::worst_slack -min]
     set setup_before [sta::worst_slack -max]
+    report_checks -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1 > $reports/grt_setup_paths_before.txt
 
     # Slew, setup and then hold are repaired on the routed wires' estimates,
-    # before the long detailed route
-    global_route -start_incremental
+    # before the long detailed route. The incremental router stopped inside
+    # repair_timing with GRT-0228 (an edge usage of 65535), so the repaired
+    # placement is routed again from the start.
     repair_design
     if {$setup_repair} {
         repair_timing -setup -setup_margin $setup_margin_ps
@@ -62,7 +64,10 @@ if {$route_step eq "global"} {
     set hold_added [repair_hold func]
     repair_design
     detailed_placement -max_displacement $place_displacement
-    global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+    check_placement -verbose
+    global_route \
+        -congestion_iterations  $grt_iterations \
+        -congestion_report_file $reports/grt_congestion_repair.rpt
     estimate_parasitics -global_routing
 
     report_checks -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \

@@ -84,6 +84,7 @@ set fp_tap_master   TAPCELL_ASAP7_75t_L
 set fp_tap_distance 25
 set fp_pin_layer_h  M4
 set fp_pin_layer_v  {M5 M7}
+set fp_handshake    4.0
 
 # Instance patterns; the flattening separator may be '.' or '/'
 set digit_buffer    {u_digit_buffer[./]u_macro}
