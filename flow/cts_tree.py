@@ -6,9 +6,11 @@ import sys
 
 from openroad import Design, Tech
 
-# The builder stops splitting a region at 15 leaf buffers, and only its
-# Python options reach that limit. At 15, upper-level buffers drove 14 leaf
-# buffers across the block with up to 120 ps of slew at SS.
+# The builder stops splitting a region at a number of leaf buffers that
+# only its Python options reach. At 15, upper-level buffers drive up to 14
+# leaf buffers across the block (120 ps of slew at SS); at 6 the tree
+# branched nearer the root and lost 100 ps of setup to the clock derates at
+# global route (runs R4 and R4b), so the limit stays at 15.
 tech   = Tech()
 design = Design(tech)
 limit  = int(design.evalTclString("source flow/settings.tcl; source flow/settings_route.tcl; set cts_leaf_limit"))

@@ -27,6 +27,18 @@ if {$route_step eq "global"} {
     foreach {layer adjustment} $grt_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+
+    # The tree's root nets carry a double-spacing rule. With it the
+    # incremental router stopped inside repair_timing with GRT-0228 (an edge
+    # usage of 65535), so the rule is taken off before routing.
+    set ndr_nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr ndr_nets
+        }
+    }
+    puts "route: non-default rule taken off $ndr_nets nets"
     pin_access
 
     # Overflow stops the stage once the congestion report and picture exist
@@ -54,9 +66,12 @@ if {$route_step eq "global"} {
         -fields {slew cap fanout} -digits 1 > $reports/grt_setup_paths_before.txt
 
     # Slew, setup and then hold are repaired on the routed wires' estimates,
-    # before the long detailed route. The incremental router stopped inside
-    # repair_timing with GRT-0228 (an edge usage of 65535), so the repaired
-    # placement is routed again from the start.
+    # before the long detailed route. The router follows the changes, so
+    # the clock nets keep their routes: routed again from the start, they
+    # moved hold from -36 to -84 ps (run R4b). The incremental end runs no
+    # congestion iterations and stops on any edge at capacity (GRT-0116)
+    # without -allow_congestion; the overflow is still reported below.
+    global_route -start_incremental
     repair_design
     if {$setup_repair} {
         repair_timing -setup -setup_margin $setup_margin_ps
@@ -65,17 +80,22 @@ if {$route_step eq "global"} {
     repair_design
     detailed_placement -max_displacement $place_displacement
     check_placement -verbose
-    global_route \
-        -congestion_iterations  $grt_iterations \
-        -congestion_report_file $reports/grt_congestion_repair.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt
     estimate_parasitics -global_routing
+
+    set congested 0
+    if {[file exists $reports/grt_congestion_repair.rpt]} {
+        set handle [open $reports/grt_congestion_repair.rpt]
+        set congested [regexp -all {violation type} [read $handle]]
+        close $handle
+    }
 
     report_checks -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \
         -fields {slew cap fanout} -digits 1 > $reports/grt_setup_paths.txt
     report_checks -path_delay min -group_path_count $report_paths -endpoint_path_count 1 \
         -fields {slew cap fanout} -digits 1 > $reports/grt_hold_paths.txt
     write_report grt_summary.txt [list \
-        [format "global route overflow         %10d" 0] \
+        [format "congested regions, repaired   %10d" $congested] \
         [format "setup WNS before repair       %10.1f ps" $setup_before] \
         [format "hold WNS before repair        %10.1f ps" $hold_before] \
         [format "hold buffers added            %10d" $hold_added] \

@@ -6,7 +6,7 @@
 
 set cts_buffer         BUFx12_ASAP7_75t_L
 set cts_sram_pin       clk
-set cts_leaf_limit     6
+set cts_leaf_limit     15
 
 # Trunk repeaters from the west clock pin toward the tree's root buffers
 set trunk_buffer       BUFx12_ASAP7_75t_L
