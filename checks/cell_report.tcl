@@ -95,8 +95,7 @@ check_run cell_report {
         }
     }
     if {$routed} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file [check_file $platform_dir/rcx_patterns.rules]
+        extract_routed
         puts "cell_report: parasitics extracted from the routed wires"
     } else {
         set_wire_rc -clock -layer [lindex $clock_layers 0]

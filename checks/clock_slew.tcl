@@ -35,8 +35,7 @@ check_run clock_slew {
         read_spef [check_file $spef]
         set source "SPEF $spef"
     } elseif {$routed} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file [check_file $platform_dir/rcx_patterns.rules]
+        extract_routed
         set source "extracted from the routed wires"
     } elseif {[check_env CHECK_DRY_RUN 0]} {
         source $platform_dir/setRC.tcl

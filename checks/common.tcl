@@ -107,6 +107,19 @@ proc vt_of {master_name} {
 # inverters and clock gates. Returns a dict keyed by STA net, each entry
 # holding the net's loads as {pin kind} pairs, where kind is buffer,
 # inverter, gate, register, macro, dummy or other.
+# Parasitics from the routed wires. extract_parasitics alone left the
+# timing graph on wire-free estimates (a worst clock slew of 38.5 ps where
+# the extracted SPEF gives 117.7 ps), so the result goes through a SPEF.
+proc extract_routed {} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [check_file $platform_dir/rcx_patterns.rules]
+    set spef [exec mktemp --suffix .spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+}
+
 proc clock_network {{port clk}} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]

@@ -54,8 +54,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
 
+# ---- unread inputs ---------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tdata[255]"]
+reason = "bit 255 of a scalar beat is ignored, and no configuration field uses it (interface, sections 2.2 and 2.3)"
+
 # ---- power -----------------------------------------------------------
 
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
