@@ -28,6 +28,11 @@ proc extract_routed {spef} {
     read_spef -corner ff $spef
 }
 
+# Known to fail: after the wire clean-up the detailed route of run R5
+# restarted the whole block (630,785 guides, 705,306 violations in its
+# first pass), and detailed_placement had moved 544 cells that the repair
+# did not touch.
+
 # ---- timing before the repair ----------------------------------------
 
 extract_routed $build_dir/5_3_eco_before.spef
@@ -47,14 +52,18 @@ foreach inst [$block getInsts] {
 }
 
 # Buffer removal, pin swaps and cloning would change nets whose cells stay
-# put, which the wire clean-up below would miss, so they are left out
+# put, which the wire clean-up below would miss, so they are left out. The
+# resizer estimates the nets that it changes from placement: from the
+# incremental router's routes it stopped with RSZ-0074 on a routed net.
 global_route -start_incremental
+estimate_parasitics -placement
+read_spef -corner ss $build_dir/5_3_eco_before.spef
+read_spef -corner ff $build_dir/5_3_eco_before.spef
 if {$setup_repair} {
     repair_timing -setup -setup_margin $setup_margin_ps \
         -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 }
 set hold_added [repair_hold func]
-repair_design
 detailed_placement -max_displacement $place_displacement
 check_placement -verbose
 

@@ -5,7 +5,7 @@
 source flow/load.tcl
 source flow/settings_route.tcl
 
-load_stage 5_3_eco ss
+load_stage 5_2_route ss
 set block [ord::get_db_block]
 
 # ---- fill ------------------------------------------------------------

@@ -6,7 +6,7 @@
 Lunette-BSF runs
 =====================
 
-Each row below is one run of the flow that decided something, with the commit it ran on. Setup and hold are at SS with the aged derate unless the row says otherwise. Placement rows use ideal clocks and estimated wires. A dash means the stage was not reached.
+Each row below is one run of the flow that decided something, with the commit it ran on. Setup and hold are at SS with the aged derate unless the row says otherwise. Placement rows use ideal clocks and estimated wires, global-route rows the router's estimates, and the sign-off row sign-off's extraction (setup at SS, hold over all corners). A dash means the stage was not reached.
 
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 Run     Commit   Stage reached   WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Cells      Note
@@ -19,6 +19,14 @@ C1      e8c92fb  clock tree      -3.1      -3.1        +4.1      \-        \-   
                                                                                              route stops in pin access
 P3      30d5a1a  placement       -43.5     -1,422      +25.2     \-        \-     51,961     Strip abstract and pin
                                                                                              alignment for pin access
+R1      550129a  detailed route  -98.7     -4,721      +9.3      0         0      \-         Figures at global route;
+                                 (lost)                                                      database lost, see record
+R4b     3130856  global route    -115.2    -4,805      -83.6     0         \-     \-         Leaf limit 15; routed again
+                                                                                             after repair
+R4      3130856  global route    -231.7    -54,746     -285.9    0         \-     \-         Leaf limit 6
+P4      6c5f108  placement       +10.8     0           +24.8     \-        \-     53,077     CI run; handshake pins moved
+R5      6c5f108  sign-off        -44.6     -1,415      +9.5      0         0      60,390     First routed layout; repair
+                                                                                             in the incremental router
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each.
