@@ -29,4 +29,4 @@ R5      6c5f108  sign-off        -44.6     -1,415      +9.5      0         0    
                                                                                              in the incremental router
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
-The records of the runs follow in this folder, one file each.
+The records of the runs follow in this folder, one file each. runs/signoff.csv holds the main figures of run R5, written by ``signoff run --record``; the sign-off's record check compares later runs with it.
