@@ -87,7 +87,7 @@ coverage       PASS    99.4% of lines, 99.3% of branches
 4. Own checks
 =============
 
-The project's checks ran on the same build. The four-state reset simulation passed on the RTL and on the synthesized netlist, the scan shift passed through all eight chains of the placed netlist, and the SLVT share was 0%. The clock-layer report failed: 69 of 687 upper clock nets carry 353.7 um of wire off M5 to M7 away from pin access, at most 55.5 um on ``clknet_5_16_0_clk_regs``. The clock-slew script first passed with 38.5 ps at SS, because it timed the extraction without reading it back, so the wires had no load. With the extraction read back through a SPEF (commit 5bdd100) it fails with 159 pins over 50 ps at SS (worst 117.7 ps) and 93 at TT (110.8 ps), in line with sign-off.
+The project's checks ran on the same build. The four-state reset simulation passed on the RTL and on the synthesized netlist, the scan shift passed through all eight chains of the placed netlist, and the SLVT share was 0%. The clock-layer report failed: 69 of 687 upper clock nets carry 353.7 um of wire off M5 to M7 away from pin access, at most 55.5 um on ``clknet_5_16_0_clk_regs``. The clock-slew script first passed with 38.5 ps at SS, because it timed the extraction without reading it back, so the wires had no load. With the extraction read back through a SPEF (commit 5bdd100) it fails with 159 pins over 50 ps at SS (worst 117.7 ps) and 93 at TT (110.8 ps), in line with sign-off. Run again with the fix, the cell report gives the insertion delay at SS from the extracted wires: 475.2 to 581.9 ps at the registers (mean 534.3 ps, skew 106.7 ps) and 524.2 to 567.6 ps at the SRAM clock pins.
 
 5. ECO attempt
 ==============
@@ -97,4 +97,4 @@ The project's checks ran on the same build. The four-state reset simulation pass
 6. Not checked
 ==============
 
-The SRAMs have no layout in the kit, so DRC and LVS saw them as their LEF pins. The DRC deck ran on a sample of windows. Power and IR drop are estimates for the SRAMs, and the activity comes from a simulation without cell delays. The own cell report's figures of skew and insertion delay were taken before the extraction fix and are not quoted.
+The SRAMs have no layout in the kit, so DRC and LVS saw them as their LEF pins. The DRC deck ran on a sample of windows. Power and IR drop are estimates for the SRAMs, and the activity comes from a simulation without cell delays.

@@ -20,6 +20,7 @@ The design is **not signed off**. The RTL was frozen at commit a644877, with the
 | Starting utilization | 53% | 53.0% | P2, commit a644877 |
 | SLVT share | at most 35% | 0% | own check on R5 |
 | Clock slew | at most 50 ps | 117.7 ps at SS, 110.8 ps at TT (missed) | own check and sign-off on R5 |
+| Clock insertion delay and skew at SS, registers | none | 475.2 to 581.9 ps, skew 106.7 ps | own check on R5 |
 | Port register skew to the mean arrival | at most 50 ps | 52.4 ps (missed) | R5 sign-off, commit 6c5f108 |
 | Clock nets above the leaf level on M5 to M7 | full compliance | 69 of 687 nets off by 353.7 um in all (missed) | own check on R5 |
 | Static IR drop | at most 3% per rail | passed | R5 sign-off, commit 6c5f108 |
