@@ -6,7 +6,7 @@
 Run R5: first routed layout and full sign-off
 ==================================================
 
-Run R5 is the first routed layout of the full design. It took the placement and clock tree of run R4b (commit 3130856 with the H-tree leaf limit at 15, which commit 6c5f108 made the default) through global routing with repair inside the incremental router, detailed routing, fill, GDS and the views, at 8 threads. ``signoff run signoff/bsf.toml -D build=build/r5 -j 8 --record`` then judged it on commit 6c5f108, and the project's own checks ran with ``make -k checks``.
+Run R5 is the first routed layout of the full design. It took the placement and clock tree of run R4b (commit 3130856 with the H-tree leaf limit at 15, which commit 6c5f108 made the default) through global routing with repair inside the incremental router, detailed routing, fill, GDS and the views, at 8 threads except the global-route stage, which ran at 4 as a trial beside another run; a rebuild at the pinned 8 threads may therefore differ slightly from R5. ``signoff run signoff/bsf.toml -D build=build/r5 -j 8 --record`` then judged it on commit 6c5f108, and the project's own checks ran with ``make -k checks``.
 
 1. Layout
 =========
