@@ -9,6 +9,7 @@ bsf,excepted_endpoints,0
 bsf,exceptions,2
 bsf,hold_slack_ns,0.009473
 bsf,period_ns,1
+bsf,power_mw,66.2119
 bsf,setup_slack_ns,-0.044555
 bsf,synth_cells,44517
 bsf,timed_endpoints,73328
