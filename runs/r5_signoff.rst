@@ -62,6 +62,8 @@ The 89 failing endpoints are port paths. The worst runs from ``m_axis0_tready`` 
 
 The next group runs from ``s_axis_tvalid`` to the configuration registers (-30.9 ps). In both, the capture register's clock arrives about 85 ps before the port's reference register's once the 5% early and 12.4% late derates are applied to some 500 ps of insertion, and the port path starts with a hold delay cell, which the 0 ps minimum input budget calls for.
 
+At global route, setup repair reached +1.6 ps, and the hold repair that follows it took setup back to -56.0 ps with 261 delay cells. A trial on the same clock tree with the hold repair's setup margin at 40 ps gave -56.0 ps and 260 cells, so that margin does not keep the delay cells off the port paths.
+
 3. Sign-off
 ===========
 
@@ -93,8 +95,6 @@ The project's checks ran on the same build. The four-state reset simulation pass
 ==============
 
 ``flow/eco.tcl`` ran on a copy of the routed database at 4 threads (run R5e). Its setup repair resized 7 cells and its hold repair added 3 delay cells, but detailed placement then moved 544 other cells, and after the wires of the 1,195 nets they touch were removed, the detailed route restarted the whole block (630,785 guides, 705,306 violations in its first pass). The run was stopped, and the stage stays out of the chain to the GDS.
-
-At global route, setup repair reached +1.6 ps, and the hold repair that follows it took setup back to -56.0 ps with 261 delay cells. A trial on the same clock tree with the hold repair's setup margin at 40 ps gave -56.0 ps and 260 cells, so that margin does not keep the delay cells off the port paths.
 
 6. Not checked
 ==============
