@@ -86,6 +86,12 @@ mutants        PASS    27 of 30 and 19 of 20 in control logic
 coverage       PASS    99.4% of lines, 99.3% of branches
 =============  ======  ===============================================================
 
+With every miss listed in signoff/pending, ``[[allow]]`` for the unread bit and power in runs/signoff.csv, a last full run on the same build and commit 10544f5 ended as follows (its last lines)::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF OPEN bsf (not signed off): 26 passed; open: slack, clocks, electrical;
+  not applicable: frozen, antenna, rebuilt, levels, faults
+
 4. Own checks
 =============
 

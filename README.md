@@ -6,7 +6,7 @@ Lunette-BSF is the bucket-sort front end of a multi-scalar-multiplication engine
 
 The picture shows the final database of run R5 (commit 6c5f108): the digit buffer flush north with the scalar pins crossing it, the two index lists flush south with the output gap between them, and the four count banks standing in the middle band.
 
-The design is **not signed off**. The RTL was frozen at commit a644877, with the core fixed at 387.234 x 96.930 um (die 389.934 x 99.630 um, 38,849 um2); three changes have followed it, each with its reason in the plan (section 6.1). Run R5 is the first routed layout: it routes with no violation, and the full sign-off run on it (commit 6c5f108) failed on setup at SS, the clock slew and port skew, and data slew, which `signoff/pending` lists one item at a time. The table gives each target against the latest measured figure and the run that measured it.
+The design is **not signed off**. The RTL was frozen at commit a644877, with the core fixed at 387.234 x 96.930 um (die 389.934 x 99.630 um, 38,849 um2); three changes have followed it, each with its reason in the plan (section 6.1). Run R5 is the first routed layout: it routes with no violation, and the full sign-off run on it ends SIGNOFF OPEN (commit 10544f5): 26 checks pass, and setup at SS, the clock slew and port skew, and data slew stay open, each item listed in `signoff/pending`. The table gives each target against the latest measured figure and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
