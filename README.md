@@ -36,7 +36,7 @@ Window 21 holds only scalar bits 254 to 252 plus a carry, so its entries fall in
 ## Open items
 
 - Setup misses by 44.6 ps at SS on 89 port paths (`m_axis0_tready` into the hold timeline, `s_axis_tvalid` into the configuration registers). With about 500 ps of insertion delay, the 5% early and 12.4% late clock derates put the capture registers some 85 ps ahead of the ports' reference, and each port path starts with a hold delay cell that the 0 ps minimum input budget calls for. A shorter, later-branching tree is the fix in view.
-- The clock slew misses 50 ps: the tree builder hangs a few registers on a leaf buffer up to 150 um away (`u_recoder.stage1_raw1[1]`, `u_ingress.scalar[6]`), and upper-level buffers drive up to 14 leaf buffers. A finer H-tree cut the slew but lost about 100 ps of setup to the derates (runs R4 and R4b).
+- The clock slew misses 50 ps: the tree builder hangs a few registers on a leaf buffer up to 150 um away (`u_recoder.stage1_raw1[1]`, `u_ingress.scalar[6]`), and upper-level buffers drive up to 14 leaf buffers. A finer H-tree cut the slew but lost about 100 ps of setup to the derates (runs R4 and R4b). Moving the three farthest sinks to their nearest leaf buffer of the same clock after the tree (trial R6, clock-tree stage only, on R5's placement) cut the worst tree slew at placement estimates from 225.4 to 104.3 ps but left hold at -15.8 ps after repair, so it is not in the flow.
 - Data slew exceeds 90 ps at 146 pins at SS: the clock pins above, hold delay cells and clock-gate scan enables.
 - The port registers under the scalar register's clock gate sit up to 52.4 ps from the mean arrival, against 50 ps.
 - 69 upper clock nets leave M5 to M7 for 353.7 um in all: the layer range binds global routing only.
