@@ -62,3 +62,9 @@ macro_mw.fakeram_256x64   = 3.0
 [[goal]]
 figure = "bench_pass_cycles"
 max    = 6200
+
+# Outline fixed at RTL freeze: die 389.934 x 99.630 um, from 53% starting
+# utilization at 4:1
+[[goal]]
+figure = "die_area_um2"
+max    = 38850
