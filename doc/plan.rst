@@ -219,6 +219,19 @@ s_axis_tready is high             scalar register's gate enable at -104.7 ps, wi
                                   255 ps ahead of the registers. The enable is now a register.
 Hold timeline shifts by register  Timing at global route (run R1): m_axis1_tready reached the
 enable, without a clock gate      timeline's gate enable at -98.7 ps, with the gate 194 ps early.
+Hold timeline, gap count and      Sign-off timing of run R5: setup failed by 44.6 ps from
+drain status follow registered    m_axis0_tready through a hold cell and four buffers to the
+copies of the south handshake     timeline's shift enable (about 370 flip-flops per lane), with the
+                                  capture clock about 85 ps ahead of the port reference. The
+                                  timeline lags the port by one edge, so a hold can only end late.
+                                  A repeat in one bucket now leaves 49 cycles apart when the lane
+                                  is always ready, and the bench's pass_cycles rises from 5,982 to
+                                  6,006.
+Spare register beside each        Same report: the head register, queue pointer and occupancy
+lane's output register            also took the late m_axisL_tready. They now see only registered
+                                  signals, and m_axisL_tready reaches 50 flip-flops per lane (the
+                                  output register, its copy and the spare's valid flag) instead of
+                                  417 in the synthesized netlist of run R5.
 ================================  ==================================================================
 
 6.2 Macros

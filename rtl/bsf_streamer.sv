@@ -88,6 +88,25 @@ module bsf_streamer #(
   assign transfer = m_axis_tvalid & m_axis_tready;
   assign counted  = ~m_axis_tvalid | m_axis_tready;
 
+  // The live handshake steers only the output stage. Everything else works
+  // from these copies of the last edge, one cycle behind the port.
+  logic                   sampled_valid;
+  logic                   sampled_ready;
+  logic                   sampled_transfer;
+  logic                   sampled_counted;
+  logic                   departed_last;
+  logic [CURSOR_BITS-1:0] departed_cursor;
+
+  always_ff @(posedge clk) begin
+    sampled_valid   <= m_axis_tvalid;
+    sampled_ready   <= m_axis_tready;
+    departed_last   <= m_axis_tlast;
+    departed_cursor <= output_cursor;
+  end
+
+  assign sampled_transfer = sampled_valid & sampled_ready;
+  assign sampled_counted  = ~sampled_valid | sampled_ready;
+
   logic [5:0] quiet_count;
   logic       pass_open;
   logic       pick_gate;
@@ -97,9 +116,9 @@ module bsf_streamer #(
   always_ff @(posedge clk) begin
     if (reset)
       quiet_count <= '0;
-    else if (transfer)
+    else if (sampled_transfer)
       quiet_count <= '0;
-    else if (counted && quiet_count < 6'(PICK_LIMIT))
+    else if (sampled_counted && quiet_count < 6'(PICK_LIMIT))
       quiet_count <= quiet_count + 6'd1;
   end
 
@@ -110,7 +129,7 @@ module bsf_streamer #(
       pass_open <= 1'b1;
   end
 
-  // The output register stays empty from the last transfer of a pass to the
+  // The output stage stays empty from the last transfer of a pass to the
   // first load of the next, so every cycle of the gap is counted. The first
   // pick therefore needs no check at the queue head.
   assign pick_gate = pass_open || quiet_count == 6'(PICK_LIMIT);
@@ -120,26 +139,26 @@ module bsf_streamer #(
   // ----------------------------------------------------------------------
 
   // Stage i holds the cursor whose entry without the first flag left i
-  // counted cycles ago. The timeline only shifts on counted cycles.
+  // counted cycles before the last edge. The timeline lags the port by one
+  // edge, so it never records more counted cycles than have passed and a
+  // hold can only end late.
   logic [HOLD_LIMIT-1:0]  line_valid;
   logic [CURSOR_BITS-1:0] line_cursor [HOLD_LIMIT];
   logic                   line_shifted;
 
   // No reset: m_axis_tvalid is low during and after reset, so the timeline
-  // has emptied before the first pick can arrive at the head. The shift is
-  // a register enable, not a clock gate: the late m_axis_tready would
-  // otherwise meet a gate clocked well ahead of the registers.
+  // has emptied before the first pick can arrive at the head
   always_ff @(posedge clk)
-    if (counted) begin
-      line_valid     <= {line_valid[HOLD_LIMIT-2:0], transfer && !m_axis_tlast};
-      line_cursor[0] <= output_cursor;
+    if (sampled_counted) begin
+      line_valid     <= {line_valid[HOLD_LIMIT-2:0], sampled_transfer && !departed_last};
+      line_cursor[0] <= departed_cursor;
       for (int i = 1; i < HOLD_LIMIT; i++)
         line_cursor[i] <= line_cursor[i - 1];
     end
 
   // Marks the cycle after a shift, so that a stage is seen once per entry
   always_ff @(posedge clk)
-    line_shifted <= counted;
+    line_shifted <= sampled_counted;
 
   // ----------------------------------------------------------------------
   // Pass record
@@ -430,15 +449,13 @@ module bsf_streamer #(
   assign oldest      = queue_slot[queue_head[QUEUE_BITS-1:0]];
 
   // Head register
-  logic                   head_valid;
-  entry_t                 head;
-  logic                   head_held;
-  logic                   head_load;
-  logic                   head_take;
-
-  // Kept as a net so that synthesis cannot fold the late m_axis_tready into
-  // the timeline compare, whose inputs all come from registers
-  (* keep *) logic head_ready;
+  logic   head_valid;
+  entry_t head;
+  logic   head_held;
+  logic   head_ready;
+  logic   head_load;
+  logic   head_take;
+  logic   spare_valid;
 
   // The head waits while its cursor is still on the hold timeline
   always_comb begin
@@ -448,7 +465,7 @@ module bsf_streamer #(
   end
 
   assign head_ready = head_valid && !head_held;
-  assign head_load  = head_ready && counted;
+  assign head_load  = head_ready && !spare_valid;
   assign head_take  = head_load || !head_valid;
 
   always_ff @(posedge clk) begin
@@ -461,15 +478,7 @@ module bsf_streamer #(
       head <= oldest;
   end
 
-  // Occupancy counts entries from the address stage to the output register.
-  // Both next values are kept as nets, so that the late m_axis_tready only
-  // steers the final select.
-  (* keep *) logic [QUEUE_BITS:0] occupancy_held;
-  (* keep *) logic [QUEUE_BITS:0] occupancy_taken;
-
-  assign occupancy_held  = occupancy + (QUEUE_BITS + 1)'(picked_valid);
-  assign occupancy_taken = occupancy_held - 1'b1;
-
+  // Occupancy counts entries from the address stage to the head register
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_head <= '0;
@@ -480,26 +489,47 @@ module bsf_streamer #(
         queue_head <= queue_head + 1'b1;
       if (data_valid)
         queue_tail <= queue_tail + 1'b1;
-      occupancy <= head_load ? occupancy_taken : occupancy_held;
+      occupancy <= occupancy + (QUEUE_BITS + 1)'(picked_valid) - (QUEUE_BITS + 1)'(head_load);
     end
   end
 
   // ----------------------------------------------------------------------
-  // Output register
+  // Output stage
   // ----------------------------------------------------------------------
 
-  // The word is reloaded in every counted cycle, so that only the handshake
-  // selects it. It is held whenever m_axis_tvalid is high and not accepted.
+  logic [39:0]            head_data;
+  logic [39:0]            spare_data;
+  logic                   spare_last;
+  logic [CURSOR_BITS-1:0] spare_cursor;
+
+  assign head_data = {window, head.sign, head.bucket, base + 23'(head.position)};
+
+  // The spare register takes the head while the output register waits for
+  // m_axis_tready, so the head leaves on registered signals alone
+  always_ff @(posedge clk) begin
+    if (reset)
+      spare_valid <= 1'b0;
+    else
+      spare_valid <= !counted && (spare_valid || head_load);
+
+    if (head_load) begin
+      spare_data   <= head_data;
+      spare_last   <= head.first;
+      spare_cursor <= head.cursor;
+    end
+  end
+
+  // Output register, held whenever m_axis_tvalid is high and not accepted
   always_ff @(posedge clk) begin
     if (port_reset || reset)
       m_axis_tvalid <= 1'b0;
     else if (counted)
-      m_axis_tvalid <= head_ready;
+      m_axis_tvalid <= spare_valid || head_load;
 
     if (counted) begin
-      m_axis_tdata  <= {window, head.sign, head.bucket, base + 23'(head.position)};
-      m_axis_tlast  <= head.first;
-      output_cursor <= head.cursor;
+      m_axis_tdata  <= spare_valid ? spare_data : head_data;
+      m_axis_tlast  <= spare_valid ? spare_last : head.first;
+      output_cursor <= spare_valid ? spare_cursor : head.cursor;
     end
   end
 
@@ -507,12 +537,11 @@ module bsf_streamer #(
   // Drain status
   // ----------------------------------------------------------------------
 
-  // The empty test is kept as a net for the same reason
-  (* keep *) logic drain_empty;
-  logic            drain_done;
+  logic drain_empty;
+  logic drain_done;
 
   assign drain_empty = !loading && cursor_nonempty == '0 && occupancy == '0;
-  assign drain_done  = drain_empty && counted;
+  assign drain_done  = drain_empty && !m_axis_tvalid;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -558,6 +587,7 @@ module bsf_streamer #(
       assert (!(data_valid && queue_tail == {!queue_head[QUEUE_BITS], queue_head[QUEUE_BITS-1:0]}));
       assert (occupancy <= (QUEUE_BITS + 1)'(QUEUE_DEPTH));
       assert ((picked & (picked - 1'b1)) == '0);
+      assert (!spare_valid || m_axis_tvalid);
       assert (!picked_valid || !read_offset[11]);
       assert (!data_valid || list_data[38:24] == '0);
       for (int k = 0; k < CURSORS; k++) begin
