@@ -232,6 +232,12 @@ lane's output register            also took the late m_axisL_tready. They now se
                                   signals, and m_axisL_tready reaches 50 flip-flops per lane (the
                                   output register, its copy and the spare's valid flag) instead of
                                   417 in the synthesized netlist of run R5.
+Ingress sequencer takes each      Same report: s_axis_tvalid reached the configuration registers'
+beat a cycle after its transfer   load enable at -30.9 ps. The configuration now loads from the
+                                  scalar register, and the sequencer works from a registered copy
+                                  of the handshake, so s_axis_tvalid and s_axis_tuser reach 2
+                                  flip-flops each (76 and 62 in run R5). s_axis_tready applies the
+                                  beat on the port itself, so it never rises after the last scalar.
 ================================  ==================================================================
 
 6.2 Macros

@@ -62,6 +62,8 @@ module bsf #(
   logic         parity;
   logic [4:0]   window0;
   logic [4:0]   window1;
+  logic [4:0]   config_window0;
+  logic [4:0]   config_window1;
   logic [22:0]  base;
   logic         reread_valid;
   logic         reread_last;
@@ -89,6 +91,8 @@ module bsf #(
     .parity          (parity),
     .window0         (window0),
     .window1         (window1),
+    .config_window0  (config_window0),
+    .config_window1  (config_window1),
     .base            (base),
     .reread_valid    (reread_valid),
     .reread_last     (reread_last),
@@ -116,8 +120,8 @@ module bsf #(
     .scalar_valid     (scalar_valid),
     .scalar_last      (scalar_last),
     .scalar_position  (scalar_position),
-    .window0          (window0),
-    .window1          (window1),
+    .window0          (config_window0),
+    .window1          (config_window1),
     .fetched_valid    (fetched_valid),
     .fetched_last     (fetched_last),
     .fetched_position (fetched_position),

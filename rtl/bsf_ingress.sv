@@ -28,6 +28,8 @@ module bsf_ingress (
   output logic         parity,
   output logic [4:0]   window0,
   output logic [4:0]   window1,
+  output logic [4:0]   config_window0,
+  output logic [4:0]   config_window1,
   output logic [22:0]  base,
 
   output logic         reread_valid,
@@ -65,6 +67,24 @@ module bsf_ingress (
     end
 
   // ----------------------------------------------------------------------
+  // Port registers
+  // ----------------------------------------------------------------------
+
+  // The sequencer takes each beat from these copies a cycle after its
+  // transfer, while the scalar register still holds its data. Only
+  // s_axis_tready sees the live handshake.
+  logic accepted;
+  logic accepted_user;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      accepted <= 1'b0;
+    else
+      accepted <= s_axis_tvalid & s_axis_tready;
+    accepted_user <= s_axis_tuser;
+  end
+
+  // ----------------------------------------------------------------------
   // Pass sequencer
   // ----------------------------------------------------------------------
 
@@ -79,7 +99,8 @@ module bsf_ingress (
 
   state_t      state;
   state_t      next_state;
-  logic        accept;
+  logic        take_config;
+  logic        take_scalar;
   logic        reread_issue;
   logic [10:0] length_m1;
   logic [10:0] position;
@@ -87,7 +108,8 @@ module bsf_ingress (
   logic        final_beat;
   logic        final_reread;
 
-  assign accept       = s_axis_tvalid & s_axis_tready;
+  assign take_config  = accepted & accepted_user & (state == STATE_CONFIG);
+  assign take_scalar  = accepted & (state == STATE_DATA);
   assign final_beat   = position == length_m1;
   assign final_reread = reread_position == length_m1;
   assign reread_issue = (state == STATE_SCATTER) & ~stall;
@@ -99,10 +121,10 @@ module bsf_ingress (
         if (banks_clear)
           next_state = STATE_CONFIG;
       STATE_CONFIG:
-        if (accept & s_axis_tuser)
+        if (take_config)
           next_state = STATE_DATA;
       STATE_DATA:
-        if (accept & final_beat)
+        if (take_scalar & final_beat)
           next_state = STATE_PREFIX;
       STATE_PREFIX:
         if (lanes_at_ready & drains_done)
@@ -124,29 +146,55 @@ module bsf_ingress (
     else
       state <= next_state;
 
+  // ----------------------------------------------------------------------
+  // Handshake register
+  // ----------------------------------------------------------------------
+
+  // The sequencer's next state lacks the beat on the port, so that beat is
+  // applied here. offer_final marks it as the last scalar of the pass, with
+  // the length still in the scalar register after a configuration beat.
+  logic   accept;
+  logic   offer_final;
+  state_t offer_state;
+
+  assign accept      = s_axis_tvalid & s_axis_tready;
+  assign offer_final = take_config ? scalar[26:16] == '0
+                     : take_scalar ? position + 11'd1 == length_m1
+                     : final_beat;
+
+  always_comb begin
+    offer_state = next_state;
+    if (accept & s_axis_tuser & (next_state == STATE_CONFIG))
+      offer_state = STATE_DATA;
+    if (accept & offer_final & (next_state == STATE_DATA))
+      offer_state = STATE_PREFIX;
+  end
+
   // The pin reset clears the handshake register on its first edge, one
   // edge ahead of the registered reset.
   always_ff @(posedge clk)
     if (port_reset | reset)
       s_axis_tready <= 1'b0;
     else
-      s_axis_tready <= (next_state == STATE_CONFIG) | ((next_state == STATE_DATA) & ~stall);
+      s_axis_tready <= (offer_state == STATE_CONFIG) | ((offer_state == STATE_DATA) & ~stall);
 
   // ----------------------------------------------------------------------
   // Configuration
   // ----------------------------------------------------------------------
 
-  logic take_config;
-
-  assign take_config = accept & s_axis_tuser & (state == STATE_CONFIG);
-
+  // The fields load from the scalar register, which holds the beat for the
+  // cycle after its transfer. The recoder takes its window selects as they
+  // load, because the first scalar can follow the same cycle.
   always_ff @(posedge clk)
     if (take_config) begin
-      window0   <= s_axis_tdata[4:0];
-      window1   <= s_axis_tdata[12:8];
-      length_m1 <= s_axis_tdata[26:16];
-      base      <= s_axis_tdata[54:32];
+      window0   <= scalar[4:0];
+      window1   <= scalar[12:8];
+      length_m1 <= scalar[26:16];
+      base      <= scalar[54:32];
     end
+
+  assign config_window0 = take_config ? scalar[4:0] : window0;
+  assign config_window1 = take_config ? scalar[12:8] : window1;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -162,10 +210,7 @@ module bsf_ingress (
   // Scalar beats
   // ----------------------------------------------------------------------
 
-  logic take_scalar;
   logic scalar_clock;
-
-  assign take_scalar = accept & (state == STATE_DATA);
 
   always_ff @(posedge clk)
     if (take_config)
@@ -173,17 +218,10 @@ module bsf_ingress (
     else if (take_scalar)
       position <= position + 11'd1;
 
-  always_ff @(posedge clk)
-    if (reset)
-      scalar_valid <= 1'b0;
-    else
-      scalar_valid <= take_scalar;
-
-  always_ff @(posedge clk)
-    if (take_scalar) begin
-      scalar_position <= position;
-      scalar_last     <= final_beat;
-    end
+  // The recoder reads the beat in the cycle after its transfer
+  assign scalar_valid    = take_scalar;
+  assign scalar_position = position;
+  assign scalar_last     = final_beat;
 
   // The scalar register loads in every cycle that s_axis_tready is high,
   // and the recoder reads it only after an accepted beat. The gate's enable
