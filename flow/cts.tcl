@@ -23,7 +23,7 @@ if {$cts_step eq "shift"} {
     check_constrained $reports/cts_shift_check_setup.txt
 
     set added [repair_hold shift]
-    repair_design
+    repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
     legalize
     estimate_parasitics -placement
 
@@ -38,7 +38,7 @@ if {$cts_step eq "shift"} {
 load_repair_stage 3_3_place
 set block [ord::get_db_block]
 read_sdc $sdc_flow
-set_dont_use $repair_dont_use
+set_dont_use $timing_dont_use
 
 # ---- SRAM clock pins -------------------------------------------------
 
@@ -59,14 +59,16 @@ foreach inst [$block getInsts] {
 
 # ---- clock tree ------------------------------------------------------
 
-# Cluster size and diameter are left to the tree builder. Fixed values of
-# 20 sinks and 40 um, with levels balanced across the gates, spread the
-# insertion delay from 350 to 730 ps. With two corners loaded the builder
-# finds no master for its dummy loads (CTS-0118), so it runs without them.
+# Levels are not balanced across the gates: with 20 sinks, 40 um and
+# balancing, the insertion delay spread from 350 to 730 ps. With two
+# corners loaded the builder finds no master for its dummy loads
+# (CTS-0118), so it runs without them.
 clock_tree_synthesis \
     -root_buf  $cts_buffer \
-    -buf_list  [list $cts_buffer] \
+    -buf_list  $cts_buffers \
     -sink_clustering_enable \
+    -sink_clustering_size         $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
     -dont_use_dummy_load
 
 # ---- trunk -----------------------------------------------------------
@@ -97,7 +99,7 @@ while {$trunk_x + $step + 0.5 * $trunk_step_um * $dbu < $root_x} {
     set trunk_net [[$repeater findITerm Y] getNet]
     incr trunk_count
 }
-repair_clock_nets
+repair_clock_nets -max_wire_length $cts_max_wire_um
 
 # ---- SRAM clock drivers ----------------------------------------------
 
@@ -177,6 +179,39 @@ foreach net [clock_nets [$clock_pin getNet]] {
 }
 global_connect
 
+# ---- clock driver sizes ----------------------------------------------
+
+# Buffers whose loads see more than the target slew at the placement
+# estimate move up one size. Each pass times the tree again, since a
+# larger buffer also loads its own driver.
+estimate_parasitics -placement
+set upsized 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set changed 0
+    foreach net [clock_nets [$clock_pin getNet]] {
+        set driver [$net getFirstDriverInst]
+        if {$driver eq "NULL"} continue
+        set size [lsearch -exact $cts_sizes [[$driver getMaster] getName]]
+        if {$size < 0 || $size == [llength $cts_sizes] - 1} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst > $cts_slew_target_ps} {
+            replace_cell [get_cells [$driver getName]] [lindex $cts_sizes [expr {$size + 1}]]
+            incr changed
+        }
+    }
+    incr upsized $changed
+    if {$changed == 0} break
+    estimate_parasitics -placement
+}
+puts "clock drivers upsized: $upsized"
+
 legalize
 
 # ---- func mode repair ------------------------------------------------
@@ -184,7 +219,7 @@ legalize
 # Port budgets follow the tree through at_mean_arrival once it is built
 set ::clock_tree_built 1
 read_sdc $sdc_flow
-set_dont_use $repair_dont_use
+set_dont_use $timing_dont_use
 estimate_parasitics -placement
 check_constrained $reports/cts_check_setup.txt
 
@@ -192,12 +227,12 @@ report_cts -out_file $reports/cts.txt
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_clock_skew -hold -digits 1 >> $reports/cts_skew.txt
 
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 if {$setup_repair} {
     repair_timing -setup -setup_margin $setup_margin_ps
 }
 set hold_added [repair_hold func]
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 legalize
 save_stage 4_1_tree
 
@@ -225,6 +260,7 @@ set clock_buffers [expr {[count_insts clkbuf*] + [count_insts clkload*]}]
 write_report cts_summary.txt [concat [list \
     [format "clock buffers                 %10d" $clock_buffers] \
     [format "trunk repeaters               %10d" $trunk_count] \
+    [format "clock drivers upsized         %10d" $upsized] \
     [format "insertion, min and max       %6.1f %6.1f ps" [tcl::mathfunc::min {*}$insertion] [tcl::mathfunc::max {*}$insertion]] \
     [format "worst clock slew, SS          %10.1f ps" $worst_slew] \
     [format "hold buffers, func mode       %10d" $hold_added] \

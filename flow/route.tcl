@@ -20,7 +20,7 @@ if {$route_step eq "global"} {
     load_repair_stage 4_cts
     set ::clock_tree_built 1
     read_sdc $sdc_flow
-    set_dont_use $repair_dont_use
+    set_dont_use $timing_dont_use
 
     # ---- global route ------------------------------------------------
 
@@ -72,12 +72,12 @@ if {$route_step eq "global"} {
     # congestion iterations and stops on any edge at capacity (GRT-0116)
     # without -allow_congestion; the overflow is still reported below.
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
     if {$setup_repair} {
         repair_timing -setup -setup_margin $setup_margin_ps
     }
     set hold_added [repair_hold func]
-    repair_design
+    repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
     detailed_placement -max_displacement $place_displacement
     check_placement -verbose
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt

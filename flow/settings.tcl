@@ -110,8 +110,10 @@ set signal_layers   {M2 M7}
 set clock_layers    {M5 M7}
 set scan_chains     8
 
-# Repair cells; SLVT stays available to repair only
+# Placement repairs in LVT and RVT. From the tree on, setup repair and the
+# clock tree may also use SLVT, within the 35% share of the specification.
 set repair_dont_use [concat $synth_dont_use {*_ASAP7_75t_SL}]
+set timing_dont_use $synth_dont_use
 
 # ---- floorplan and scan rules ----------------------------------------
 

@@ -4,12 +4,28 @@
 
 # ---- clock tree ------------------------------------------------------
 
-set cts_buffer         BUFx12_ASAP7_75t_L
+# SLVT buffers give the tree sharper edges and a shorter insertion, so
+# that less of it falls under the clock derates
+set cts_buffer         BUFx12_ASAP7_75t_SL
+set cts_buffers        {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_sram_pin       clk
-set cts_leaf_limit     15
+set cts_leaf_limit     [expr {[info exists ::env(BSF_CTS_LEAF_LIMIT)] ? $::env(BSF_CTS_LEAF_LIMIT) : 15}]
+
+# Leaf clusters, bounded so that no register hangs far from its buffer
+set cts_cluster_size     [expr {[info exists ::env(BSF_CTS_CLUSTER_SIZE)] ? $::env(BSF_CTS_CLUSTER_SIZE) : 12}]
+set cts_cluster_diameter [expr {[info exists ::env(BSF_CTS_CLUSTER_DIAMETER)] ? $::env(BSF_CTS_CLUSTER_DIAMETER) : 30}]
+
+# Drivers on the tree move up these sizes until their loads' slew at the
+# placement estimate is within the target, which leaves room for the
+# routed wires under the 50 ps limit
+set cts_sizes          {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts_slew_target_ps [expr {[info exists ::env(BSF_CTS_SLEW_TARGET)] ? $::env(BSF_CTS_SLEW_TARGET) : 35}]
+
+# Clock wires longer than this get repeaters after the tree
+set cts_max_wire_um    [expr {[info exists ::env(BSF_CTS_MAX_WIRE)] ? $::env(BSF_CTS_MAX_WIRE) : 60}]
 
 # Trunk repeaters from the west clock pin toward the tree's root buffers
-set trunk_buffer       BUFx12_ASAP7_75t_L
+set trunk_buffer       BUFx12_ASAP7_75t_SL
 set trunk_first_um     10.0
 set trunk_step_um      40.0
 
@@ -17,7 +33,12 @@ set trunk_step_um      40.0
 
 set hold_margin_ps     10
 set hold_buffer_pct    40
-set setup_margin_ps    0
+set setup_margin_ps    10
+
+# Routed wires raised data slews past the estimates of global route (146
+# pins over 90 ps at SS in run R5), so repair aims below the limit
+set slew_margin_pct    20
+set cap_margin_pct     10
 set setup_repair       [expr {![info exists ::env(BSF_SKIP_SETUP_REPAIR)] || !$::env(BSF_SKIP_SETUP_REPAIR)}]
 
 # Hold buffers are RVT. The HB delay cells, barred elsewhere with every xp
@@ -88,13 +109,13 @@ proc count_insts {pattern} {
 }
 
 proc repair_hold {mode} {
-    global hold_dont_use hold_cells repair_dont_use hold_margin_ps hold_buffer_pct
+    global hold_dont_use hold_cells hold_margin_ps hold_buffer_pct
     set before [count_insts hold*]
     set_dont_use [get_lib_cells $hold_dont_use]
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
     unset_dont_use [get_lib_cells $hold_dont_use]
-    set_dont_use $repair_dont_use
+    set_dont_use $::timing_dont_use
     set added [expr {[count_insts hold*] - $before}]
     puts [format "hold buffers added, %s mode: %d" $mode $added]
     return $added
