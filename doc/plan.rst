@@ -259,6 +259,8 @@ The three 166.6 x 20.3 um strips lie along the long axis (rotated 90 degrees), a
 
 The strips sit flush with the north and south core edges, so that no short row is left beside them and the middle band (about 50 um tall) is one contiguous logic region. Each strip is oriented so that its pin edge faces the logic that drives it. Each lane's two banks face each other across a channel that holds the count datapath. The lane's logic lies between the digit buffer's pins and its index list. Registers sit at every macro pin group. Along each strip's pin edge a 5 um channel is kept free of logic for hold buffers, because the SRAMs need 50 ps of hold at every corner. The north handshake pins (``s_axis_tuser``, ``s_axis_tvalid`` and ``s_axis_tready``) sit within 4 um west of the digit buffer, above the ingress control, which lies beside the buffer's address pins.
 
+The strips lie rotated, so M4 runs along their pin edge and a pin can be reached only by a via up to M5. The kit's abstract covers the pin edge with its M4 obstruction and starts the supply rails 24 nm behind the pins, which leaves no access point (DRT-0073). The flow therefore reads a run-time copy of the abstract whose M4 obstruction and rails start a band's width behind the pin edge. The band follows from the via that pin access needs. The M4 pad of ``VIA45`` reaches 35 nm from the edge (a 12 nm pin half-width plus 23 nm of enclosure), and M4's end-of-line keepout adds 48 nm beyond the pad's end, so no other M4 shape may lie within 83 nm of the edge. On the platform's 12 nm grid steps the band was tried at 48, 60, 72, 84 and 96 nm with the strips at their final places (pin-access trial on the strips and banks alone, commit 9fd6504). Only 96 nm gave every strip pin an access point, so the band is 96 nm and no wider. This is an assumption about the memory's layout that the kit cannot check, since its memories have no layout: a real 2048x39 macro must hold no M4 shape other than its pins within 96 nm of its pin edge.
+
 6.3 South row
 -------------
 
@@ -270,7 +272,7 @@ The output pins sit in a gap of 20 to 25 um between the two index lists, beside 
 7.1 Clock
 ---------
 
-The clock enters at the west edge at mid-height. A trunk runs east along the middle band on M6, with M5 and M7 drops to the cluster buffers. Every clock net above the leaf level routes on M5 to M7, apart from pin access, which is the via stack and the wire within 1 um of a pin on any layer. The leaf nets, whose loads are only register and macro clock pins, may use any layer. The tree is built to a 50 ps slew at SS. Each SRAM clock pin (25 fF, as much as 54 flip-flop clock pins) has its own driver placed at the pin and balanced as a sink of the register tree, so that the 50 ps slew holds there too. Clock buffers and flip-flops are LVT. RVT takes hold buffers and non-critical logic, and SLVT is used only by timing repair, up to 35% of cells.
+The clock enters at the west edge at mid-height. A trunk runs east along the middle band on M6, with M5 and M7 drops to the cluster buffers. Every clock net above the leaf level routes on M5 to M7, apart from pin access, which is the via stack and the wire within 1 um of a pin on any layer. The leaf nets, whose loads are only register and macro clock pins, may use any layer. The tree is built to a 50 ps slew at SS. Each SRAM clock pin (25 fF, as much as 54 flip-flop clock pins) has its own driver placed at the pin and balanced as a sink of the register tree, so that the 50 ps slew holds there too. The threshold voltages are planned as follows. Flip-flops and the logic from synthesis are LVT, and placement repairs in LVT and RVT. The clock tree is built in SLVT (``BUFx12``, ``BUFx16f`` and ``BUFx24``), because its sharper edges and shorter insertion leave less of the tree under the clock derates. From the clock tree on, setup repair may also use SLVT cells. Hold delay cells are RVT. The tree holds about 1,400 of some 60,000 cells (2.3%), and setup repair is expected to add a few percent, so the expected share is under 10%, well inside the 35% that the SLVT share check holds.
 
 7.2 Power
 ---------
@@ -302,7 +304,7 @@ Port delay                                     400 ps north and west, 450 ps sou
 Driver and load                                ``BUFx2_ASAP7_75t_R`` and 5 fF
 =============================================  ==========================================
 
-The aging derate is also present in SS hold, where it adds a little pessimism. A run-time copy of the kit's SS Liberty, made at build time and never committed, carries the tighter transition limits for the repair steps. The clock layer range is set in the flow.
+The aging derate is also present in SS hold, which is more than the specification asks (hold unaged at SS and FF). OpenSTA's derates distinguish early from late but not setup from hold, and the late derate on the capture clock is what setup needs on the launch clock, so it stays as a conservative choice. Its cost falls on paths without a common clock path, which are the port paths. At an input port register the extra 7.4% of late derate on some 450 ps of capture clock insertion raises the hold requirement by about 33 ps, which the flow meets with delay cells at the port inputs, and the same delay then comes off those inputs' setup budget. A run-time copy of the kit's SS Liberty, made at build time and never committed, carries the tighter transition limits for the repair steps. The clock layer range is set in the flow.
 
 9. Flow and checks
 ==================
