@@ -267,4 +267,6 @@ write_report cts_summary.txt [concat [list \
     [format "setup WNS, func, SS aged      %10.1f ps" [sta::worst_slack -max]] \
     [format "setup TNS, func, SS aged      %10.1f ps" [sta::total_negative_slack -max]] \
     [format "hold WNS, func, SS and FF     %10.1f ps" [sta::worst_slack -min]]] \
+    [lmap {cause count} [hold_cell_causes] {format "hold cells, %-18s %10d" $cause $count}] \
+    [clock_level_lines [clock_level_slews [$clock_pin getNet]]] \
     $sram_lines]

@@ -65,6 +65,8 @@ if {$route_step eq "global"} {
     report_checks -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \
         -fields {slew cap fanout} -digits 1 > $reports/grt_setup_paths_before.txt
 
+    # Buffer removal and cloning inside the incremental router preceded a
+    # GRT-0228 stop (edge usage 65535) in the hold repair of trial ctsA.
     # Slew, setup and then hold are repaired on the routed wires' estimates,
     # before the long detailed route. The router follows the changes, so
     # the clock nets keep their routes: routed again from the start, they
@@ -74,7 +76,7 @@ if {$route_step eq "global"} {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
     if {$setup_repair} {
-        repair_timing -setup -setup_margin $setup_margin_ps
+        repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -skip_gate_cloning
     }
     set hold_added [repair_hold func]
     repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
@@ -102,6 +104,7 @@ if {$route_step eq "global"} {
         [format "setup WNS, func, SS aged      %10.1f ps" [sta::worst_slack -max]] \
         [format "setup TNS, func, SS aged      %10.1f ps" [sta::total_negative_slack -max]] \
         [format "hold WNS, func, SS and FF     %10.1f ps" [sta::worst_slack -min]]]
+    write_report grt_hold_cells.txt [lmap {cause count} [hold_cell_causes] {format "hold cells, %-18s %10d" $cause $count}]
 
     save_stage 5_1_grt
     exit

@@ -150,3 +150,93 @@ proc clock_tree_pins {net} {
     }
     return $pins
 }
+
+# Hold cells by cause: a chain of hold cells is counted once for each
+# cell, by what lies at its two ends after skipping buffers
+proc hold_cell_causes {} {
+    set causes [dict create port 0 sram 0 register 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]]} continue
+        set source [chain_end $inst A backward]
+        set sinks  [chain_end $inst Y forward]
+        if {$source eq "port"} {
+            dict incr causes port
+        } elseif {"sram" in $sinks} {
+            dict incr causes sram
+        } else {
+            dict incr causes register
+        }
+    }
+    return $causes
+}
+
+# What a buffer chain reaches: "port", "sram" or "cell" at each end
+proc chain_end {inst pin direction} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        return cell
+    }
+    if {$direction eq "backward"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return port
+        }
+        set driver [$net getFirstDriverInst]
+        if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return [chain_end $driver A backward]
+        }
+        return cell
+    }
+    set ends {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+            lappend ends sram
+        } elseif {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+            lappend ends {*}[chain_end $load Y forward]
+        } else {
+            lappend ends cell
+        }
+    }
+    return [lsort -unique $ends]
+}
+
+# Worst slew and net count at each level of the clock tree, from the clock
+# pin's net down through buffers and gates
+proc clock_level_slews {net {level 0} {table {}}} {
+    set worst 0.0
+    set next {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin  [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {![regexp {^(BUF|ICG|INV)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+            }
+        }
+    }
+    if {[dict exists $table $level]} {
+        lassign [dict get $table $level] count previous
+        dict set table $level [list [expr {$count + 1}] [expr {max($previous, $worst)}]]
+    } else {
+        dict set table $level [list 1 $worst]
+    }
+    foreach child $next {
+        set table [clock_level_slews $child [expr {$level + 1}] $table]
+    }
+    return $table
+}
+
+proc clock_level_lines {table} {
+    set lines {}
+    foreach level [lsort -integer [dict keys $table]] {
+        lassign [dict get $table $level] count worst
+        lappend lines [format "tree level %2d: %4d nets, worst load slew %6.1f ps" $level $count $worst]
+    }
+    return $lines
+}
