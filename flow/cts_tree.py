@@ -8,9 +8,9 @@ from openroad import Design, Tech
 
 # The builder stops splitting a region at a number of leaf buffers that
 # only its Python options reach. At 15, upper-level buffers drive up to 14
-# leaf buffers across the block (120 ps of slew at SS); at 6 the tree
-# branched nearer the root and lost 100 ps of setup to the clock derates at
-# global route (runs R4 and R4b), so the limit stays at 15.
+# leaf buffers across the block (120 ps of slew at SS in run R5). With the
+# SLVT tree and bounded clusters a limit of 8 spread the register clock
+# arrivals over 84 ps against 107 ps at 15 (trials ctsA and ctsB).
 tech   = Tech()
 design = Design(tech)
 limit  = int(design.evalTclString("source flow/settings.tcl; source flow/settings_route.tcl; set cts_leaf_limit"))

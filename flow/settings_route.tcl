@@ -9,7 +9,7 @@
 set cts_buffer         BUFx12_ASAP7_75t_SL
 set cts_buffers        {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_sram_pin       clk
-set cts_leaf_limit     [expr {[info exists ::env(BSF_CTS_LEAF_LIMIT)] ? $::env(BSF_CTS_LEAF_LIMIT) : 15}]
+set cts_leaf_limit     [expr {[info exists ::env(BSF_CTS_LEAF_LIMIT)] ? $::env(BSF_CTS_LEAF_LIMIT) : 8}]
 
 # Leaf clusters, bounded so that no register hangs far from its buffer
 set cts_cluster_size     [expr {[info exists ::env(BSF_CTS_CLUSTER_SIZE)] ? $::env(BSF_CTS_CLUSTER_SIZE) : 12}]
