@@ -46,6 +46,36 @@ model = ["sim/fakeram7_2048x39.v"]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# ---- hand-off views --------------------------------------------------
+
+[[rebuilt]]
+committed = "views/bsf.lef"
+built     = "$build/views/bsf.lef"
+
+[[rebuilt]]
+committed = "views/bsf_pins.rst"
+built     = "$build/views/bsf_pins.rst"
+
+[[rebuilt]]
+committed = "views/bsf_ss_aged.lib"
+built     = "$build/views/bsf_ss_aged.lib"
+
+[[rebuilt]]
+committed = "views/bsf_ff.lib"
+built     = "$build/views/bsf_ff.lib"
+
+[[rebuilt]]
+committed = "views/bsf_func.sdc"
+built     = "$build/views/bsf_func.sdc"
+
+[[rebuilt]]
+committed = "views/bsf_shift.sdc"
+built     = "$build/views/bsf_shift.sdc"
+
+[[rebuilt]]
+committed = "views/bsf_capture.sdc"
+built     = "$build/views/bsf_capture.sdc"
+
 # ---- scan ------------------------------------------------------------
 
 [[inserted]]
