@@ -1,0 +1,81 @@
+.. ----------------------------------------------------------------------
+.. closure.rst: runs from R5 toward sign-off closure
+.. ----------------------------------------------------------------------
+
+==================================================
+Closure runs after R5
+==================================================
+
+Run R5 missed setup at SS by 44.6 ps on 89 port paths, the clock slew (117.7 ps at SS), the port register skew (52.4 ps) and the data slew (146 pins over 90 ps at SS). This record follows the runs that worked those classes down, in the order ports, clock tree, data slew, then the routed ECO. Each section gives the tool's own lines, the cause, the fix and the figures before and after.
+
+1. Registered port boundary
+===========================
+
+In R5 the worst path ran from ``m_axis0_tready`` through an 84 ps hold cell and four buffers into the hold timeline's shift enable, which loads about 370 registers in each lane, and the next group ran from ``s_axis_tvalid`` into the configuration registers. With about 500 ps of insertion, the derates put the capture clocks about 85 ps ahead of the port reference, so every port path lost that before its logic started.
+
+The RTL now has a registered boundary (commit 9fd6504, rows in the plan, section 6.1). Each lane keeps registered copies of the last edge's handshake and output cursor, and the hold timeline, the pass gap and the drain status work from them one cycle behind the port. A spare register beside the output register takes the head while the output waits, so the head, queue and occupancy logic see only registers. The ingress sequencer takes each north beat from a registered copy one cycle after its transfer, and the configuration fields load from the scalar register, which still holds the beat. AXI4-Stream's same-edge handshake keeps the live ``tready`` on each lane's output register, and the live ``s_axis_tvalid`` on ``s_axis_tready``'s next value.
+
+The fan-out of each port, counted through logic to register inputs on the synthesized netlists, is given below.
+
+====================  ===========  ===========
+Port                  R5           Commit 9fd6504
+====================  ===========  ===========
+``m_axis0_tready``    417          50
+``m_axis1_tready``    417          50
+``s_axis_tvalid``     76           2
+``s_axis_tuser``      62           2
+====================  ===========  ===========
+
+The bench passes unchanged (15 tests, and 84 further seeds), and coverage and mutants pass with the same four survivors as before the change. The timeline's one-edge lag lets a repeat in one bucket leave 49 cycles apart rather than 48 when the lane is always ready, so ``pass_cycles`` rose from 5,982 to 6,006 and the interval after the window 20/21 pass from 15,239 to 15,509. Synthesis gave 44,930 cells (44,556 before).
+
+The port-path slack by port group is given below, at placement (SS aged, placement estimates).
+
+=================================  ==============  ==============
+Port group                         P3 (R5's RTL)   R7
+=================================  ==============  ==============
+Worst setup, whole block           -43.5 ps        +75.7 ps
+Worst path starts at               ``s_axis_tuser``  register
+=================================  ==============  ==============
+
+2. Clock tree
+=============
+
+R5's tree was LVT ``BUFx12`` throughout, 17 levels deep, with 475 to 582 ps of insertion. Clusters were left to the builder, which hung registers up to 150 um from their leaf buffer, and H-tree leaves drove up to 25 buffers over 37 x 72 um (91 ps of slew at SS, extracted). The tree is now built in SLVT (``BUFx12``, ``BUFx16f``, with ``BUFx24`` for upsizing), with leaf clusters of at most 12 sinks within 30 um, and a driver-sizing pass after the tree moves any buffer whose loads see more than 35 ps at the placement estimate up one size. Trials ctsA and ctsB ran the clock-tree and global-route stages on R5's placement (old RTL) at 4 threads.
+
+======================================  ============  ============  ============
+Figure (placement estimate, SS)         R5 (tree)     ctsA          ctsB
+======================================  ============  ============  ============
+H-tree leaf limit                       15            15            8
+Insertion, min to max                   484 to 592    393 to 500    453 to 537
+Worst clock slew                        225.4         71.7          62.6
+Setup after the tree's repair           -0.8          +4.6          -3.8
+Hold cells, tree stage                  5,345         5,120         5,348
+Setup at global route, after hold       -56.0         stopped       -18.6
+======================================  ============  ============  ============
+
+Trial ctsA stopped in the hold repair at global route with GRT-0228 (edge usage 65535) after setup repair had removed 12 buffers and cloned one gate inside the incremental router. Setup repair there now skips buffer removal and cloning. The leaf limit of 8 won: its register arrivals spread over 84 ps against 107 ps, and the scalar register's gate, a port register group, sat within 25 ps of the mean (458 to 503 ps against a mean of 482 ps), where ctsA clocked it up to 53 ps early.
+
+Hold cells are now counted by cause. On ctsA's tree, 4,660 of 5,120 sat between registers, 432 at port inputs and 28 at SRAM inputs. Between registers the cost comes from the derates on the uncommon part of the tree: with the aged late derate on the capture clock, an uncommon 400 ps carries about 70 ps of hold pessimism (plan, section 8).
+
+3. Run R7
+=========
+
+Run R7 is the registered-boundary RTL (commit 9fd6504) with the tree above (commit f07d550), at 8 threads from synthesis. Its figures by stage are given below.
+
+=====================================  ============
+Stage and figure                       R7
+=====================================  ============
+Placement, setup WNS                   +75.7 ps
+Placement, hold WNS                    +25.2 ps
+Tree, insertion min to max             417.7 to 515.2 ps
+Tree, worst clock slew (estimate)      55.9 ps (level 15)
+Tree, drivers upsized                  34
+Tree, setup and hold after repair      -1.9 ps, +4.4 ps
+Tree, hold cells (port, SRAM, reg)     504, 16, 4,720
+Global route, setup before repair      -32.1 ps
+Global route, setup and TNS            -12.7 ps, -24.2 ps
+Global route, hold                     -4.3 ps
+Global route, overflow                 0 congested regions
+=====================================  ============
+
+At global route the four failing endpoints run from the count banks' words into the prefix unit's running sums (``u_lane0.u_count.bank_word[53]`` to ``u_lane0.u_prefix.high[47]``), internal paths. No port path is among the worst 20.
