@@ -106,6 +106,42 @@ close $handle
 read_sdc [dict get $sdc_modes shift]
 check_constrained $build_dir/reports/shift_check_setup.txt
 set_dont_use $repair_dont_use
+
+# ---- scan_en tree ----------------------------------------------------
+
+# Left to repair_design, scan_en's 10,000 loads became one chain of about
+# 90 slew buffers, 5 ns long in shift mode (run R7). The tree is built
+# instead in three levels, each buffer placed at the centre of its loads.
+set scan_net [[$block findBTerm scan_en] getNet]
+set dbu      [$block getDefUnits]
+foreach {level cell bin_x bin_y} $scan_tree {
+    set bins [dict create]
+    foreach iterm [$scan_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set key [list [expr {int($x / ($bin_x * $dbu))}] [expr {int($y / ($bin_y * $dbu))}]]
+        dict lappend bins $key $iterm
+    }
+    set count 0
+    dict for {key iterms} $bins {
+        set pins {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set size [llength $iterms]
+        insert_buffer -buffer_cell $cell -load_pins $pins \
+            -location [list [expr {$sum_x / $size / $dbu}] [expr {$sum_y / $size / $dbu}]] \
+            -buffer_name scan_${level} -net_name scan_${level}_net
+        incr count
+    }
+    puts "scan_en tree, $level level: $count buffers"
+}
+
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design

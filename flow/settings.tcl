@@ -110,6 +110,12 @@ set signal_layers   {M2 M7}
 set clock_layers    {M5 M7}
 set scan_chains     8
 
+# scan_en tree: leaf, middle and top buffers, each over bins of this size
+set scan_tree       {
+    leaf   BUFx6f_ASAP7_75t_R  12.0  9.72
+    middle BUFx12f_ASAP7_75t_R 48.0 48.6
+    top    BUFx16f_ASAP7_75t_R 195.0 100.0}
+
 # Placement repairs in LVT and RVT. From the tree on, setup repair and the
 # clock tree may also use SLVT, within the 35% share of the specification.
 set repair_dont_use [concat $synth_dont_use {*_ASAP7_75t_SL}]
