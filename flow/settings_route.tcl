@@ -19,7 +19,7 @@ set cts_cluster_diameter [expr {[info exists ::env(BSF_CTS_CLUSTER_DIAMETER)] ? 
 # placement estimate is within the target, which leaves room for the
 # routed wires under the 50 ps limit
 set cts_sizes          {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set cts_slew_target_ps [expr {[info exists ::env(BSF_CTS_SLEW_TARGET)] ? $::env(BSF_CTS_SLEW_TARGET) : 35}]
+set cts_slew_target_ps [expr {[info exists ::env(BSF_CTS_SLEW_TARGET)] ? $::env(BSF_CTS_SLEW_TARGET) : 30}]
 
 # Clock wires longer than this get repeaters after the tree
 set cts_max_wire_um    [expr {[info exists ::env(BSF_CTS_MAX_WIRE)] ? $::env(BSF_CTS_MAX_WIRE) : 60}]

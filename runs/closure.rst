@@ -79,3 +79,29 @@ Global route, overflow                 0 congested regions
 =====================================  ============
 
 At global route the four failing endpoints run from the count banks' words into the prefix unit's running sums (``u_lane0.u_count.bank_word[53]`` to ``u_lane0.u_prefix.high[47]``), internal paths. No port path is among the worst 20.
+
+The detailed route converged to 0 violations in 35 minutes (30 minutes 45 seconds of router time at 8 threads, peak 23.7 GB), with 417,215 um of wire and no unrouted net. The flow's own extraction and timing of the final database (views stage) gave the figures below against R5.
+
+=====================================  ===================  ===================
+Figure (flow's extraction)             R5                   R7
+=====================================  ===================  ===================
+Setup WNS, func and capture, SS aged   -44.6 ps             +2.1 ps
+Setup WNS, shift, SS                   +55.7 ps             -27.0 ps
+Hold WNS, SS and FF                    +9.5 ps              +24.1 ps (SS), +2.4 ps (FF)
+Clock insertion at SS                  475.2 to 581.9 ps    405.6 to 507.8 ps
+Worst clock tree slew, SS              117.7 ps             54.2 ps
+Pins over the slew limits, SS          146                  19
+Upper clock nets off M5 to M7          69                   61
+=====================================  ===================  ===================
+
+Shift mode now misses, on paths from ``scan_en``. The report shows why::
+
+  400.0  863.6 v input external delay
+   84.7  951.1 v hold32106/Y (HB4xp67_ASAP7_75t_L)
+   ...
+   49.2 1151.2 v wire25886/Y (BUFx12f_ASAP7_75t_R)
+   48.5 1199.7 v load_slew25878/Y (BUFx12f_ASAP7_75t_R)
+   47.5 1247.1 v load_slew25876/Y (BUFx12f_ASAP7_75t_R)
+   ... (about 90 buffers in one chain)
+
+Left to repair_design at scan stitching, the scan enable's 10,000 loads became one chain of slew buffers about 5 ns long. The scan stitch stage now builds the scan enable as a three-level tree (commit c0026f5): 214 leaf, 23 middle and 2 top buffers, each at the centre of its loads. On R7's global placement the longest path from ``scan_en`` fell from 5.4 ns to 1.47 ns at the placement estimate.
