@@ -38,8 +38,9 @@ ci: bench mutants flow floorplan_check_bad flow_checks_bad early
 
 # ---- full sign-off ---------------------------------------------------
 
+# SIGNOFF_FLAGS passes --record or --release to the command
 signoff_run:
-	signoff run $(SIGNOFF_CFG) -D build=$(B) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bsf
+	signoff run $(SIGNOFF_CFG) -D build=$(B) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bsf $(SIGNOFF_FLAGS)
 
 # The flow to GDS, then the command and every own check, whatever fails first
 signoff: route_flow

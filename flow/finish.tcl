@@ -5,8 +5,78 @@
 source flow/load.tcl
 source flow/settings_route.tcl
 
-load_stage 5_2_route ss
+load_repair_stage 5_2_route
 set block [ord::get_db_block]
+
+# ---- data slew by threshold voltage ----------------------------------
+
+# A few weak drivers on long routed nets exceed the 90 ps data limit at SS
+# although global route's estimate passed them. Each such driver moves to
+# its SLVT twin, which has the same footprint and pins, so no wire changes.
+# A swap that takes hold below zero at SS or FF is undone.
+set ::clock_tree_built 1
+read_sdc $sdc_flow
+foreach {layer resistance} $upper_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/5_2_route.spef
+read_spef -corner ss $build_dir/5_2_route.spef
+read_spef -corner ff $build_dir/5_2_route.spef
+
+proc slew_violators {} {
+    global build_dir
+    set report $build_dir/reports/final_slew_violators.txt
+    report_check_types -max_slew -violators > $report
+    set handle [open $report]
+    set pins {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $handle
+    return [lsort -unique $pins]
+}
+
+set swapped  0
+set undone   0
+set tried    {}
+set hold_now [sta::worst_slack -min]
+for {set pass 0} {$pass < 3} {incr pass} {
+    set changed 0
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net    [get_nets -of_objects $pin]
+        set driver ""
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set driver [get_cells -of_objects $load]
+        }
+        if {$driver eq "" || [get_full_name $driver] in $tried} continue
+        lappend tried [get_full_name $driver]
+        set master [get_property $driver ref_name]
+        if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} continue
+        if {[get_lib_cells -quiet */$twin] eq ""} continue
+        replace_cell $driver $twin
+        if {[sta::worst_slack -min] < min(0.0, $hold_now)} {
+            replace_cell $driver $master
+            incr undone
+            continue
+        }
+        set hold_now [sta::worst_slack -min]
+        incr changed
+    }
+    incr swapped $changed
+    if {$changed == 0} break
+}
+set left [llength [slew_violators]]
+write_report final_slew_swaps.txt [list \
+    [format "drivers moved to SLVT          %10d" $swapped] \
+    [format "swaps undone for hold          %10d" $undone] \
+    [format "slew and cap violators left    %10d" $left] \
+    [format "hold WNS, SS and FF            %10.1f ps" $hold_now]]
 
 # ---- fill ------------------------------------------------------------
 
