@@ -136,7 +136,7 @@ Window 21 holds only scalar bits [254:252] plus a carry, so its digits are 0 to 
 3.7 Measured phases
 -------------------
 
-The phase lengths measured on the RTL for 2,048 uniformly random scalars with both lanes ready are given below (Verilator, 64 cursors, commit 64038b4, unit runs of the datapath). The bench's figures at 48 cursors on commit a644877 follow them.
+The phase lengths measured on the RTL for 2,048 uniformly random scalars with both lanes ready are given below (Verilator, 64 cursors, commit 64038b4, unit runs of the datapath). The bench's figures at 48 cursors follow them, on commit 9fd6504 (registered port boundary) with the figures of commit a644877 in parentheses.
 
 =========================================  ===========================
 Phase                                      Cycles
@@ -144,9 +144,9 @@ Phase                                      Cycles
 Count, from the configuration beat         2,170 to 2,282 (mean 2,250)
 Prefix                                     520 to 523 (538 for window 21)
 Scatter                                    2,178 to 2,271 (mean 2,247)
-Normal pass interval, bench workload       5,138
-``pass_cycles``, bench workload            5,982
-Largest interval, bench workload           15,239
+Normal pass interval, bench workload       5,138 (5,138)
+``pass_cycles``, bench workload            6,006 (5,982)
+Largest interval, bench workload           15,509 (15,239)
 =========================================  ===========================
 
 4. Timing budgets
