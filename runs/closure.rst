@@ -105,3 +105,23 @@ Shift mode now misses, on paths from ``scan_en``. The report shows why::
    ... (about 90 buffers in one chain)
 
 Left to repair_design at scan stitching, the scan enable's 10,000 loads became one chain of slew buffers about 5 ns long. The scan stitch stage now builds the scan enable as a three-level tree (commit c0026f5): 214 leaf, 23 middle and 2 top buffers, each at the centre of its loads. On R7's global placement the longest path from ``scan_en`` fell from 5.4 ns to 1.47 ns at the placement estimate.
+
+4. Sign-off of run R7
+=====================
+
+``signoff run signoff/bsf.toml -D build=build/bsf -j 8`` ran on R7's build in its own checkout (commit b952c7a, which adds the hand-off views and changes no stage before them), and ended SIGNOFF FAIL with 25 checks passed. The items that failed are given below. Every other failure was a pending row of R5 that R7 had closed (setup in func and capture, port skew, clock slew at TT, data slew at TT and FF), which the sign-off asks to remove, and the record check, whose figures had moved from R5's.
+
+=================  ============================================================================
+Item               R7
+=================  ============================================================================
+setup/shift/SS     -27.0 ps, ``scan_en`` to the scan enables, 50 of 31,588 endpoints
+slew, SS           15 data pins over 90 ps, worst 110.9 ps at ``_67997_/A1``
+port skew          passed (R5: 52.4 ps against 50 ps)
+clock slew, TT     passed (R5: 110.9 ps against 50 ps)
+hold               +2.4 ps at FF, the worst over all modes and corners
+goals              passed (die 38,849 um2 against at most 38,850)
+=================  ============================================================================
+
+The project's own checks on R7 passed the reset simulations, the scan shift (8 chains of 1,273 or 1,274 flip-flops), the SLVT share (3.43% of 62,536 cells) and the cell report (insertion 405.6 to 464.1 to 507.8 ps, skew 102.3 ps at SS). The clock-layer report failed with 61 of 869 upper clock nets off M5 to M7, and the clock-slew script failed at SS and FF on a few pins (54.2 ps worst at SS).
+
+The 15 slew pins lie on six nets, each driven by a ``BUFx2`` or ``INVx2`` over 25 to 36 um of routed wire, which global route's estimate had passed. The finish stage now times the routed database with its own extraction and moves every driver of a pin over the limit to its SLVT twin, which has the same footprint and pins, so no wire changes. A swap that would take hold below its value before the swaps is undone. On R7's routed database this moved 6 drivers and left no data pin over 90 ps (4 clock pins at 50.2 to 50.7 ps remained), in 2 minutes (commit 0a12528). The clock driver sizing target went from 35 to 30 ps for the clock pins (commit ac5cacf).
