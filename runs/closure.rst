@@ -124,4 +124,4 @@ goals              passed (die 38,849 um2 against at most 38,850)
 
 The project's own checks on R7 passed the reset simulations, the scan shift (8 chains of 1,273 or 1,274 flip-flops), the SLVT share (3.43% of 62,536 cells) and the cell report (insertion 405.6 to 464.1 to 507.8 ps, skew 102.3 ps at SS). The clock-layer report failed with 61 of 869 upper clock nets off M5 to M7, and the clock-slew script failed at SS and FF on a few pins (54.2 ps worst at SS).
 
-The 15 slew pins lie on six nets, each driven by a ``BUFx2`` or ``INVx2`` over 25 to 36 um of routed wire, which global route's estimate had passed. The finish stage now times the routed database with its own extraction and moves every driver of a pin over the limit to its SLVT twin, which has the same footprint and pins, so no wire changes. A swap that would take hold below its value before the swaps is undone. On R7's routed database this moved 6 drivers and left no data pin over 90 ps (4 clock pins at 50.2 to 50.7 ps remained), in 2 minutes (commit 0a12528). The clock driver sizing target went from 35 to 30 ps for the clock pins (commit ac5cacf).
+The 15 slew pins lie on six nets, each driven by a ``BUFx2`` or ``INVx2`` over 25 to 36 um of routed wire, which global route's estimate had passed. The finish stage now times the routed database with its own extraction and moves every driver of a pin over the limit to its SLVT twin, which has the same footprint and pins, so no wire changes. A swap that would take hold below zero (or lower still, where it is already below zero) is undone. On R7's routed database this moved 6 drivers and left no data pin over 90 ps (4 clock pins at 50.2 to 50.7 ps remained), in 2 minutes (commit 0a12528). The clock driver sizing target went from 35 to 30 ps for the clock pins (commit ac5cacf).
