@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl: setup and hold repair on the routed database
+# eco.tcl: slew, setup and hold repair on the routed database
 # ----------------------------------------------------------------------
 
 source flow/load.tcl
@@ -28,21 +28,68 @@ proc extract_routed {spef} {
     read_spef -corner ff $spef
 }
 
-# Known to fail: after the wire clean-up the detailed route of run R5
-# restarted the whole block (630,785 guides, 705,306 violations in its
-# first pass), and detailed_placement had moved 544 cells that the repair
-# did not touch.
+# The extractor rewrites the wire of every net in its own order, and the
+# detailed router misreads such wires: with an extraction earlier in the
+# session, its first pass on R5 had 718,172 violations at 60 %, against
+# 1,353 at the end of the pass without. So the routed database is
+# extracted in a session of its own, and after the route the database is
+# saved before it is extracted.
+set eco_step [expr {[info exists ::env(BSF_ECO_STEP)] ? $::env(BSF_ECO_STEP) : "repair"}]
+if {$eco_step eq "extract"} {
+    extract_routed $build_dir/5_3_eco_before.spef
+    exit
+}
+
+proc report_timing_files {suffix} {
+    global reports report_paths
+    report_checks -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1 > $reports/eco_setup_paths$suffix.txt
+    report_checks -path_delay min -group_path_count $report_paths -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1 > $reports/eco_hold_paths$suffix.txt
+    report_check_types -max_slew -violators > $reports/eco_slew$suffix.txt
+}
+
+# Pins over the data limit, read from the slew report. Clock pins carry the
+# tighter clock limit and are left to the clock tree.
+proc data_slew_violators {file} {
+    global tight_slew_data
+    set count  0
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {![string match "*(VIOLATED)" $line]} continue
+        if {![regexp {^\S+\s+([\d.]+)\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> limit]} {
+            close $handle
+            error "data_slew_violators: unread line in $file: $line"
+        }
+        if {$limit == $tight_slew_data} {
+            incr count
+        }
+    }
+    close $handle
+    return $count
+}
+
+proc signal_nets_without_wires {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
 
 # ---- timing before the repair ----------------------------------------
 
-extract_routed $build_dir/5_3_eco_before.spef
+read_spef -corner ss $build_dir/5_3_eco_before.spef
+read_spef -corner ff $build_dir/5_3_eco_before.spef
 set setup_before [sta::worst_slack -max]
 set tns_before   [sta::total_negative_slack -max]
 set hold_before  [sta::worst_slack -min]
-report_checks -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $reports/eco_setup_paths_before.txt
-report_checks -path_delay min -group_path_count $report_paths -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $reports/eco_hold_paths_before.txt
+report_timing_files _before
+set slew_before  [data_slew_violators $reports/eco_slew_before.txt]
 
 # ---- repair ----------------------------------------------------------
 
@@ -59,13 +106,30 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner ss $build_dir/5_3_eco_before.spef
 read_spef -corner ff $build_dir/5_3_eco_before.spef
+repair_design
 if {$setup_repair} {
     repair_timing -setup -setup_margin $setup_margin_ps \
         -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 }
 set hold_added [repair_hold func]
+
+# Cells that the repair left alone are locked, so that legalization moves
+# only new and resized cells. Unlocked, it moved 544 others on run R5.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement -max_displacement $place_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+
+# ---- wire clean-up ---------------------------------------------------
 
 # Every net of a new, resized or moved cell loses its wires and is routed
 # again from the incremental global route
@@ -89,32 +153,99 @@ dict for {name net} $nets {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set rerouted [signal_nets_without_wires]
+puts "eco: $changed cells new, resized or moved, $rerouted nets to route again"
 
+# Only nets without wires keep their guides, so that track assignment
+# works on them alone (3,673 wires on R5 against 497,270 with all guides)
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+}
+
+# ---- detailed route --------------------------------------------------
+
+# The router's first pass leaves nets with wires in place and routes the
+# rest, but it still works through every tile of the block (14 minutes at
+# 4 threads on R5). The router's own schedule runs three such passes and
+# rips up whole tiles again every eighth pass, so here the first pass is
+# followed only by the schedule's repair passes 3 to 24, less pass 17,
+# which work on tiles with violations. Columns: tile size in gcells,
+# offset, maze iterations, DRC cost, marker cost, fixed-shape cost, marker
+# decay, rip-up mode (0 violations, 2 near violations, 3 nets without
+# wires), follow guides.
+set first_pass    {7  0 3  8  0  8 0.95 3 1}
+set repair_passes {
+    {7  0 8  8 32 16 0.95 0 0}
+    {7 -1 8  8 32 16 0.95 0 0}
+    {7 -2 8  8 32 16 0.95 0 0}
+    {7 -3 8  8 32 16 0.95 0 0}
+    {7 -4 8  8 32 16 0.95 0 0}
+    {7 -5 8  8 32 16 0.95 0 0}
+    {7 -6 8  8 32 16 0.95 0 0}
+    {7  0 8 16 32 24 0.95 0 0}
+    {7 -1 8 16 32 24 0.95 0 0}
+    {7 -2 8 16 32 24 0.95 0 0}
+    {7 -3 8 16 32 24 0.95 0 0}
+    {7 -4 8 16 32 24 0.95 0 0}
+    {7 -5 8 16 32 32 0.95 0 0}
+    {7 -6 8 16 32 32 0.95 0 0}
+    {7  0 8 32 32 32 0.95 0 0}
+    {7 -1 8 32 32 32 0.95 0 0}
+    {7 -2 8 32 32 80 0.95 0 0}
+    {7 -3 8 32 32 80 0.95 0 0}
+    {7 -4 8 32 32 80 0.95 0 0}
+    {7 -5 8  8 32 80 0.95 2 0}
+    {7 -6 8 32 32 80 0.95 0 0}
+}
+
+set route_start [clock seconds]
 detailed_route \
-    -output_drc           $reports/eco_drc.rpt \
-    -droute_end_iter      $drt_end_iteration \
-    -verbose              1
-set violations [drt::detailed_route_num_drvs]
+    -output_drc     $reports/eco_drc.rpt \
+    -single_step_dr \
+    -verbose        1
+drt::step_dr {*}$first_pass
+foreach pass $repair_passes {
+    if {[drt::detailed_route_num_drvs] == 0} break
+    drt::step_dr {*}$pass
+}
+drt::step_end
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+set violations    [drt::detailed_route_num_drvs]
+set unrouted      [signal_nets_without_wires]
+
+save_stage 5_3_eco
 
 # ---- timing after the repair -----------------------------------------
 
 extract_routed $build_dir/5_3_eco.spef
-report_checks -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $reports/eco_setup_paths.txt
-report_checks -path_delay min -group_path_count $report_paths -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $reports/eco_hold_paths.txt
+report_timing_files ""
+
+set handle [open /proc/[pid]/status]
+regexp {VmHWM:\s+(\d+)} [read $handle] -> peak_kb
+close $handle
+
 write_report eco_summary.txt [list \
     [format "cells new, resized or moved   %10d" $changed] \
-    [format "nets routed again             %10d" [dict size $nets]] \
     [format "hold buffers added            %10d" $hold_added] \
+    [format "nets routed again             %10d" $rerouted] \
+    [format "router time                   %10.1f min" $route_minutes] \
     [format "router violations             %10d" $violations] \
+    [format "signal nets without wires     %10d" $unrouted] \
+    [format "peak memory                   %10.1f GB" [expr {$peak_kb / 1048576.0}]] \
     [format "setup WNS before, SS aged     %10.1f ps" $setup_before] \
     [format "setup TNS before, SS aged     %10.1f ps" $tns_before] \
     [format "hold WNS before, SS and FF    %10.1f ps" $hold_before] \
+    [format "data slew violations before   %10d" $slew_before] \
     [format "setup WNS after, SS aged      %10.1f ps" [sta::worst_slack -max]] \
     [format "setup TNS after, SS aged      %10.1f ps" [sta::total_negative_slack -max]] \
-    [format "hold WNS after, SS and FF     %10.1f ps" [sta::worst_slack -min]]]
+    [format "hold WNS after, SS and FF     %10.1f ps" [sta::worst_slack -min]] \
+    [format "data slew violations after    %10d" [data_slew_violators $reports/eco_slew.txt]]]
 
-save_stage 5_3_eco
+# Timing is judged at sign-off; what the router leaves stops the stage
+if {$violations > 0 || $unrouted > 0} {
+    error "eco: the router left $violations violations and $unrouted nets without wires, see $reports/eco_drc.rpt"
+}
