@@ -5,6 +5,20 @@
 source flow/load.tcl
 source flow/settings_route.tcl
 
+# Extraction runs in a session of its own: it re-encodes every routed
+# wire, and a database saved after it streamed with 8 M2 wires missing
+# from the GDS (release build, LVS). This session only writes the SPEF.
+if {[info exists ::env(BSF_FINISH_STEP)] && $::env(BSF_FINISH_STEP) eq "extract"} {
+    load_stage 5_2_route ss
+    foreach {layer resistance} $upper_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build_dir/5_2_route.spef
+    exit
+}
+
 load_repair_stage 5_2_route
 set block [ord::get_db_block]
 
@@ -16,12 +30,6 @@ set block [ord::get_db_block]
 # A swap that takes hold below zero at SS or FF is undone.
 set ::clock_tree_built 1
 read_sdc $sdc_flow
-foreach {layer resistance} $upper_layer_rc {
-    set_layer_rc -layer $layer -resistance $resistance
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_2_route.spef
 read_spef -corner ss $build_dir/5_2_route.spef
 read_spef -corner ff $build_dir/5_2_route.spef
 
