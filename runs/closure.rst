@@ -125,3 +125,63 @@ goals              passed (die 38,849 um2 against at most 38,850)
 The project's own checks on R7 passed the reset simulations, the scan shift (8 chains of 1,273 or 1,274 flip-flops), the SLVT share (3.43% of 62,536 cells) and the cell report (insertion 405.6 to 464.1 to 507.8 ps, skew 102.3 ps at SS). The clock-layer report failed with 61 of 869 upper clock nets off M5 to M7, and the clock-slew script failed at SS and FF on a few pins (54.2 ps worst at SS).
 
 The 15 slew pins lie on six nets, each driven by a ``BUFx2`` or ``INVx2`` over 25 to 36 um of routed wire, which global route's estimate had passed. The finish stage now times the routed database with its own extraction and moves every driver of a pin over the limit to its SLVT twin, which has the same footprint and pins, so no wire changes. A swap that would take hold below zero (or lower still, where it is already below zero) is undone. On R7's routed database this moved 6 drivers and left no data pin over 90 ps (4 clock pins at 50.2 to 50.7 ps remained), in 2 minutes (commit 0a12528). The clock driver sizing target went from 35 to 30 ps for the clock pins (commit ac5cacf).
+
+5. Release build
+================
+
+The release build (run REL) is R7's flow with the scan enable tree, the clock driver target of 30 ps and the routed threshold swap, built by ``make signoff NUM_THREADS=8`` in a clean clone with an empty HOME. Its stage figures are given below.
+
+=====================================  ======================
+Stage and figure                       REL
+=====================================  ======================
+Tree, insertion min to max (estimate)  412.7 to 510.1 ps
+Tree, worst clock slew (estimate)      55.0 ps
+Tree, drivers upsized                  66
+Tree, hold cells (port, SRAM, reg)     503, 7, 4,968
+Global route, setup and hold           -8.8 ps, +10.0 ps
+Detailed route                         0 violations, 36 min
+Threshold swap at finish               7 drivers, none undone
+Sign-off setup, SS aged                +10.8 ps
+Sign-off hold, worst (FF)              +9.0 ps
+Sign-off clock slew at TT              37.9 ps
+Sign-off port skew, SS                 33.1 ps
+Wire                                   419,489 um
+=====================================  ======================
+
+The worst tree slew at the estimate stays on ``clknet_7_41__leaf_clk_regs``, an H-tree leaf net that a ``BUFx24`` already drives to five cluster buffers over 30.7 x 64.3 um, so upsizing cannot reach it. Splitting that branch or adding a repeater is the fix in view.
+
+6. Findings and where they stand
+================================
+
+The findings of the closure plan are given below with their outcome on the release build.
+
+==  ==========================================  ===================================================================
+#   Finding                                     Outcome
+==  ==========================================  ===================================================================
+1   Port paths carry logic and fan-out          Registered boundary (section 1). Setup at SS +10.8 ps; no port
+                                                path among the worst. ``pass_cycles`` 6,006.
+2   SLVT is not used                            SLVT tree and SLVT in setup repair from the tree on; plan
+                                                section 7.1 gives the plan. Share in section 7 below.
+3   Tree not built for 50 ps at SS              SLVT, clusters of 12 within 30 um, leaf limit 8, driver sizing.
+                                                Sign-off clock slew at TT 37.9 ps; own SS script in section 7.
+4   Port registers drift from the mean          33.1 ps at SS against 50 ps, 375 port registers (R5: 52.4 ps).
+5   Hold cells                                  Counted by cause at the tree stage (503 port, 7 SRAM, 4,968
+                                                register). Data slew passes at every corner. The register count
+                                                follows the skew (about 100 ps) under the aged hold derate, and
+                                                was not reduced.
+6   scan_en                                     Three-level tree at scan stitching; shift setup +3,367 ps at SS.
+7   Clock layers                                Open: 71 of 869 upper nets partly off M5 to M7 (R5 69 of 687,
+                                                R7 61 of 869). No attempt to hold the detailed router to the
+                                                range was made beyond the global-route setting; the guides
+                                                already keep M1 to M4 to the pins' gcells.
+8   The routed ECO stage does not work          Cause found (extraction in the routing session); stage kept the
+                                                wires on R5 but left 4 shorts in 50.7 min. Outside the chain.
+                                                The finish stage's threshold swap fixes data slew without
+                                                rerouting.
+9   Hold at SS carries the aging derate         Kept as conservative; plan section 8 gives the cost (about
+                                                33 ps at the input port registers).
+10  The strips' run-time abstract               Band derived and trialled (48 to 96 nm); 96 nm is the least
+                                                that passes; plan section 6.2 states the assumption.
+11  No clean rebuild                            Release build from a clean clone at 8 threads, in two
+                                                invocations (section Release 1.0 of the README).
+==  ==========================================  ===================================================================
