@@ -33,6 +33,8 @@ ctsB    b3f08ec  global route    -18.6     -370        +10.0     0         \-   
                                                                                              on R5's placement
 R7      f07d550  sign-off        +2.1      0           +2.4      0         0      62,536     Registered port boundary;
                                                                                              shift -27.0 ps (scan_en)
+REL     40cb90e  sign-off        +10.8     0           +9.0      0         0      62,209     Release 1.0: SIGNOFF PASS;
+                                                                                             scan_en tree, SLVT swap
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each. runs/signoff.csv holds the main figures of the latest run recorded, written by ``signoff run --record``; the sign-off's record check compares later runs with it.

@@ -150,7 +150,27 @@ Wire                                   419,489 um
 
 The worst tree slew at the estimate stays on ``clknet_7_41__leaf_clk_regs``, an H-tree leaf net that a ``BUFx24`` already drives to five cluster buffers over 30.7 x 64.3 um, so upsizing cannot reach it. Splitting that branch or adding a repeater is the fix in view.
 
-6. Findings and where they stand
+6. Routed ECO stage
+===================
+
+The ECO stage (flow/eco.tcl, ``make eco``) was reworked on R5's routed database at 4 threads. In R5e its detailed route had restarted the whole block with 705,306 violations. Counting wires at each step showed that the clean-up removed the wires of only 508 nets. The cause was the extraction that ran earlier in the same session: it re-encodes every routed wire, and the detailed router then misread them. With the same 260 cell changes, the first pass of the router found 718,172 violations by 60% of the pass with that extraction in the session, and 1,353 for the whole pass without it. The stage now extracts in a session of its own, locks the untouched cells around legalization, keeps guides only on the nets that lost their wires, and runs the router's first pass and then only its repair passes. Its result on R5 is given below.
+
+==================================  ============  ============
+Figure                              Before        After
+==================================  ============  ============
+Setup WNS, SS aged                  -30.0 ps      -0.2 ps
+Setup TNS, SS aged                  -612.1 ps     -0.3 ps
+Hold WNS, SS and FF                 +0.005 ps     +6.6 ps
+Data pins over 90 ps                144           11
+Cells new, resized or moved         \-            260
+Nets routed again                   \-            511
+Router violations                   \-            4 (M2 shorts)
+Router time, peak memory            \-            50.7 min, 24.0 GB
+==================================  ============  ============
+
+Of the 60,720 nets outside the clean-up, 60,719 kept a wire of the same encoded size. The 4 shorts and the time, most of it pin access and two passes over the whole block, keep the stage outside the chain. The same extraction effect broke the first release build's GDS (runs/release.rst), where the finish stage extracted and saved in one session.
+
+7. Findings and where they stand
 ================================
 
 The findings of the closure plan are given below with their outcome on the release build.
@@ -161,9 +181,9 @@ The findings of the closure plan are given below with their outcome on the relea
 1   Port paths carry logic and fan-out          Registered boundary (section 1). Setup at SS +10.8 ps; no port
                                                 path among the worst. ``pass_cycles`` 6,006.
 2   SLVT is not used                            SLVT tree and SLVT in setup repair from the tree on; plan
-                                                section 7.1 gives the plan. Share in section 7 below.
+                                                section 7.1 gives the plan. Share 3.44% of 62,209 cells.
 3   Tree not built for 50 ps at SS              SLVT, clusters of 12 within 30 um, leaf limit 8, driver sizing.
-                                                Sign-off clock slew at TT 37.9 ps; own SS script in section 7.
+                                                Sign-off clock slew at TT 37.9 ps; own script: 9 pins over at SS.
 4   Port registers drift from the mean          33.1 ps at SS against 50 ps, 375 port registers (R5: 52.4 ps).
 5   Hold cells                                  Counted by cause at the tree stage (503 port, 7 SRAM, 4,968
                                                 register). Data slew passes at every corner. The register count
