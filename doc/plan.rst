@@ -30,22 +30,22 @@ Throughput figure     ``pass_cycles``, signed off as ``bench_pass_cycles``
 
 Each unit is one module in one file. Memories and clock gates sit behind wrappers. The units are listed in the table below with their instance names, which the floorplan scripts use.
 
-=====================  ============================  ==========================================================
-Instance               Module                        Contents
-=====================  ============================  ==========================================================
-``u_ingress``          ``bsf_ingress``               AXI4-Stream slave, configuration registers, pass
-                                                     sequencer, 256-bit input register
-``u_recoder``          ``bsf_recoder``               Window carry prefix and digit selection, two stages
-``u_digit_buffer``     ``bsf_sram_2048x39``          Both digits of every point of the batch
-``u_lane0``, ``u_lane1``  ``bsf_lane``               One window's sort
-``u_lane*/u_count``    ``bsf_count``                 Bank queues, read-modify-write with forwarding
-``u_lane*/u_prefix``   ``bsf_prefix``                Counts to start offsets, cursor regions
-``u_lane*/u_scatter``  ``bsf_scatter``               Index-list writes
-``u_lane*/u_streamer`` ``bsf_streamer``              Cursors, round-robin pick, output queue
-``u_lane*/u_bank_even``, ``u_bank_odd``  ``bsf_sram_256x64``  Count banks split by bucket parity
-``u_lane*/u_index_list``  ``bsf_sram_2048x39``       The lane's sorted entries
-(every clock gate)     ``bsf_clock_gate``            ``ICGx2_ASAP7_75t_L``, SE on ``scan_en``
-=====================  ============================  ==========================================================
+=======================================  ====================  ===================================================
+Instance                                 Module                Contents
+=======================================  ====================  ===================================================
+``u_ingress``                            ``bsf_ingress``       AXI4-Stream slave, configuration registers, pass
+                                                               sequencer, 256-bit input register
+``u_recoder``                            ``bsf_recoder``       Window carry prefix and digit selection, two stages
+``u_digit_buffer``                       ``bsf_sram_2048x39``  Both digits of every point of the batch
+``u_lane0``, ``u_lane1``                 ``bsf_lane``          One window's sort
+``u_lane*/u_count``                      ``bsf_count``         Bank queues, read-modify-write with forwarding
+``u_lane*/u_prefix``                     ``bsf_prefix``        Counts to start offsets, cursor regions
+``u_lane*/u_scatter``                    ``bsf_scatter``       Index-list writes
+``u_lane*/u_streamer``                   ``bsf_streamer``      Cursors, round-robin pick, output queue
+``u_lane*/u_bank_even``, ``u_bank_odd``  ``bsf_sram_256x64``   Count banks split by bucket parity
+``u_lane*/u_index_list``                 ``bsf_sram_2048x39``  The lane's sorted entries
+(every clock gate)                       ``bsf_clock_gate``    ``ICGx2_ASAP7_75t_L``, SE on ``scan_en``
+=======================================  ====================  ===================================================
 
 The SRAMs are the kit's ``fakeram7_2048x39`` (three) and ``fakeram_256x64`` (four). They have one port, a read latency of one cycle and no write mask, and their read data is undefined after a cycle without ``ce_in``. Their Liberty is typical only. The kit's behavioural models OR write data into the old word, so the project keeps its own model of each macro for simulation. The wrappers hold ``ce_in`` low while ``scan_en`` is 1.
 

@@ -27,8 +27,8 @@ R4      3130856  global route    -231.7    -54,746     -285.9    0         \-   
 P4      6c5f108  placement       +10.8     0           +24.8     \-        \-     53,077     CI run; handshake pins moved
 R5      6c5f108  sign-off        -44.6     -1,415      +9.5      0         0      60,390     First routed layout; repair
                                                                                              in the incremental router
-ctsA    b3f08ec  global route    +0.2      \-         \-        \-        \-     \-         SLVT tree, clusters, leaf
-                                 (stopped)                                                   limit 15; GRT-0228 in hold
+ctsA    b3f08ec  global route    +0.2      \-          \-        \-        \-     \-         SLVT tree, clusters, leaf
+                 (stopped)                                                                   limit 15; GRT-0228 in hold
 ctsB    b3f08ec  global route    -18.6     -370        +10.0     0         \-     \-         As ctsA with leaf limit 8,
                                                                                              on R5's placement
 R7      f07d550  sign-off        +2.1      0           +2.4      0         0      62,536     Registered port boundary;

@@ -28,14 +28,14 @@ Port                  R5           Commit 9fd6504
 
 The bench passes unchanged (15 tests, and 84 further seeds), and coverage and mutants pass with the same four survivors as before the change. The timeline's one-edge lag lets a repeat in one bucket leave 49 cycles apart rather than 48 when the lane is always ready, so ``pass_cycles`` rose from 5,982 to 6,006 and the interval after the window 20/21 pass from 15,239 to 15,509. Synthesis gave 44,930 cells (44,556 before).
 
-The port-path slack by port group is given below, at placement (SS aged, placement estimates).
+The worst setup at placement is given below (SS aged, placement estimates). After the change no port path is among the worst 20 at placement, so slack by port group was not tabulated.
 
-=================================  ==============  ==============
-Port group                         P3 (R5's RTL)   R7
-=================================  ==============  ==============
-Worst setup, whole block           -43.5 ps        +75.7 ps
-Worst path starts at               ``s_axis_tuser``  register
-=================================  ==============  ==============
+=================================  ==================  ==============
+Figure                             P3 (R5's RTL)       R7
+=================================  ==================  ==============
+Worst setup, whole block           -43.5 ps            +75.7 ps
+Worst path starts at               ``s_axis_tuser``    a register
+=================================  ==================  ==============
 
 2. Clock tree
 =============
