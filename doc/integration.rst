@@ -8,7 +8,7 @@ Lunette-BSF integration
 
 Lunette-BSF is one flat hard macro on ASAP7, clocked at 1.0 GHz and placed eight times on the die between the scalar fetch unit (north) and the bucket adder array (south). It takes 256-bit scalar beats on its north edge and sends sorted bucket entries south on two 40-bit lanes. This datasheet gives what the top level needs to place, route, power, clock and time the block. The port behaviour is specified in the Lunette-BSF interface document, and the design behind it in the Lunette-BSF plan.
 
-Every figure below comes from run REL, the release build of commit aeedd36, unless its table names another source. REL was built with ``make signoff`` in a clean clone of that commit, and its finish stage, GDS and views were built again at commit 40cb90e, which extracts the routed database in a session of its own. The views of the two passes are byte-identical, and their final databases gave the same flat timing at the ports. The block passes sign-off: the sign-off run on REL at commit 40cb90e ended SIGNOFF PASS, with 28 checks passed and lock, frozen, antenna, levels, faults and record not applicable. The project's own clock-layer check still fails on REL, because 71 upper clock nets leave M5 to M7 away from pin access. A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
+Every figure below comes from run REL, the release build of commit aeedd36, unless its table names another source. REL was built with ``make signoff`` in a clean clone of that commit, and its finish stage, GDS and views were built again at commit 40cb90e, which extracts the routed database in a session of its own. The views of the two passes are byte-identical, and their final databases gave the same flat timing at the ports. The block passes sign-off: the sign-off run on REL at commit 40cb90e ended SIGNOFF PASS, with 28 checks passed and lock, frozen, antenna, levels, faults and record not applicable. The release bars on the same build (``--release``) also passed, with 30 checks. Two of the project's own checks still fail on REL: the clock-layer check, because 71 upper clock nets leave M5 to M7 away from pin access, and the clock-slew check, which holds every tree pin to 50 ps at each corner and finds 9 buffer inputs over it at SS (worst 62.6 ps) and 4 at TT and FF. A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
 
 1. Outline and placement
 ========================
