@@ -150,6 +150,11 @@ Wire                                   419,489 um
 
 The worst tree slew at the estimate stays on ``clknet_7_41__leaf_clk_regs``, an H-tree leaf net that a ``BUFx24`` already drives to five cluster buffers over 30.7 x 64.3 um, so upsizing cannot reach it. Splitting that branch or adding a repeater is the fix in view.
 
+5.1 Clock-slew trial after the release
+--------------------------------------
+
+The own clock-slew script's misses on the release build sit below drivers that are already ``BUFx24``, so upsizing cannot reach them. A trial on the release build's placement (clock-tree stage only, not in the flow, 8 threads) gave each ``BUFx24`` whose loads still saw more than 30 ps a twin on the same input net, which took the half of the loads farther along the net's longer side, and then ran the upsizing again. It split 23 drivers and upsized one more. At the placement estimate the worst load slew fell at tree levels 14 to 16 (from 47.8, 55.0 and 40.7 ps to 44.3, 46.0 and 30.9 ps), but the twins loaded their parents, and level 13 rose from 34.3 to 64.0 ps, so the worst tree slew went from 55.0 to 64.0 ps. Setup after the tree's repair was +1.0 ps and hold +5.4 ps. The trial was not adopted. Splitting again until no net is over its target, or bounding the fan-out of each gated root net when the tree is built, is the next step.
+
 6. Routed ECO stage
 ===================
 
