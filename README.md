@@ -43,7 +43,7 @@ Release 1.0 is the design of commit 40cb90e, tagged `release-1.0` on the commit 
 What stays open is listed in `signoff/pending`, each with its figure and cause:
 
 - The clock-layer rule (own script): 71 of 869 upper clock nets have wire off M5 to M7 away from pin access. The layer range binds global routing only, and the detailed router leaves the guides near pins.
-- The clock slew at every tree pin (own script): 9 pins over 50 ps at SS (worst 62.6 ps), 4 at TT and 4 at FF. They are the inputs of the buffers below one count bank's word gate, whose root net a `BUFx24` drives to 16 buffers over 32 x 28 um, so the driver sizing cannot reach them. Splitting that branch is the fix in view.
+- The clock slew at every tree pin (own script): 9 pins over 50 ps at SS (worst 62.6 ps), 4 at TT and 4 at FF. They are the inputs of the buffers below one count bank's word gate, whose root net a `BUFx24` drives to 16 buffers over 32 x 28 um, so the driver sizing cannot reach them. A trial that gave such drivers a twin loaded their parents instead (runs/closure.rst, section 5.1), so splitting until every net meets its target, or bounding the fan-out of gated root nets when the tree is built, is the next step.
 
 The hand-off views are built by `make views` from the final routed database (GDS, LEF abstract, aged SS and unaged FF Liberty models, final netlist, SPEF per corner, SDC per mode, and the clock-layer report), and `make signoff` builds them too. `make views_commit` copies the LEF, the two Liberty models, the pin tables and the three SDC files into views/, where the sign-off's rebuilt check compares them with the build. The integration datasheet is the Lunette-BSF integration document in doc/.
 
