@@ -181,35 +181,127 @@ global_connect
 
 # ---- clock driver sizes ----------------------------------------------
 
-# Buffers whose loads see more than the target slew at the placement
-# estimate move up one size. Each pass times the tree again, since a
-# larger buffer also loads its own driver.
-estimate_parasitics -placement
-set upsized 0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set changed 0
-    foreach net [clock_nets [$clock_pin getNet]] {
-        set driver [$net getFirstDriverInst]
-        if {$driver eq "NULL"} continue
-        set size [lsearch -exact $cts_sizes [[$driver getMaster] getName]]
-        if {$size < 0 || $size == [llength $cts_sizes] - 1} continue
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {$pin ne ""} {
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
-            }
-        }
-        if {$worst > $cts_slew_target_ps} {
-            replace_cell [get_cells [$driver getName]] [lindex $cts_sizes [expr {$size + 1}]]
-            incr changed
+# Worst slew at the input pins that a net drives, at the placement estimate
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
         }
     }
-    incr upsized $changed
-    if {$changed == 0} break
-    estimate_parasitics -placement
+    return $worst
 }
+
+# Buffers whose loads see more than the target slew at the placement
+# estimate move up one size. Each pass times the tree again, since a
+# larger buffer also loads its own driver. A buffer outside the tree's
+# sizes (the repeaters that repair_clock_nets adds, BUFx4f on the release
+# build, whose loads saw 50.3 and 50.7 ps at SS when routed) moves to the
+# smallest tree size.
+proc upsize_clock_drivers {clock_net} {
+    global cts_sizes cts_slew_target_ps
+    estimate_parasitics -placement
+    set upsized 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set changed 0
+        foreach net [clock_nets $clock_net] {
+            set driver [$net getFirstDriverInst]
+            if {$driver eq "NULL"} continue
+            set master [[$driver getMaster] getName]
+            if {![string match BUF* $master]} continue
+            set size [lsearch -exact $cts_sizes $master]
+            if {$size == [llength $cts_sizes] - 1} continue
+            if {[worst_load_slew $net] > $cts_slew_target_ps} {
+                replace_cell [get_cells [$driver getName]] [lindex $cts_sizes [expr {$size + 1}]]
+                incr changed
+            }
+        }
+        incr upsized $changed
+        if {$changed == 0} break
+        estimate_parasitics -placement
+    }
+    return $upsized
+}
+
+# Loads split by position into groups of at most limit, halving along the
+# longer side each time
+proc position_groups {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat \
+        [position_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [position_groups [lrange $sorted $half end] $limit]]
+}
+
+# A net whose driver is already the largest size and whose loads, all
+# buffers, still see more than the target gets one more level: its loads
+# go in groups of at most cts_split_loads by position, each group on a new
+# buffer of the smallest tree size at its centre, which the upsizing then
+# sizes. On the release build such a net (below a count bank's word gate,
+# a BUFx24 to 16 BUFx16f over 32 x 28 um) gave 62.6 ps at SS when routed.
+# Twins of the driver on its own input net (trial on the release
+# placement) loaded the parents instead, and were not kept.
+proc add_clock_levels {clock_net} {
+    global cts_sizes cts_slew_target_ps cts_split_loads
+    set block [ord::get_db_block]
+    set added 0
+    set nets  0
+    foreach net [clock_nets $clock_net] {
+        set driver [$net getFirstDriverInst]
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ne [lindex $cts_sizes end]} continue
+        set loads {}
+        set buffers 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set buffers 0
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+        if {!$buffers || [llength $loads] <= $cts_split_loads} continue
+        if {[worst_load_slew $net] <= $cts_slew_target_ps} continue
+        incr nets
+        set master [[ord::get_db] findMaster [lindex $cts_sizes 0]]
+        foreach group [position_groups $loads $cts_split_loads] {
+            set name   "clkbuf_level_$added"
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block "clknet_level_$added"]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign $load iterm x y
+                $iterm disconnect
+                $iterm connect $output
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
+    }
+    return [list $nets $added]
+}
+
+set upsized [upsize_clock_drivers [$clock_pin getNet]]
+lassign [add_clock_levels [$clock_pin getNet]] level_nets level_buffers
+puts "clock nets given one more level: $level_nets, with $level_buffers buffers"
+global_connect
+incr upsized [upsize_clock_drivers [$clock_pin getNet]]
 puts "clock drivers upsized: $upsized"
 
 legalize
@@ -261,6 +353,8 @@ write_report cts_summary.txt [concat [list \
     [format "clock buffers                 %10d" $clock_buffers] \
     [format "trunk repeaters               %10d" $trunk_count] \
     [format "clock drivers upsized         %10d" $upsized] \
+    [format "clock levels added, nets      %10d" $level_nets] \
+    [format "clock level buffers           %10d" $level_buffers] \
     [format "insertion, min and max       %6.1f %6.1f ps" [tcl::mathfunc::min {*}$insertion] [tcl::mathfunc::max {*}$insertion]] \
     [format "worst clock slew, SS          %10.1f ps" $worst_slew] \
     [format "hold buffers, func mode       %10d" $hold_added] \

@@ -21,6 +21,10 @@ set cts_cluster_diameter [expr {[info exists ::env(BSF_CTS_CLUSTER_DIAMETER)] ? 
 set cts_sizes          {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_slew_target_ps [expr {[info exists ::env(BSF_CTS_SLEW_TARGET)] ? $::env(BSF_CTS_SLEW_TARGET) : 30}]
 
+# A net whose largest driver still misses the target gets one more level,
+# with at most this many loads on each new buffer
+set cts_split_loads    [expr {[info exists ::env(BSF_CTS_SPLIT_LOADS)] ? $::env(BSF_CTS_SPLIT_LOADS) : 4}]
+
 # Clock wires longer than this get repeaters after the tree
 set cts_max_wire_um    [expr {[info exists ::env(BSF_CTS_MAX_WIRE)] ? $::env(BSF_CTS_MAX_WIRE) : 60}]
 
