@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------
-# eco.tcl: slew, setup and hold repair on the routed database
+# eco.tcl: slew, setup and hold repair on the routed database, and the
+# upper clock nets that left the clock layers routed again
 # ----------------------------------------------------------------------
 
 source flow/load.tcl
 source flow/settings_route.tcl
+source flow/clock_guides.tcl
 
 set reports $build_dir/reports
 
@@ -11,7 +13,7 @@ load_repair_stage 5_2_route
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_flow
-set_dont_use $repair_dont_use
+set_dont_use $timing_dont_use
 
 # The platform gives M8 and M9 no resistance (PSM-0021)
 foreach {layer resistance} $upper_layer_rc {
@@ -129,12 +131,29 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# ---- upper clock nets off the clock layers ---------------------------
+
+# The detailed router left parts of some upper clock nets below M5 (71
+# nets on the release build, 76 on run S1). Those nets lose their wires
+# here and are routed again on guides lifted onto the clock layers. On S1
+# that left 66 of the 76 off the range, with wire up to 13 um from any pin
+# outside the lifted guides, so the stage does not settle the clock-layer
+# rule.
+set allowed [clock_layer_names]
+set reach   [expr {$clock_guide_reach_um * [$block getDefUnits]}]
+set clock_nets [dict create]
+foreach net [upper_clock_nets] {
+    if {[wire_off_layers $net $allowed $reach] > 0} {
+        dict set clock_nets [$net getName] $net
+    }
+}
+
 # ---- wire clean-up ---------------------------------------------------
 
 # Every net of a new, resized or moved cell loses its wires and is routed
 # again from the incremental global route
 set changed 0
-set nets    [dict create]
+set nets    $clock_nets
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -155,7 +174,17 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 set rerouted [signal_nets_without_wires]
-puts "eco: $changed cells new, resized or moved, $rerouted nets to route again"
+puts "eco: $changed cells new, resized or moved, [dict size $clock_nets] upper clock nets off\
+    [join $allowed {, }], $rerouted nets to route again"
+
+# Upper clock nets without wires get their guides lifted
+set lifted 0
+foreach net [upper_clock_nets] {
+    if {[$net getWire] eq "NULL"} {
+        incr lifted [lift_clock_guides $net $allowed $reach]
+    }
+}
+puts "eco: $lifted guide gcells lifted onto [join $allowed {, }]"
 
 # Only nets without wires keep their guides, so that track assignment
 # works on them alone (3,673 wires on R5 against 497,270 with all guides)
@@ -203,16 +232,20 @@ set repair_passes {
 }
 
 set route_start [clock seconds]
-detailed_route \
-    -output_drc     $reports/eco_drc.rpt \
-    -single_step_dr \
-    -verbose        1
-drt::step_dr {*}$first_pass
-foreach pass $repair_passes {
-    if {[drt::detailed_route_num_drvs] == 0} break
-    drt::step_dr {*}$pass
+if {$rerouted == 0} {
+    puts "eco: nothing to route again, the router is not run"
+} else {
+    detailed_route \
+        -output_drc     $reports/eco_drc.rpt \
+        -single_step_dr \
+        -verbose        1
+    drt::step_dr {*}$first_pass
+    foreach pass $repair_passes {
+        if {[drt::detailed_route_num_drvs] == 0} break
+        drt::step_dr {*}$pass
+    }
+    drt::step_end
 }
-drt::step_end
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 set violations    [drt::detailed_route_num_drvs]
 set unrouted      [signal_nets_without_wires]
@@ -231,6 +264,8 @@ close $handle
 write_report eco_summary.txt [list \
     [format "cells new, resized or moved   %10d" $changed] \
     [format "hold buffers added            %10d" $hold_added] \
+    [format "upper clock nets off layers   %10d" [dict size $clock_nets]] \
+    [format "guide gcells lifted           %10d" $lifted] \
     [format "nets routed again             %10d" $rerouted] \
     [format "router time                   %10.1f min" $route_minutes] \
     [format "router violations             %10d" $violations] \
