@@ -8,12 +8,12 @@ Lunette-BSF integration
 
 Lunette-BSF is one flat hard macro on ASAP7, clocked at 1.0 GHz and placed eight times on the die between the scalar fetch unit (north) and the bucket adder array (south). It takes 256-bit scalar beats on its north edge and sends sorted bucket entries south on two 40-bit lanes. This datasheet gives what the top level needs to place, route, power, clock and time the block. The port behaviour is specified in the Lunette-BSF interface document, and the design behind it in the Lunette-BSF plan.
 
-Every figure below comes from run REL, the release build of commit aeedd36, unless its table names another source. REL was built with ``make signoff`` in a clean clone of that commit, and its finish stage, GDS and views were built again at commit 40cb90e, which extracts the routed database in a session of its own. The views of the two passes are byte-identical, and their final databases gave the same flat timing at the ports. The block passes sign-off: the sign-off run on REL at commit 40cb90e ended SIGNOFF PASS, with 28 checks passed and lock, frozen, antenna, levels, faults and record not applicable. The release bars on the same build (``--release``) also passed, with 30 checks. Two of the project's own checks still fail on REL: the clock-layer check, because 71 upper clock nets leave M5 to M7 away from pin access, and the clock-slew check, which holds every tree pin to 50 ps at each corner and finds 9 buffer inputs over it at SS (worst 62.6 ps) and 4 at TT and FF. A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
+Every figure below comes from run S1 unless its table names another source. S1 was built with ``make signoff`` in a clean clone of commit 35d56a6, which gives the clock tree one more level below its largest drivers, and its views are those that main carries since commit 800ff10. The outline, the pins and the abstract of S1 are byte-identical to those of the release build REL (commit 40cb90e). The sign-off run on S1 ended SIGNOFF FAIL, with 27 checks passed, lock, frozen, antenna, levels, faults and record not applicable, and the rebuilt check failed. That check compared S1's views with those of REL, which main carried at the time. The closure run S2, the same command in a clean clone of commit 800ff10, had not reported when these figures were written. The release bars (``--release``) were not run on S1. Of the project's own checks, the clock-slew check passes on S1 at every corner, with 40.7 ps at worst at SS and 38.2 ps at TT and FF against its limit of 50 ps on every tree pin. The clock-layer check still fails, because 76 of the 892 upper clock nets leave M5 to M7 away from pin access. A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
 
 1. Outline and placement
 ========================
 
-The block is a rectangle with its long edges north and south. Its outline, from the abstract of run REL, is given below.
+The block is a rectangle with its long edges north and south. Its outline, from the abstract of run S1, is given below.
 
 ==================================  ==========================================
 Item                                Value
@@ -33,7 +33,7 @@ The north edge must face the scalar fetch unit and the south edge the adder arra
 2.1 Summary
 -----------
 
-All signal pins are 0.4 um deep from the outline. The vertical pins on the north and south edges alternate between M5 and M7, and the west pins are on M4 except ``clk``, which is on M6. The groups of run REL are summarized below, with positions measured from the block's origin.
+All signal pins are 0.4 um deep from the outline. The vertical pins on the north and south edges alternate between M5 and M7, and the west pins are on M4 except ``clk``, which is on M6. The groups of run S1 are summarized below, with positions measured from the block's origin.
 
 ======================================================  =====  =====  ======  ====================
 Group                                                   Pins   Edge   Layers  Position (um)
@@ -51,14 +51,14 @@ Group                                                   Pins   Edge   Layers  Po
 2.2 Pin tables
 --------------
 
-The tables below are generated from the final database of run REL together with the abstract, and list the centre of each pin along its edge.
+The tables below are generated from the final database of run S1 together with the abstract, and list the centre of each pin along its edge.
 
 .. include:: ../views/bsf_pins.rst
 
 3. Routing over the block
 =========================
 
-The abstract of run REL blocks the layers as listed below. The block's own signal routing uses M2 to M7, and its supply grid reaches M9.
+The abstract of run S1 blocks the layers as listed below. The block's own signal routing uses M2 to M7, and its supply grid reaches M9.
 
 =======  ==============================================  ==========================================
 Layer    Blocked                                         Free for the top
@@ -74,7 +74,7 @@ The M8 straps of ``VDD`` lie at y 6.950, 28.550, 50.150, 71.750 and 93.350 um, a
 4. Power
 ========
 
-The block has one supply pair. Its supply pins are the M9 straps of its own grid, listed below from the abstract of run REL.
+The block has one supply pair. Its supply pins are the M9 straps of its own grid, listed below from the abstract of run S1.
 
 =======  ==================================  ==================================================
 Pin      Shapes                              Position (um)
@@ -92,9 +92,9 @@ The static drop budget is 3% of the supply at the typical corner, per rail, shar
 =======================================  ========================================  ===================================
 Item                                     Value                                     Source
 =======================================  ========================================  ===================================
-Worst static drop inside the block, TT   7.1 mV, 1.01% of 0.7 V (estimate)         Sign-off of REL, commit 40cb90e
+Worst static drop inside the block, TT   7.0 mV, 1.01% of 0.7 V (estimate)         Sign-off of S1, commit 35d56a6
 Share of the 3% budget                   about 34%, leaving 1.99% to the top        As above
-Power, workload, TT                      71.8 mW, of which 46.9 mW in the SRAMs    Sign-off of REL, commit 40cb90e
+Power, workload, TT                      71.9 mW, of which 46.9 mW in the SRAMs    Sign-off of S1, commit 35d56a6
                                          (estimate)
 =======================================  ========================================  ===================================
 
@@ -103,17 +103,17 @@ The drop and the power are estimates because the SRAMs' share comes from their t
 5. Clock
 ========
 
-``clk`` enters on M6 at the middle of the west edge (y 49.808 um) and drives one tree with its own trunk, so the top sees one clock pin of 2.2 fF at SS and 2.4 fF at FF. The insertion delay from ``clk`` to the registers and SRAM clock pins is given below for the top's balancing. The minimum and maximum are the timing models' clock tree paths, taken with the early and the late derate of each corner. The mean is sign-off's mean arrival at the registers, which is the reference of the port budgets. The models are those of REL at commit aeedd36, and the sign-off ran at commit 40cb90e.
+``clk`` enters on M6 at the middle of the west edge (y 49.808 um) and drives one tree with its own trunk, so the top sees one clock pin of 2.2 fF at SS and 2.4 fF at FF. The insertion delay from ``clk`` to the registers and SRAM clock pins is given below for the top's balancing. The minimum and maximum are the timing models' clock tree paths, taken with the early and the late derate of each corner. The mean is sign-off's mean arrival at the registers, which is the reference of the port budgets. The models are those of S1, built at commit 35d56a6 and committed at 800ff10, and the sign-off ran on S1 at commit 35d56a6.
 
 =====================  ============  ============  ==============  ================================
 Corner                 Minimum (ps)  Maximum (ps)  Mean (ps)       Source
 =====================  ============  ============  ==============  ================================
-SS 0.63 V 100 C, aged  323.8         489.1         416.7           Models of REL; sign-off of REL
-TT 0.70 V 25 C         \-            \-            314.2           Sign-off of REL
-FF 0.77 V 0 C          216.6         300.1         265.9           Models of REL; sign-off of REL
+SS 0.63 V 100 C, aged  329.0         494.5         422.0           Models of S1, sign-off of S1
+TT 0.70 V 25 C         \-            \-            319.9           Sign-off of S1
+FF 0.77 V 0 C          223.2         309.1         271.8           Models of S1, sign-off of S1
 =====================  ============  ============  ==============  ================================
 
-The spread between minimum and maximum is the block's own skew (91.2 ps at SS between registers, sign-off of REL, commit 40cb90e) plus the derates. The SRAM clock pins' part of the tree is an estimate, because their 25 fF pin load comes from the typical-only view. Each timing model carries the clock tree path, so a top that reads the models balances against them directly. The tree meets the 50 ps clock slew limit, with 37.9 ps at worst in the same sign-off.
+The spread between minimum and maximum is the block's own skew (90.7 ps at SS between registers, sign-off of S1, commit 35d56a6) plus the derates. The SRAM clock pins' part of the tree is an estimate, because their 25 fF pin load comes from the typical-only view. Each timing model carries the clock tree path, so a top that reads the models balances against them directly. The tree meets the 50 ps clock slew limit, with 37.8 ps at worst at TT in the same sign-off and 40.7 ps at SS in the project's own clock-slew check.
 
 6. Port timing
 ==============
@@ -121,7 +121,7 @@ The spread between minimum and maximum is the block's own skew (91.2 ps at SS be
 6.1 Budgets
 -----------
 
-Each port path inside the block is closed against the budget given below, which the per-mode SDC of run REL carries. Every delay is measured from the mean clock arrival at the block's registers (section 5), and each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF.
+Each port path inside the block is closed against the budget given below, which the per-mode SDC of run S1 carries. Every delay is measured from the mean clock arrival at the block's registers (section 5), and each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF.
 
 =========================================================  ======  =========  ===============  ===============
 Ports                                                      Edge    Direction  Maximum (ps)     Minimum (ps)
@@ -139,33 +139,33 @@ An input budget of 400 ps means that the top delivers the input at most 400 ps a
 6.2 Hold assumption
 -------------------
 
-The block's hold repair assumes a minimum input delay of 0 ps: no input may change before the mean clock arrival at the block's registers. The top must keep every input stable until then, at every corner. In turn, no output of the block changes before the mean arrival. The timing models of run REL carry these conditions against the ``clk`` pin, as below (worst of rise and fall, per group, ps).
+The block's hold repair assumes a minimum input delay of 0 ps: no input may change before the mean clock arrival at the block's registers. The top must keep every input stable until then, at every corner. In turn, no output of the block changes before the mean arrival. The timing models of run S1 carry these conditions against the ``clk`` pin, as below (worst of rise and fall, per group, ps).
 
 =======================  ==================  ==================  ===================  ===================
 Group                    Setup, SS aged      Hold, SS aged       Setup, FF            Hold, FF
 =======================  ==================  ==================  ===================  ===================
-``s_axis_tdata``         -221.6 to -15.6     208.5 to 336.7      -175.6 to -96.9      159.0 to 227.1
-``s_axis_tvalid``        -13.2               271.9               -92.7                193.9
-``s_axis_tuser``         -15.4               277.4               -84.1                193.0
-``m_axis0_tready``       -12.7               314.1               -73.3                210.5
-``m_axis1_tready``       -11.4               283.1               -68.5                201.1
-``rst_n``                -7.4                296.6               -78.3                203.4
-``scan_in``              -175.6 to -11.8     211.7 to 313.0      -155.3 to -94.1      166.4 to 209.4
-``scan_en``              751.9               149.4               330.1                124.3
+``s_axis_tdata``         -202.0 to -15.1     208.4 to 321.0      -163.6 to -101.0     164.7 to 214.2
+``s_axis_tvalid``        106.3               199.4               -46.4                162.1
+``s_axis_tuser``         53.7                225.9               -67.1                171.2
+``m_axis0_tready``       47.2                265.3               -51.6                186.5
+``m_axis1_tready``       49.0                248.5               -40.4                179.7
+``rst_n``                -27.3               304.6               -87.1                211.2
+``scan_in``              -87.7 to -16.6      241.8 to 262.5      -123.1 to -99.1      178.6 to 191.7
+``scan_en``              759.7               155.4               334.8                130.6
 =======================  ==================  ==================  ===================  ===================
 
-A positive hold figure is the time after the clock edge at ``clk`` for which the input must stay stable. ``scan_en`` fans out through a three-level buffer tree to every scan flip-flop and clock gate and needs 0.75 ns of setup at SS, well within the 5.0 ns shift period. In functional operation it is held at 0.
+A positive hold figure is the time after the clock edge at ``clk`` for which the input must stay stable. ``scan_en`` fans out through a three-level buffer tree to every scan flip-flop and clock gate and needs 0.76 ns of setup at SS, well within the 5.0 ns shift period. In functional operation it is held at 0.
 
-Each model carries one clock-to-output table, taken with the late derate. A hold check at the top against a block output must instead use the earliest change of that output, which flat timing of run REL gives as below, from the clock edge at ``clk`` with the early derate and the 5 fF load.
+Each model carries one clock-to-output table, taken with the late derate. A hold check at the top against a block output must instead use the earliest change of that output, which flat timing of run S1 gives as below, from the clock edge at ``clk`` with the early derate and the 5 fF load.
 
 =======================  ================================  ==========================================
 Corner                   Earliest output change (ps)       Model's clock-to-output, same outputs (ps)
 =======================  ================================  ==========================================
-SS 0.63 V 100 C, aged    473.9 (``scan_out[3]``)           about 109 to 130 later than flat
-FF 0.77 V 0 C            296.8 (``scan_out[3]``)           about 42 to 49 later than flat
+SS 0.63 V 100 C, aged    476.7 (``scan_out[3]``)           about 109 to 130 later than flat
+FF 0.77 V 0 C            302.1 (``scan_out[3]``)           about 42 to 49 later than flat
 =======================  ================================  ==========================================
 
-Among the functional outputs the earliest change is at ``m_axis1_tdata[36]``, 493.9 ps at SS and 311.5 ps at FF. The models also leave out the 5% net derates, so their input arcs lie up to 2.8 ps (3.9 ps on ``scan_en``) on the optimistic side of flat timing at FF. The top should therefore keep a hold margin of at least 5 ps at the block's inputs.
+Among the functional outputs the earliest change is at ``m_axis1_tdata[36]``, 496.6 ps at SS and 314.5 ps at FF. The models also leave out the 5% net derates, so their input arcs lie up to 2.9 ps (3.5 ps on ``scan_en``) on the optimistic side of flat timing at FF. The top should therefore keep a hold margin of at least 5 ps at the block's inputs.
 
 7. Reset
 ========
@@ -175,7 +175,7 @@ Among the functional outputs the earliest change is at ``m_axis1_tdata[36]``, 49
 8. Scan
 =======
 
-With ``scan_en`` at 1 the registers form eight chains from ``scan_in[k]`` to ``scan_out[k]``, shifted by ``clk`` at up to 200 MHz. The chains invert, because the scan flip-flops have only an inverted output, and the SRAMs are disabled while ``scan_en`` is 1. Capture is launch-off-capture at the functional rate with ``scan_en`` at 0. The chain lengths of run REL are given below.
+With ``scan_en`` at 1 the registers form eight chains from ``scan_in[k]`` to ``scan_out[k]``, shifted by ``clk`` at up to 200 MHz. The chains invert, because the scan flip-flops have only an inverted output, and the SRAMs are disabled while ``scan_en`` is 1. Capture is launch-off-capture at the functional rate with ``scan_en`` at 0. The chain lengths of run S1 are given below.
 
 =======  ===============  ================  ===========
 Chain    Input            Output            Flip-flops
@@ -215,9 +215,9 @@ One pass sorts two windows of up to 2,048 scalars, and a batch needs 11 passes, 
 ========================================  ============  ================  =====================================
 Item                                      Requirement   Value             Source
 ========================================  ============  ================  =====================================
-Normal pass interval                      none          5,138             Sign-off bench of REL, commit 40cb90e
-Interval after the window 20/21 pass      none          15,509            Sign-off bench of REL, commit 40cb90e
-``pass_cycles``, mean of 11 intervals     6,200         6,006             Sign-off bench of REL, commit 40cb90e
+Normal pass interval                      none          5,138             Sign-off bench of S1, commit 35d56a6
+Interval after the window 20/21 pass      none          15,509            Sign-off bench of S1, commit 35d56a6
+``pass_cycles``, mean of 11 intervals     6,200         6,006             Sign-off bench of S1, commit 35d56a6
 ========================================  ============  ================  =====================================
 
 A top that stalls the south lanes lengthens every figure, and the window 21 drain binds whenever a batch uses all 22 windows.
@@ -230,7 +230,7 @@ The three 2048x39 SRAMs lie rotated along the north and south edges, with their 
 12. Views
 =========
 
-The flow builds every view from the final routed database with ``make views``, which ``make signoff`` runs. The views are listed below, and the committed ones are those of run REL. Sign-off's rebuilt check compares them with the ones just built (7 of 7 items passed in the sign-off of REL at commit 40cb90e), and the others are built only.
+The flow builds every view from the final routed database with ``make views``, which ``make signoff`` runs. The views are listed below, and the committed ones are those of run S1 (commit 800ff10). Sign-off's rebuilt check compares them with the ones just built, and the others are built only. In the sign-off of S1 the abstract and the pin tables passed that check, and the two models and three SDC files failed it, because main still carried the views of REL.
 
 ==================  ====================================  ====================================================  =========
 View                File                                  Corner and content                                    Committed
