@@ -105,4 +105,4 @@ The outputs change 108.8 to 130.3 ps sooner than the SS model says and 42.2 to 4
 4. Not checked
 ==============
 
-The per-mode SDC was not read back on the S1 database by hand. The flow's final reports, from the sessions that write it, gave setup +4.4 ps and hold +29.4 ps at SS in func and capture, and hold +8.7 ps at FF. Sign-off on S1 failed only its rebuilt check, because it compared S1's views with those of REL, and passed 27 checks. No top-level flow has read the views, and the coupling of top-level wires over the block is in none of them. The SRAMs' part of every arc rests on their typical-only timing view.
+The per-mode SDC was not read back on the S1 database by hand. The flow's final reports, from the sessions that write it, gave setup +4.4 ps and hold +29.4 ps at SS in func and capture, and hold +8.7 ps at FF. Sign-off on S1 failed only its rebuilt check, because it compared S1's views with those of REL, and passed 27 checks. The closure run S2 at commit 800ff10 rebuilt the same models, SDC, abstract and pin tables byte for byte, and its sign-off ended SIGNOFF PASS with 28 checks, the rebuilt check among them. The comparison was not run again on S2, whose DEF and netlist equal those of S1 and whose SPEF differs only in its date line. No top-level flow has read the views, and the coupling of top-level wires over the block is in none of them. The SRAMs' part of every arc rests on their typical-only timing view.
