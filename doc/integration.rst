@@ -10,7 +10,7 @@ Lunette-BSF is one flat hard macro on ASAP7, clocked at 1.0 GHz and placed eight
 
 Every figure below comes from run S1 unless its table names another source. S1 was built with ``make signoff`` in a clean clone of commit 35d56a6, which gives the clock tree one more level below its largest drivers, and its views are those that main carries since commit 800ff10. The outline, the pins and the abstract of S1 are byte-identical to those of the release build REL (commit 40cb90e). A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
 
-The block passes sign-off: the closure run S2, the same command in a clean clone of commit 800ff10, ended SIGNOFF PASS, with 28 checks passed and lock, frozen, antenna, levels, faults and record not applicable. S2 rebuilt views byte-identical to the committed ones, and every sign-off figure used here is the same on S1 and S2. The sign-off of S1 itself failed only its rebuilt check, because main still carried the views of REL. The release bars (``--release``) were not run on S1 or S2. Of the project's own checks, the clock-slew check passes on S1 and S2 at every corner, with 40.7 ps at worst at SS and 38.2 ps at TT and FF against its limit of 50 ps on every tree pin. The clock-layer check is the only own check that fails on both runs, because 76 of the 892 upper clock nets leave M5 to M7 away from pin access.
+The block passes sign-off: the closure run S2, the same command in a clean clone of commit 800ff10, ended SIGNOFF PASS, with 28 checks passed and lock, frozen, antenna, levels, faults and record not applicable. S2 rebuilt views byte-identical to the committed ones, and every sign-off figure used here is the same on S1 and S2. The sign-off of S1 itself failed only its rebuilt check, because main still carried the views of REL. The release bars (``--release``) on S2's build, run from the project checkout, also passed, with 30 checks and the lock and record checks among them. Of the project's own checks, the clock-slew check passes on S1 and S2 at every corner, with 40.7 ps at worst at SS and 38.2 ps at TT and FF against its limit of 50 ps on every tree pin. The clock-layer check is the only own check that fails on both runs, because 76 of the 892 upper clock nets leave M5 to M7 away from pin access.
 
 1. Outline and placement
 ========================

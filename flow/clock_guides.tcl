@@ -11,7 +11,7 @@
 # leaves the range, and lift their guides onto the clock layers, for the
 # ECO stage to route them again. On run S1 that left 66 of 76 such nets
 # off the range: the router did not keep to the lifted guides
-# (runs/closure.rst, section 9).
+# (runs/closure.rst, section 8).
 #
 # Sourced by flow/eco.tcl after flow/settings.tcl.
 

@@ -35,6 +35,12 @@ R7      f07d550  sign-off        +2.1      0           +2.4      0         0    
                                                                                              shift -27.0 ps (scan_en)
 REL     40cb90e  sign-off        +10.8     0           +9.0      0         0      62,209     Release 1.0: SIGNOFF PASS;
                                                                                              scan_en tree, SLVT swap
+S1      35d56a6  sign-off        +4.4      0           +8.7      0         0      62,233     Tree level below BUFx24;
+                                                                                             own clock slew passes
+S1e     596d53c  ECO             +18.3     0           +8.3      \-        1      \-         ECO on S1 (flow timing);
+                                                                                             66 clock nets off, 1 short
+S2      800ff10  sign-off        +4.4      0           +8.7      0         0      62,233     One clean make signoff:
+                                                                                             SIGNOFF PASS; S1's layout
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each. runs/signoff.csv holds the main figures of the latest run recorded, written by ``signoff run --record``; the sign-off's record check compares later runs with it.

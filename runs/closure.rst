@@ -175,38 +175,115 @@ Router time, peak memory            \-            50.7 min, 24.0 GB
 
 Of the 60,720 nets outside the clean-up, 60,719 kept a wire of the same encoded size. The 4 shorts and the time, most of it pin access and two passes over the whole block, keep the stage outside the chain. The same extraction effect broke the first release build's GDS (runs/release.rst), where the finish stage extracted and saved in one session.
 
-7. Findings and where they stand
-================================
+7. Clock tree levels (run S1)
+=============================
 
-The findings of the closure plan are given below with their outcome on the release build.
+On the release build the own clock-slew script's 9 misses at SS were of two kinds. Seven were the inputs of the 16 ``BUFx16f`` below lane 0's second count bank word gate, whose root net a ``BUFx24`` drove over 32 x 28 um with 83 um of wire (62.6 ps). The other two were the inputs behind two ``BUFx4f`` repeaters that ``repair_clock_nets`` had put on the trunk and on one gate's branch (50.3 and 50.7 ps). The driver sizing skipped those repeaters, since they were not among its sizes.
+
+Commit 35d56a6 brings any other buffer on the tree to the smallest tree size before it sizes up. A net whose driver is already ``BUFx24`` and whose loads, all buffers, still see more than 30 ps at the placement estimate gets one more level. Its loads are halved along the longer side until each group has at most 4, a ``BUFx12`` is placed at the centre of each group, and the sizing runs again on the new nets. On the release placement this gave 9 nets a level with 26 buffers. A clean build of that commit (run S1, ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone, empty HOME) gave the figures below against the release build.
+
+=======================================  ==================  ==================
+Figure                                   REL                 S1
+=======================================  ==================  ==================
+Tree, worst load slew (estimate, SS)     55.0 ps             41.2 ps
+Tree, insertion min to max (estimate)    412.7 to 510.1 ps   419.2 to 521.9 ps
+Tree, hold cells (port, SRAM, reg)       503, 7, 4,968       537, 8, 4,831
+Global route, setup and hold             -8.8 ps, +10.0 ps   +5.3 ps, +8.7 ps
+Detailed route                           0 violations        0 violations, 38 min
+Threshold swap at finish                 7 drivers           6 drivers, none undone
+Own clock slew, worst SS / TT / FF       62.6 / 58.9 / 60.0  40.7 / 38.2 / 38.2 ps
+Own clock slew, pins over 50 ps          9 / 4 / 4           0 / 0 / 0
+Sign-off setup, SS aged                  +10.8 ps            +4.4 ps
+Sign-off hold, worst (FF)                +9.0 ps             +8.7 ps
+Sign-off clock slew at TT                37.9 ps             37.8 ps
+Sign-off port skew, func, SS             33.1 ps             32.6 ps
+Register skew at SS (own cell report)    \-                  99.8 ps
+Cells, SLVT share                        62,209, 3.44%       62,233, 3.49%
+Wire                                     419,489 um          419,749 um
+=======================================  ==================  ==================
+
+The tree change cost setup margin (+10.8 to +4.4 ps). The worst sign-off paths are port paths again: ``s_axis_tvalid`` to ``u_ingress.accepted`` at +4.4 ps, then ``m_axis1_tready`` to lane 1's output cursor at +13.1 ps. The five worst endpoints in the sign-off report are all port paths. The added levels sit on gated branches and move their arrivals against the ungated ones and against the mean arrival that the port budgets follow; which registers moved was not traced. S1's sign-off failed only its rebuilt check, since the committed views were the release build's. Its views were committed (commit 800ff10) for the clean rebuild in section 9.
+
+8. Clock layers
+===============
+
+On S1 the own clock-layer script found 76 of 892 upper clock nets partly off M5 to M7 away from pin access (214.9 um in all). Reading the routes showed two causes. The global router gives some of these nets guides on M4 away from their pins (27 of 866 nets on the release build, up to 18 um each), although the clock layer range is set. On the others the guides lie on M5 to M7 apart from the pins' gcells, and the detailed router still routes on M2 to M4 inside the guided region. Four trials were run on S1's databases, none in the flow.
+
+==========================================================  ==============  ============  ================
+Trial (S1's database, 8 or 4 threads)                       Upper nets off  Wire off      Router
+==========================================================  ==============  ============  ================
+S1 as routed                                                76              214.9 um      0 violations
+ECO stage: off nets rerouted on guides lifted to M5/M6      66              184.0 um      1 M2 short
+Clock network routed alone on lifted guides                 77              167.1 um      0 violations
+As above, lifted guides widened by one gcell                63              117.8 um      0 violations
+Clock network routed alone with the layers set to M5 to M7  \-              \-            114 DRT-0255, stop
+==========================================================  ==============  ============  ================
+
+The ECO trial (commit 596d53c, ``make eco`` on S1's routed database) lifted every M1 to M4 guide gcell more than 1 um from a pin onto M5 and M6, and gave each pin's gcells a stack up to M6. It also added 5 slew and 110 hold buffers, routed 305 nets again in 26.2 minutes, and took setup from +17.3 to +18.3 ps and hold from +1.9 to +8.3 ps in the flow's own timing. It left one M2 short, so the stage failed and stays outside the chain. The trials that routed only the clock network, with every other net's guides removed, show that congestion is not the cause. With no other signal wire in the block, 77 nets still left the range, with runs such as 30 um of M4 in ``clknet_3_4_1_clk_regs`` where its guides were on M5 and M6 only. Widening the lifted guides, so that an M6 strap pair (0.672 um, more than a gcell) could not close a row, saved 14 nets. Restricting the detailed router to M5 to M7 left it no way down to the M1 pins (DRT-0255).
+
+The router's guides therefore bind the region and not the layer. Two ways remain that were not tried: a pre-route of the upper clock nets whose pins are reached through via stacks only, and a repair of the routed wire that moves each M2 to M4 run away from a pin onto M5 or M6 and then lets the router clear what that breaks.
+
+9. Clean rebuild (run S2)
+=========================
+
+Run S2 is ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit 800ff10 with an empty HOME, in one invocation. Commit 800ff10 is S1's flow with S1's views committed, so the rebuild could be compared with them. Every stage was built (synthesis 65 s, global placement 234 s, clock tree 368 s and 75 s, global route 635 s, detailed route 2,022 s, finish 90 s), and its results equal S1's: the synthesized netlist is byte-identical, the tree, global-route and route summaries are the same, and the routed wire is 419,748 um. The whole invocation took 99 minutes. The sign-off's last line was::
+
+    SIGNOFF PASS bsf: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The rebuilt check passed 7 of 7 items. The lock check was not applicable in the clone, because the locked limits cannot be found from its folder, and the record check wrote its 15 figures into the clone's runs/signoff.csv without comparing them. The project now carries that file. ``signoff run signoff/bsf.toml -D build=build/s2 -j 8 --release`` from the project checkout on S2's build then gave the line below, with the lock check and the record check (17 of 17 figures) passed::
+
+    SIGNOFF PASS bsf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own checks, run by the same invocation, are given below.
+
+==================================  ============================================================
+Own check on S2                     Result
+==================================  ============================================================
+Reset simulation, RTL and netlist   passed
+Scan shift, 8 chains                passed (1,273 or 1,274 flip-flops each)
+SLVT share                          passed, 3.49% of 62,233 cells
+Cell report, func and shift         passed; register insertion 409.8 to 509.5 ps, skew 99.8 ps
+Clock slew, every tree pin          passed at SS, TT and FF in every mode (40.7, 38.2, 38.2 ps)
+Clock layers                        failed, 76 of 892 upper clock nets partly off M5 to M7
+==================================  ============================================================
+
+``make signoff`` therefore ended with ``make: *** [Makefile:47: signoff] Error 1``, and the clock-layer row stays in signoff/pending.
+
+10. Findings and where they stand
+=================================
+
+The findings of the closure plan are given below with their outcome on run S2 (section 9), whose layout equals S1's.
 
 ==  ==========================================  ===================================================================
 #   Finding                                     Outcome
 ==  ==========================================  ===================================================================
-1   Port paths carry logic and fan-out          Registered boundary (section 1). Setup at SS +10.8 ps; no port
-                                                path among the worst. ``pass_cycles`` 6,006.
+1   Port paths carry logic and fan-out          Registered boundary (section 1). Setup at SS +4.4 ps, now on
+                                                port paths (``s_axis_tvalid`` to ``u_ingress.accepted``, then
+                                                ``m_axis1_tready`` at +13.1 ps). ``pass_cycles`` 6,006.
 2   SLVT is not used                            SLVT tree and SLVT in setup repair from the tree on; plan
-                                                section 7.1 gives the plan. Share 3.44% of 62,209 cells.
-3   Tree not built for 50 ps at SS              SLVT, clusters of 12 within 30 um, leaf limit 8, driver sizing.
-                                                Sign-off clock slew at TT 37.9 ps; own script: 9 pins over at SS.
-4   Port registers drift from the mean          33.1 ps at SS against 50 ps, 375 port registers (R5: 52.4 ps).
-5   Hold cells                                  Counted by cause at the tree stage (503 port, 7 SRAM, 4,968
-                                                register). Data slew passes at every corner. The register count
-                                                follows the skew (about 100 ps) under the aged hold derate, and
-                                                was not reduced.
+                                                section 7.1 gives the plan. Share 3.49% of 62,233 cells.
+3   Tree not built for 50 ps at SS              SLVT, clusters of 12 within 30 um, leaf limit 8, driver sizing,
+                                                one more level below full-size drivers (section 7). Own script:
+                                                worst 40.7 ps at SS, 38.2 ps at TT and FF; sign-off 37.8 ps.
+4   Port registers drift from the mean          32.6 ps at SS against 50 ps, 375 port registers (release build
+                                                33.1 ps, R5 52.4 ps).
+5   Hold cells                                  Counted by cause at the tree stage (537 port, 8 SRAM, 4,831
+                                                register on S1). Data slew passes at every corner. The register
+                                                count follows the skew (99.8 ps at SS) under the aged hold
+                                                derate, and was not reduced.
 6   scan_en                                     Three-level tree at scan stitching; shift setup +3,367 ps at SS.
-7   Clock layers                                Open: 71 of 869 upper nets partly off M5 to M7 (R5 69 of 687,
-                                                R7 61 of 869). No attempt to hold the detailed router to the
-                                                range was made beyond the global-route setting; the guides
-                                                already keep M1 to M4 to the pins' gcells.
+7   Clock layers                                Open: 76 of 892 upper nets partly off M5 to M7 on S1 (release
+                                                build 71 of 869). Four trials beyond the global-route setting
+                                                (section 8), best 63 nets; the detailed router keeps to the
+                                                guides' region but not to their layers.
 8   The routed ECO stage does not work          Cause found (extraction in the routing session); stage kept the
-                                                wires on R5 but left 4 shorts in 50.7 min. Outside the chain.
-                                                The finish stage's threshold swap fixes data slew without
-                                                rerouting.
+                                                wires on R5 and S1 but left 4 shorts (R5) and 1 short (S1, 31
+                                                min). Outside the chain. The finish stage's threshold swap
+                                                fixes data slew without rerouting.
 9   Hold at SS carries the aging derate         Kept as conservative; plan section 8 gives the cost (about
                                                 33 ps at the input port registers).
 10  The strips' run-time abstract               Band derived and trialled (48 to 96 nm); 96 nm is the least
                                                 that passes; plan section 6.2 states the assumption.
-11  No clean rebuild                            Release build from a clean clone at 8 threads, in two
-                                                invocations (section Release 1.0 of the README).
+11  No clean rebuild                            S2: one ``make signoff`` in a clean clone at 8 threads
+                                                (section 9).
 ==  ==========================================  ===================================================================
