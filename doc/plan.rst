@@ -272,7 +272,7 @@ The output pins sit in a gap of 20 to 25 um between the two index lists, beside 
 7.1 Clock
 ---------
 
-The clock enters at the west edge at mid-height. A trunk runs east along the middle band on M6, with M5 and M7 drops to the cluster buffers. Every clock net above the leaf level routes on M5 to M7, apart from pin access, which is the via stack and the wire within 1 um of a pin on any layer. The leaf nets, whose loads are only register and macro clock pins, may use any layer. The tree is built to a 50 ps slew at SS. Each SRAM clock pin (25 fF, as much as 54 flip-flop clock pins) has its own driver placed at the pin and balanced as a sink of the register tree, so that the 50 ps slew holds there too. The threshold voltages are planned as follows. Flip-flops and the logic from synthesis are LVT, and placement repairs in LVT and RVT. The clock tree is built in SLVT (``BUFx12``, ``BUFx16f`` and ``BUFx24``), because its sharper edges and shorter insertion leave less of the tree under the clock derates. From the clock tree on, setup repair may also use SLVT cells. Hold delay cells are RVT. The tree holds about 1,400 of some 60,000 cells (2.3%), and setup repair is expected to add a few percent, so the expected share is under 10%, well inside the 35% that the SLVT share check holds.
+The clock enters at the west edge at mid-height. A trunk runs east along the middle band on M6, with M5 and M7 drops to the cluster buffers. Every clock net above the leaf level routes on M5 to M7, apart from pin access, which is the via stack and the wire within 1 um of a pin on any layer. The leaf nets, whose loads are only register and macro clock pins, may use any layer. The tree is built to a 50 ps slew at SS. Its drivers are sized to a 30 ps load slew at the placement estimate, which leaves room for the routed wire, and a net that misses this with a ``BUFx24`` driver gets one more level of buffers, with at most four loads each. Each SRAM clock pin (25 fF, as much as 54 flip-flop clock pins) has its own driver placed at the pin and balanced as a sink of the register tree, so that the 50 ps slew holds there too. The threshold voltages are planned as follows. Flip-flops and the logic from synthesis are LVT, and placement repairs in LVT and RVT. The clock tree is built in SLVT (``BUFx12``, ``BUFx16f`` and ``BUFx24``), because its sharper edges and shorter insertion leave less of the tree under the clock derates. From the clock tree on, setup repair may also use SLVT cells. Hold delay cells are RVT. The tree holds about 1,400 of some 60,000 cells (2.3%), and setup repair is expected to add a few percent, so the expected share is under 10%, well inside the 35% that the SLVT share check holds.
 
 7.2 Power
 ---------
