@@ -221,7 +221,7 @@ Clock network routed alone with the layers set to M5 to M7  \-              \-  
 
 The ECO trial (commit 596d53c, ``make eco`` on S1's routed database) lifted every M1 to M4 guide gcell more than 1 um from a pin onto M5 and M6, and gave each pin's gcells a stack up to M6. It also added 5 slew and 110 hold buffers, routed 305 nets again in 26.2 minutes, and took setup from +17.3 to +18.3 ps and hold from +1.9 to +8.3 ps in the flow's own timing. It left one M2 short, so the stage failed and stays outside the chain. The trials that routed only the clock network, with every other net's guides removed, show that congestion is not the cause. With no other signal wire in the block, 77 nets still left the range, with runs such as 30 um of M4 in ``clknet_3_4_1_clk_regs`` where its guides were on M5 and M6 only. Widening the lifted guides, so that an M6 strap pair (0.672 um, more than a gcell) could not close a row, saved 14 nets. Restricting the detailed router to M5 to M7 left it no way down to the M1 pins (DRT-0255).
 
-The router's guides therefore bind the region and not the layer. Two ways remain that were not tried: a pre-route of the upper clock nets whose pins are reached through via stacks only, and a repair of the routed wire that moves each M2 to M4 run away from a pin onto M5 or M6 and then lets the router clear what that breaks.
+A fifth run of the widened trial wrote the router's guide coverage per net and layer (``-output_guide_coverage``). In ``clknet_3_4_1_clk_regs`` 3.1% of its M4 wire lies inside its M4 guides, and in ``clknet_2_2__leaf_u_ingress.scalar_clock`` 7.1%, against 100% on M5 and M6. The router therefore routes outside its guides on the lower layers, and the guides do not hold a net to its layers. Two ways remain that were not tried: a pre-route of the upper clock nets whose pins are reached through via stacks only, and a repair of the routed wire that moves each M2 to M4 run away from a pin onto M5 or M6 and then lets the router clear what that breaks.
 
 9. Clean rebuild (run S2)
 =========================
@@ -274,8 +274,8 @@ The findings of the closure plan are given below with their outcome on run S2 (s
 6   scan_en                                     Three-level tree at scan stitching; shift setup +3,367 ps at SS.
 7   Clock layers                                Open: 76 of 892 upper nets partly off M5 to M7 on S1 (release
                                                 build 71 of 869). Four trials beyond the global-route setting
-                                                (section 8), best 63 nets; the detailed router keeps to the
-                                                guides' region but not to their layers.
+                                                (section 8), best 63 nets; the detailed router routes on M2 to
+                                                M4 outside its guides for those layers.
 8   The routed ECO stage does not work          Cause found (extraction in the routing session); stage kept the
                                                 wires on R5 and S1 but left 4 shorts (R5) and 1 short (S1, 31
                                                 min). Outside the chain. The finish stage's threshold swap
