@@ -207,7 +207,7 @@ The tree change cost setup margin (+10.8 to +4.4 ps). The worst sign-off paths a
 8. Clock layers
 ===============
 
-On S1 the own clock-layer script found 76 of 892 upper clock nets partly off M5 to M7 away from pin access (214.9 um in all). Reading the routes showed two causes. The global router gives some of these nets guides on M4 away from their pins (27 of 866 nets on the release build, up to 18 um each), although the clock layer range is set. On the others the guides lie on M5 to M7 apart from the pins' gcells, and the detailed router still routes on M2 to M4 inside the guided region. Four trials were run on S1's databases, none in the flow.
+On S1 the own clock-layer script found 76 of 892 upper clock nets partly off M5 to M7 away from pin access (214.9 um in all). Reading the routes showed two causes. The global router gives some of these nets guides on M4 away from their pins (27 of 866 nets on the release build, up to 18 um each), although the clock layer range is set. On the others the guides lie on M5 to M7 apart from the pins' gcells, and the detailed router still routes on M2 to M4 inside the guided region. Five trials were run on S1's databases, none in the flow.
 
 ==========================================================  ==============  ============  ================
 Trial (S1's database, 8 or 4 threads)                       Upper nets off  Wire off      Router
@@ -217,9 +217,10 @@ ECO stage: off nets rerouted on guides lifted to M5/M6      66              184.
 Clock network routed alone on lifted guides                 77              167.1 um      0 violations
 As above, lifted guides widened by one gcell                63              117.8 um      0 violations
 Clock network routed alone with the layers set to M5 to M7  \-              \-            114 DRT-0255, stop
+Upper nets alone, layers M5 to M7, via access from M5       \-              \-            DRT-0255, stop
 ==========================================================  ==============  ============  ================
 
-The ECO trial (commit 596d53c, ``make eco`` on S1's routed database) lifted every M1 to M4 guide gcell more than 1 um from a pin onto M5 and M6, and gave each pin's gcells a stack up to M6. It also added 5 slew and 110 hold buffers, routed 305 nets again in 26.2 minutes, and took setup from +17.3 to +18.3 ps and hold from +1.9 to +8.3 ps in the flow's own timing. It left one M2 short, so the stage failed and stays outside the chain. The trials that routed only the clock network, with every other net's guides removed, show that congestion is not the cause. With no other signal wire in the block, 77 nets still left the range, with runs such as 30 um of M4 in ``clknet_3_4_1_clk_regs`` where its guides were on M5 and M6 only. Widening the lifted guides, so that an M6 strap pair (0.672 um, more than a gcell) could not close a row, saved 14 nets. Restricting the detailed router to M5 to M7 left it no way down to the M1 pins (DRT-0255).
+The ECO trial (commit 596d53c, ``make eco`` on S1's routed database) lifted every M1 to M4 guide gcell more than 1 um from a pin onto M5 and M6, and gave each pin's gcells a stack up to M6. It also added 5 slew and 110 hold buffers, routed 305 nets again in 26.2 minutes, and took setup from +17.3 to +18.3 ps and hold from +1.9 to +8.3 ps in the flow's own timing. It left one M2 short, so the stage failed and stays outside the chain. The trials that routed only the clock network, with every other net's guides removed, show that congestion is not the cause. With no other signal wire in the block, 77 nets still left the range, with runs such as 30 um of M4 in ``clknet_3_4_1_clk_regs`` where its guides were on M5 and M6 only. Widening the lifted guides, so that an M6 strap pair (0.672 um, more than a gcell) could not close a row, saved 14 nets. Restricting the detailed router to M5 to M7 left it no way down to the M1 pins (DRT-0255), also with only the upper nets routed and via access set to M5 (``-via_access_layer``).
 
 A fifth run of the widened trial wrote the router's guide coverage per net and layer (``-output_guide_coverage``). In ``clknet_3_4_1_clk_regs`` 3.1% of its M4 wire lies inside its M4 guides, and in ``clknet_2_2__leaf_u_ingress.scalar_clock`` 7.1%, against 100% on M5 and M6. The router therefore routes outside its guides on the lower layers, and the guides do not hold a net to its layers. Two ways remain that were not tried: a pre-route of the upper clock nets whose pins are reached through via stacks only, and a repair of the routed wire that moves each M2 to M4 run away from a pin onto M5 or M6 and then lets the router clear what that breaks.
 
@@ -273,7 +274,7 @@ The findings of the closure plan are given below with their outcome on run S2 (s
                                                 derate, and was not reduced.
 6   scan_en                                     Three-level tree at scan stitching; shift setup +3,367 ps at SS.
 7   Clock layers                                Open: 76 of 892 upper nets partly off M5 to M7 on S1 (release
-                                                build 71 of 869). Four trials beyond the global-route setting
+                                                build 71 of 869). Five trials beyond the global-route setting
                                                 (section 8), best 63 nets; the detailed router routes on M2 to
                                                 M4 outside its guides for those layers.
 8   The routed ECO stage does not work          Cause found (extraction in the routing session); stage kept the

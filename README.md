@@ -42,7 +42,7 @@ Commit 35d56a6 gives the clock tree one more level below any `BUFx24` whose load
 
 What stays open is listed in `signoff/pending`, with its figure and cause:
 
-- The clock-layer rule (own script): 76 of 892 upper clock nets have wire off M5 to M7 away from pin access. The global router gives some of them M4 guides, and the detailed router routes parts of the others on M2 to M4 outside its guides for those layers. Four trials beyond the global-route setting (runs/closure.rst, section 8) brought the count to 63 at best, none in the flow.
+- The clock-layer rule (own script): 76 of 892 upper clock nets have wire off M5 to M7 away from pin access. The global router gives some of them M4 guides, and the detailed router routes parts of the others on M2 to M4 outside its guides for those layers. Five trials beyond the global-route setting (runs/closure.rst, section 8) brought the count to 63 at best, none in the flow.
 
 ## Release 1.0
 
