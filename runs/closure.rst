@@ -197,7 +197,7 @@ Sign-off setup, SS aged                  +10.8 ps            +4.4 ps
 Sign-off hold, worst (FF)                +9.0 ps             +8.7 ps
 Sign-off clock slew at TT                37.9 ps             37.8 ps
 Sign-off port skew, func, SS             33.1 ps             32.6 ps
-Register skew at SS (own cell report)    \-                  99.8 ps
+Register skew at SS (own cell report)    100.1 ps            99.8 ps
 Cells, SLVT share                        62,209, 3.44%       62,233, 3.49%
 Wire                                     419,489 um          419,749 um
 =======================================  ==================  ==================
@@ -207,7 +207,7 @@ The tree change cost setup margin (+10.8 to +4.4 ps). The worst sign-off paths a
 8. Clock layers
 ===============
 
-On S1 the own clock-layer script found 76 of 892 upper clock nets partly off M5 to M7 away from pin access (214.9 um in all). Reading the routes showed two causes. The global router gives some of these nets guides on M4 away from their pins (27 of 866 nets on the release build, up to 18 um each), although the clock layer range is set. On the others the guides lie on M5 to M7 apart from the pins' gcells, and the detailed router still routes on M2 to M4 inside the guided region. Five trials were run on S1's databases, none in the flow.
+On S1 the own clock-layer script found 76 of 892 upper clock nets partly off M5 to M7 away from pin access (214.9 um in all). Reading the routes showed two causes. The global router gives some of these nets guides on M4 away from their pins (27 of 866 nets on the release build, up to 18 um each), although the clock layer range is set. On the others the guides lie on M5 to M7 apart from the pins' gcells, and the detailed router still routes parts of them on M2 to M4. Five trials were run on S1's databases, none in the flow.
 
 ==========================================================  ==============  ============  ================
 Trial (S1's database, 8 or 4 threads)                       Upper nets off  Wire off      Router
@@ -227,7 +227,7 @@ A fifth run of the widened trial wrote the router's guide coverage per net and l
 9. Clean rebuild (run S2)
 =========================
 
-Run S2 is ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit 800ff10 with an empty HOME, in one invocation. Commit 800ff10 is S1's flow with S1's views committed, so the rebuild could be compared with them. Every stage was built (synthesis 65 s, global placement 234 s, clock tree 368 s and 75 s, global route 635 s, detailed route 2,022 s, finish 90 s), and its results equal S1's: the synthesized netlist is byte-identical, the tree, global-route and route summaries are the same, and the routed wire is 419,748 um. The whole invocation took 99 minutes. The sign-off's last line was::
+Run S2 is ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit 800ff10 with an empty HOME, in one invocation. Commit 800ff10 is S1's flow with S1's views committed, so the rebuild could be compared with them. Every stage was built (synthesis 65 s, global placement 234 s, clock tree 368 s and 75 s, global route 635 s, detailed route 2,022 s, finish 90 s), and its results equal S1's: the synthesized netlist is byte-identical, the tree, global-route and route summaries are the same, and the router reports 419,748 um of wire, as on S1. The whole invocation took 99 minutes. The sign-off's last line was::
 
     SIGNOFF PASS bsf: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
@@ -235,7 +235,7 @@ The rebuilt check passed 7 of 7 items. The lock check was not applicable in the 
 
     SIGNOFF PASS bsf: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The project's own checks, run by the same invocation, are given below.
+The project's own checks, which S2's ``make signoff`` ran after its sign-off, are given below.
 
 ==================================  ============================================================
 Own check on S2                     Result
