@@ -1,23 +1,44 @@
 # ----------------------------------------------------------------------
-# clock_guides.tcl: route guides of the upper clock nets on the clock layers
+# clock_guides.tcl: the upper clock nets on the clock layers
 # ----------------------------------------------------------------------
 #
 # The specification keeps every clock net above the leaf level on M5 to M7
 # apart from pin access. The global router's clock layer range leaves
 # some of these nets with guides on M1 to M4 away from their pins (27 of
 # 866 nets on the release build, up to 18 um each), and the detailed
-# router leaves its guides on others (71 nets off the range on the release
-# build in all). The procedures below pick the nets whose routed wire
-# leaves the range, and lift their guides onto the clock layers, for the
-# ECO stage to route them again. On run S1 that left 66 of 76 such nets
-# off the range: the router did not keep to the lifted guides
-# (runs/closure.rst, section 8).
+# router routes parts of others on M2 to M4 outside its guides for those
+# layers (76 of 892 nets off the range on run S1). Lifting the guides onto
+# the clock layers did not hold the router to them (66 of 76 still off,
+# runs/closure.rst, section 8).
 #
-# Sourced by flow/eco.tcl after flow/settings.tcl.
+# The procedures below pick the upper clock nets, measure their wire off
+# the range, lift their guides, and close M2 to M4 outside given openings
+# with routing obstructions, so that the routing stage's clock step can
+# route these nets before all others with the lower layers open only
+# around their pins (flow/route.tcl).
+#
+# Sourced by flow/route.tcl and flow/eco.tcl after flow/settings.tcl.
 
 # Pin access: the part of a net within this distance of one of its pins
 # may use any layer (the same distance as the clock-layer report's)
 set clock_guide_reach_um 1.0
+
+# The routing stage's clock step routes the upper clock nets first, with
+# these layers closed outside windows around their pins. A first-pass
+# window grows the pin box by 0.7 um on each side, so that its corners
+# stay within the reach above; repair passes use 0.5 um. The kept nets'
+# lower wire stays open: 32 nm beside it, above the 18 to 24 nm spacing of
+# M2 to M4 and too little for a wire on the next track (pitch 36 to 48
+# nm), and 45 nm beyond its ends and around its vias, above the 31 to 40
+# nm end-of-line and corner spacing. A repair pass routes its nets in
+# groups whose windows lie at least the gap apart.
+set clock_closed_layers    {M2 M3 M4}
+set clock_window_um        0.7
+set clock_repair_window_um 0.5
+set clock_opening_side_um  0.032
+set clock_opening_end_um   0.045
+set clock_group_gap_um     3.0
+set clock_route_passes     3
 
 # The routing layers from the first clock layer up to the last
 proc clock_layer_names {} {
@@ -208,4 +229,191 @@ proc lift_clock_guides {net allowed reach} {
         odb::dbGuide_create $net $layer $top $rect 0
     }
     return $lifted
+}
+
+# Boxes of a net's routed wire on the layers below the clock layers, in
+# database units: wire segments at their width grown by the side halo
+# across and the end halo along, and the lower-layer boxes of each via
+# grown by the end halo
+proc lower_wire_boxes {net allowed side end} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set boxes    {}
+    set iterator [odb::dbWirePathItr]
+    set path     [odb::dbWirePath]
+    set step     [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        set point [$path cget -point]
+        set x [$point x]
+        set y [$point y]
+        while {[$iterator getNextShape $step]} {
+            set shape [$step cget -shape]
+            set point [$step cget -point]
+            set next_x [$point x]
+            set next_y [$point y]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                    if {[$layer getName] in $allowed} continue
+                    lappend boxes [list [expr {$next_x + [$box xMin] - $end}] [expr {$next_y + [$box yMin] - $end}] \
+                        [expr {$next_x + [$box xMax] + $end}] [expr {$next_y + [$box yMax] + $end}]]
+                }
+            } else {
+                set layer [$shape getTechLayer]
+                if {[$layer getName] ni $allowed} {
+                    set half [expr {[$layer getWidth] / 2}]
+                    if {$y == $next_y} {
+                        set grow_x [expr {$half + $end}]
+                        set grow_y [expr {$half + $side}]
+                    } else {
+                        set grow_x [expr {$half + $side}]
+                        set grow_y [expr {$half + $end}]
+                    }
+                    lappend boxes [list [expr {min($x, $next_x) - $grow_x}] [expr {min($y, $next_y) - $grow_y}] \
+                        [expr {max($x, $next_x) + $grow_x}] [expr {max($y, $next_y) + $grow_y}]]
+                }
+            }
+            set x $next_x
+            set y $next_y
+        }
+    }
+    return $boxes
+}
+
+# Routing obstructions on the given layers over the whole die except the
+# openings. The die is cut into bands of half a cell row; a window keeps
+# only the bands that lie wholly inside it (so that it never grows past
+# the reach of the pin it opens), a kept wire's box every band it touches
+# (so that no obstruction meets the wire). Bands with the same open
+# stretches merge into one rectangle. Returns the obstructions.
+proc close_outside {windows kept layer_names} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set band  [expr {int(0.135 * [$block getDefUnits])}]
+    set die   [$block getDieArea]
+    set x0    [$die xMin]
+    set y0    [$die yMin]
+    set x1    [$die xMax]
+    set y1    [$die yMax]
+    set count [expr {int(ceil(double($y1 - $y0) / $band))}]
+    set open  [dict create]
+    foreach {boxes inward} [list $windows 1 $kept 0] {
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$inward} {
+                set low  [expr {int(ceil(double($by0 - $y0) / $band))}]
+                set high [expr {int(floor(double($by1 - $y0) / $band))}]
+            } else {
+                set low  [expr {int(floor(double($by0 - $y0) / $band))}]
+                set high [expr {int(ceil(double($by1 - $y0) / $band))}]
+            }
+            for {set at [expr {max(0, $low)}]} {$at < min($count, $high)} {incr at} {
+                dict lappend open $at [list [expr {max($x0, $bx0)}] [expr {min($x1, $bx1)}]]
+            }
+        }
+    }
+    # Closed stretches band by band, merged upward while they repeat
+    set running [dict create]
+    set rects   {}
+    for {set at 0} {$at <= $count} {incr at} {
+        set closed {}
+        if {$at < $count} {
+            set reached $x0
+            set stretches [expr {[dict exists $open $at] ? [dict get $open $at] : {}}]
+            foreach stretch [lsort -integer -index 0 $stretches] {
+                lassign $stretch start end
+                if {$start > $reached} {
+                    lappend closed [list $reached $start]
+                }
+                set reached [expr {max($reached, $end)}]
+            }
+            if {$reached < $x1} {
+                lappend closed [list $reached $x1]
+            }
+        }
+        set now [dict create]
+        foreach stretch $closed {
+            dict set now $stretch 1
+        }
+        dict for {stretch first} $running {
+            if {![dict exists $now $stretch]} {
+                lassign $stretch start end
+                lappend rects [list $start [expr {$y0 + $first * $band}] $end [expr {min($y1, $y0 + $at * $band)}]]
+                dict unset running $stretch
+            }
+        }
+        foreach stretch $closed {
+            if {![dict exists $running $stretch]} {
+                dict set running $stretch $at
+            }
+        }
+    }
+    set created {}
+    foreach name $layer_names {
+        set layer [$tech findLayer $name]
+        foreach rect $rects {
+            lappend created [odb::dbObstruction_create $block $layer {*}$rect]
+        }
+    }
+    return $created
+}
+
+# Pin boxes of the nets grown by the margin on each side
+proc pin_windows {nets margin} {
+    set windows {}
+    foreach net $nets {
+        foreach box [pin_boxes $net] {
+            lassign $box x0 y0 x1 y1
+            lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        }
+    }
+    return $windows
+}
+
+# Whether any box of the first list comes within the gap of one of the
+# second
+proc boxes_near {first second gap} {
+    foreach a $first {
+        lassign $a ax0 ay0 ax1 ay1
+        foreach b $second {
+            lassign $b bx0 by0 bx1 by1
+            if {$ax0 - $gap < $bx1 && $bx0 < $ax1 + $gap && $ay0 - $gap < $by1 && $by0 < $ay1 + $gap} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# The nets split into groups, in their order, so that no two nets of a
+# group have pin windows within the gap of each other: in one routing
+# call, a net can leave the clock layers only through the windows of the
+# others that it routes
+proc window_groups {nets margin gap} {
+    set groups {}
+    foreach net $nets {
+        set mine   [pin_windows [list $net] $margin]
+        set joined 0
+        for {set at 0} {$at < [llength $groups]} {incr at} {
+            lassign [lindex $groups $at] windows members
+            if {![boxes_near $mine $windows $gap]} {
+                lset groups $at [list [concat $windows $mine] [concat $members [list $net]]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $mine [list $net]]
+        }
+    }
+    return [lmap group $groups {lindex $group 1}]
 }

@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------
-# eco.tcl: slew, setup and hold repair on the routed database, and the
-# upper clock nets that left the clock layers routed again
+# eco.tcl: setup and hold repair on the routed database
 # ----------------------------------------------------------------------
 
 source flow/load.tcl
 source flow/settings_route.tcl
 source flow/clock_guides.tcl
+source flow/drt_steps.tcl
 
 set reports $build_dir/reports
 
@@ -104,16 +104,29 @@ foreach inst [$block getInsts] {
 # put, which the wire clean-up below would miss, so they are left out. The
 # resizer estimates the nets that it changes from placement: from the
 # incremental router's routes it stopped with RSZ-0074 on a routed net.
+#
+# The stage fixes what its extraction shows as violated, with no margin:
+# the repair margins of the earlier stages stand for the wires that were
+# still to come. Data slew is left to the finish stage's SLVT swaps, which
+# change no wire. Without a violation no cell changes and the router is
+# not run.
+set eco_setup_margin_ps 0
+set hold_margin_ps      0
 global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner ss $build_dir/5_3_eco_before.spef
 read_spef -corner ff $build_dir/5_3_eco_before.spef
-repair_design
-if {$setup_repair} {
-    repair_timing -setup -setup_margin $setup_margin_ps \
+set hold_added 0
+if {$setup_repair && $setup_before < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin_ps \
         -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 }
-set hold_added [repair_hold func]
+if {$hold_before < 0} {
+    set hold_added [repair_hold func]
+}
+if {$setup_before < 0 || $hold_before < 0} {
+    repair_design
+}
 
 # Cells that the repair left alone are locked, so that legalization moves
 # only new and resized cells. Unlocked, it moved 544 others on run R5.
@@ -133,18 +146,15 @@ check_placement -verbose
 
 # ---- upper clock nets off the clock layers ---------------------------
 
-# The detailed router left parts of some upper clock nets below M5 (71
-# nets on the release build, 76 on run S1). Those nets lose their wires
-# here and are routed again on guides lifted onto the clock layers. On S1
-# that left 66 of the 76 off the range, with wire up to 13 um from any pin
-# outside the lifted guides, so the stage does not settle the clock-layer
-# rule.
+# The routing stage's clock step keeps these nets on the clock layers; the
+# stage counts those that the detailed route left off them, for the
+# clock-layer report to judge on the final database
 set allowed [clock_layer_names]
 set reach   [expr {$clock_guide_reach_um * [$block getDefUnits]}]
-set clock_nets [dict create]
+set clock_off 0
 foreach net [upper_clock_nets] {
     if {[wire_off_layers $net $allowed $reach] > 0} {
-        dict set clock_nets [$net getName] $net
+        incr clock_off
     }
 }
 
@@ -153,7 +163,7 @@ foreach net [upper_clock_nets] {
 # Every net of a new, resized or moved cell loses its wires and is routed
 # again from the incremental global route
 set changed 0
-set nets    $clock_nets
+set nets    [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -174,17 +184,8 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 set rerouted [signal_nets_without_wires]
-puts "eco: $changed cells new, resized or moved, [dict size $clock_nets] upper clock nets off\
-    [join $allowed {, }], $rerouted nets to route again"
-
-# Upper clock nets without wires get their guides lifted
-set lifted 0
-foreach net [upper_clock_nets] {
-    if {[$net getWire] eq "NULL"} {
-        incr lifted [lift_clock_guides $net $allowed $reach]
-    }
-}
-puts "eco: $lifted guide gcells lifted onto [join $allowed {, }]"
+puts "eco: $changed cells new, resized or moved, $rerouted nets to route again,\
+    $clock_off upper clock nets off [join $allowed {, }]"
 
 # Only nets without wires keep their guides, so that track assignment
 # works on them alone (3,673 wires on R5 against 497,270 with all guides)
@@ -197,54 +198,12 @@ foreach net [$block getNets] {
 
 # ---- detailed route --------------------------------------------------
 
-# The router's first pass leaves nets with wires in place and routes the
-# rest, but it still works through every tile of the block (14 minutes at
-# 4 threads on R5). The router's own schedule runs three such passes and
-# rips up whole tiles again every eighth pass, so here the first pass is
-# followed only by the schedule's repair passes 3 to 24, less pass 17,
-# which work on tiles with violations. Columns: tile size in gcells,
-# offset, maze iterations, DRC cost, marker cost, fixed-shape cost, marker
-# decay, rip-up mode (0 violations, 2 near violations, 3 nets without
-# wires), follow guides.
-set first_pass    {7  0 3  8  0  8 0.95 3 1}
-set repair_passes {
-    {7  0 8  8 32 16 0.95 0 0}
-    {7 -1 8  8 32 16 0.95 0 0}
-    {7 -2 8  8 32 16 0.95 0 0}
-    {7 -3 8  8 32 16 0.95 0 0}
-    {7 -4 8  8 32 16 0.95 0 0}
-    {7 -5 8  8 32 16 0.95 0 0}
-    {7 -6 8  8 32 16 0.95 0 0}
-    {7  0 8 16 32 24 0.95 0 0}
-    {7 -1 8 16 32 24 0.95 0 0}
-    {7 -2 8 16 32 24 0.95 0 0}
-    {7 -3 8 16 32 24 0.95 0 0}
-    {7 -4 8 16 32 24 0.95 0 0}
-    {7 -5 8 16 32 32 0.95 0 0}
-    {7 -6 8 16 32 32 0.95 0 0}
-    {7  0 8 32 32 32 0.95 0 0}
-    {7 -1 8 32 32 32 0.95 0 0}
-    {7 -2 8 32 32 80 0.95 0 0}
-    {7 -3 8 32 32 80 0.95 0 0}
-    {7 -4 8 32 32 80 0.95 0 0}
-    {7 -5 8  8 32 80 0.95 2 0}
-    {7 -6 8 32 32 80 0.95 0 0}
-}
-
+# The router works on the nets without wires in steps (flow/drt_steps.tcl)
 set route_start [clock seconds]
 if {$rerouted == 0} {
     puts "eco: nothing to route again, the router is not run"
 } else {
-    detailed_route \
-        -output_drc     $reports/eco_drc.rpt \
-        -single_step_dr \
-        -verbose        1
-    drt::step_dr {*}$first_pass
-    foreach pass $repair_passes {
-        if {[drt::detailed_route_num_drvs] == 0} break
-        drt::step_dr {*}$pass
-    }
-    drt::step_end
+    route_nets_without_wires $reports/eco_drc.rpt
 }
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 set violations    [drt::detailed_route_num_drvs]
@@ -264,8 +223,7 @@ close $handle
 write_report eco_summary.txt [list \
     [format "cells new, resized or moved   %10d" $changed] \
     [format "hold buffers added            %10d" $hold_added] \
-    [format "upper clock nets off layers   %10d" [dict size $clock_nets]] \
-    [format "guide gcells lifted           %10d" $lifted] \
+    [format "upper clock nets off layers   %10d" $clock_off] \
     [format "nets routed again             %10d" $rerouted] \
     [format "router time                   %10.1f min" $route_minutes] \
     [format "router violations             %10d" $violations] \

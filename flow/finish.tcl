@@ -5,21 +5,11 @@
 source flow/load.tcl
 source flow/settings_route.tcl
 
-# Extraction runs in a session of its own: it re-encodes every routed
+# The routed database comes from the ECO stage, which saves it before it
+# extracts it in the same session: extraction re-encodes every routed
 # wire, and a database saved after it streamed with 8 M2 wires missing
-# from the GDS (release build, LVS). This session only writes the SPEF.
-if {[info exists ::env(BSF_FINISH_STEP)] && $::env(BSF_FINISH_STEP) eq "extract"} {
-    load_stage 5_2_route ss
-    foreach {layer resistance} $upper_layer_rc {
-        set_layer_rc -layer $layer -resistance $resistance
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $build_dir/5_2_route.spef
-    exit
-}
-
-load_repair_stage 5_2_route
+# from the GDS (release build, LVS).
+load_repair_stage 5_3_eco
 set block [ord::get_db_block]
 
 # ---- data slew by threshold voltage ----------------------------------
@@ -30,8 +20,8 @@ set block [ord::get_db_block]
 # A swap that takes hold below zero at SS or FF is undone.
 set ::clock_tree_built 1
 read_sdc $sdc_flow
-read_spef -corner ss $build_dir/5_2_route.spef
-read_spef -corner ff $build_dir/5_2_route.spef
+read_spef -corner ss $build_dir/5_3_eco.spef
+read_spef -corner ff $build_dir/5_3_eco.spef
 
 proc slew_violators {} {
     global build_dir

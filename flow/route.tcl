@@ -4,9 +4,13 @@
 
 source flow/load.tcl
 source flow/settings_route.tcl
+source flow/clock_guides.tcl
+source flow/drt_steps.tcl
 
 # The global step ends at 5_1_grt, so that congestion is judged before the
-# long detailed step, which starts from it in a session of its own.
+# long detailed step. The clock step routes the upper clock nets alone and
+# ends at 5_2_clock; the detailed step routes every other net around them.
+# Each step runs in a session of its own.
 set route_step [expr {[info exists ::env(BSF_ROUTE_STEP)] ? $::env(BSF_ROUTE_STEP) : "global"}]
 set reports    $build_dir/reports
 
@@ -110,14 +114,151 @@ if {$route_step eq "global"} {
     exit
 }
 
-# ---- detailed route --------------------------------------------------
+# ---- upper clock nets ------------------------------------------------
 
-load_stage 5_1_grt ss
-if {![grt::have_routes]} {
-    error "5_1_grt holds no global route"
+# The detailed router leaves the clock layer range of the global route on
+# parts of some upper clock nets, and lifted guides did not hold it there
+# (runs/closure.rst, section 8). So these nets are routed first and alone,
+# with M2 to M4 closed by obstructions everywhere but in windows around
+# their pins: from a pin the router can only climb to the clock layers.
+# A net that still leaves the range, through another net's window, loses
+# its wire and is routed again in a repair pass, whose windows are those
+# of the nets being routed again, and whose other openings are the kept
+# nets' own lower wire. The obstructions go before the database is saved.
+if {$route_step eq "clock"} {
+
+    load_stage 5_1_grt ss
+    set block   [ord::get_db_block]
+    set dbu     [$block getDefUnits]
+    set allowed [clock_layer_names]
+    set reach   [expr {int(round($clock_guide_reach_um * $dbu))}]
+    if {[llength [$block getObstructions]] > 0} {
+        error "route: 5_1_grt already holds routing obstructions"
+    }
+
+    # Every other net's guides wait in a file for the detailed step
+    write_guides $build_dir/5_1_grt.guide
+    set upper [upper_clock_nets]
+    set names [dict create]
+    foreach net $upper {
+        dict set names [$net getName] 1
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $names [$net getName]]} continue
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+    }
+    set lifted 0
+    foreach net $upper {
+        incr lifted [lift_clock_guides $net $allowed $reach]
+    }
+
+    # Pass 1 routes every upper net in one call. A later pass takes the
+    # nets still off in groups, one call each: a net loses its wire when
+    # its group's call starts, and the other nets keep theirs.
+    set side     [expr {int(round($clock_opening_side_um * $dbu))}]
+    set end      [expr {int(round($clock_opening_end_um * $dbu))}]
+    set to_route $upper
+    set lines    {}
+    for {set pass 1} {$pass <= $clock_route_passes && [llength $to_route] > 0} {incr pass} {
+        set margin [expr {int(round(($pass == 1 ? $clock_window_um : $clock_repair_window_um) * $dbu))}]
+        if {$pass == 1} {
+            set groups [list $to_route]
+        } else {
+            set groups [window_groups $to_route $margin [expr {int(round($clock_group_gap_um * $dbu))}]]
+        }
+        set still {}
+        set call  0
+        foreach group $groups {
+            incr call
+            set routing [dict create]
+            foreach net $group {
+                dict set routing [$net getName] 1
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            set kept {}
+            foreach net $upper {
+                if {![dict exists $routing [$net getName]]} {
+                    lappend kept {*}[lower_wire_boxes $net $allowed $side $end]
+                }
+            }
+            set closed [close_outside [pin_windows $group $margin] $kept $clock_closed_layers]
+            set start  [clock seconds]
+            # Pin access comes from the global step (pin_access there); run
+            # again here it would meet the obstructions
+            route_nets_without_wires $reports/clock_route_drc_${pass}_$call.rpt -no_pin_access
+            set violations [drt::detailed_route_num_drvs]
+            foreach obstruction $closed {
+                odb::dbObstruction_destroy $obstruction
+            }
+            set off_nets 0
+            set off_um   0.0
+            set unrouted 0
+            foreach net $group {
+                if {[$net getWire] eq "NULL"} {
+                    incr unrouted
+                    lappend still $net
+                    continue
+                }
+                set off [wire_off_layers $net $allowed $reach]
+                if {$off > 0} {
+                    incr off_nets
+                    lappend still $net
+                    set off_um [expr {$off_um + $off / double($dbu)}]
+                }
+            }
+            lappend lines [format "pass %d call %2d: %4d nets, %6d obstructions, %5.1f min, %3d violations, %4d nets off (%.1f um), %d without wire" \
+                $pass $call [llength $group] [llength $closed] [expr {([clock seconds] - $start) / 60.0}] \
+                $violations $off_nets $off_um $unrouted]
+            puts "route: [lindex $lines end]"
+        }
+        set to_route $still
+    }
+    set off_nets 0
+    set off_um   0.0
+    foreach net $upper {
+        set off [wire_off_layers $net $allowed $reach]
+        if {$off > 0} {
+            incr off_nets
+            set off_um [expr {$off_um + $off / double($dbu)}]
+        }
+    }
+    lappend lines [format "upper clock nets off at the end %4d (%.1f um)" $off_nets $off_um]
+    write_report clock_route_summary.txt [list \
+        [format "upper clock nets              %10d" [llength $upper]] \
+        [format "guide gcells lifted           %10d" $lifted] \
+        {*}$lines]
+    save_stage 5_2_clock
+    exit
 }
 
-# The layer range is the one that set_routing_layers gave the global route
+# ---- detailed route --------------------------------------------------
+
+# The clock step's database, with every net's guides of the global route
+load_stage 5_2_clock ss
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+}
+read_guides $build_dir/5_1_grt.guide
+set guided 0
+foreach net [$block getNets] {
+    if {[llength [$net getGuides]] > 0} {
+        incr guided
+    }
+}
+if {$guided == 0} {
+    error "route: no guides read from $build_dir/5_1_grt.guide"
+}
+
+# The layer range is the one that set_routing_layers gave the global
+# route. The upper clock nets keep their wires unless a violation makes
+# the router rip them up.
 detailed_route \
     -output_drc           $reports/route_drc.rpt \
     -output_maze          $build_dir/route_maze.log \
