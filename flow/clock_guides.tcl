@@ -24,20 +24,26 @@
 set clock_guide_reach_um 1.0
 
 # The routing stage's clock step routes the upper clock nets first, with
-# these layers closed outside windows around their pins. A first-pass
-# window grows the pin box by 0.7 um on each side, so that its corners
-# stay within the reach above; repair passes use 0.5 um. The kept nets'
-# lower wire stays open: 32 nm beside it, above the 18 to 24 nm spacing of
-# M2 to M4 and too little for a wire on the next track (pitch 36 to 48
-# nm), and 45 nm beyond its ends and around its vias, above the 31 to 40
-# nm end-of-line and corner spacing. A repair pass routes its nets in
-# groups whose windows lie at least the gap apart.
-set clock_closed_layers    {M2 M3 M4}
+# M2 to M4 closed outside windows around their pins. On M2 and M3 a
+# first-pass window grows the pin box by 0.7 um on each side, so that its
+# corners stay within the reach above, and a repair pass's by 0.5 um. On
+# M4, which runs along the rows, a window grows the pin box by 0.3 um
+# only: with M4 windows of 0.7 um, nets ran up to 3.4 um along M4 from a
+# pin through neighbouring windows, or stepped between M5 tracks on 96 nm
+# of M4 inside other nets' windows (S2's global route, 44 nets off after
+# pass 1). Such a window, 0.6 um wide and more, is wider than an M5 strap
+# pair (0.312 um), so an M5 track stays within reach of every pin. The kept nets' lower wire stays open:
+# 32 nm beside it, above the 18 to 24 nm spacing of M2 to M4 and too
+# little for a wire on the next track (pitch 36 to 48 nm), and 45 nm
+# beyond its ends and around its vias, above the 31 to 40 nm end-of-line
+# and corner spacing.
+set clock_window_layers    {M2 M3}
 set clock_window_um        0.7
 set clock_repair_window_um 0.5
+set clock_pad_layers       {M4}
+set clock_pad_window_um    0.3
 set clock_opening_side_um  0.032
 set clock_opening_end_um   0.045
-set clock_group_gap_um     3.0
 set clock_route_passes     3
 
 # The routing layers from the first clock layer up to the last
@@ -377,43 +383,4 @@ proc pin_windows {nets margin} {
         }
     }
     return $windows
-}
-
-# Whether any box of the first list comes within the gap of one of the
-# second
-proc boxes_near {first second gap} {
-    foreach a $first {
-        lassign $a ax0 ay0 ax1 ay1
-        foreach b $second {
-            lassign $b bx0 by0 bx1 by1
-            if {$ax0 - $gap < $bx1 && $bx0 < $ax1 + $gap && $ay0 - $gap < $by1 && $by0 < $ay1 + $gap} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
-# The nets split into groups, in their order, so that no two nets of a
-# group have pin windows within the gap of each other: in one routing
-# call, a net can leave the clock layers only through the windows of the
-# others that it routes
-proc window_groups {nets margin gap} {
-    set groups {}
-    foreach net $nets {
-        set mine   [pin_windows [list $net] $margin]
-        set joined 0
-        for {set at 0} {$at < [llength $groups]} {incr at} {
-            lassign [lindex $groups $at] windows members
-            if {![boxes_near $mine $windows $gap]} {
-                lset groups $at [list [concat $windows $mine] [concat $members [list $net]]]
-                set joined 1
-                break
-            }
-        }
-        if {!$joined} {
-            lappend groups [list $mine [list $net]]
-        }
-    }
-    return [lmap group $groups {lindex $group 1}]
 }

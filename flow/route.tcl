@@ -5,7 +5,6 @@
 source flow/load.tcl
 source flow/settings_route.tcl
 source flow/clock_guides.tcl
-source flow/drt_steps.tcl
 
 # The global step ends at 5_1_grt, so that congestion is judged before the
 # long detailed step. The clock step routes the upper clock nets alone and
@@ -125,6 +124,8 @@ if {$route_step eq "global"} {
 # its wire and is routed again in a repair pass, whose windows are those
 # of the nets being routed again, and whose other openings are the kept
 # nets' own lower wire. The obstructions go before the database is saved.
+# The router's own schedule kept more nets on the layers than the ECO's
+# stepped one: 44 against 59 nets off after pass 1 on S2's global route.
 if {$route_step eq "clock"} {
 
     load_stage 5_1_grt ss
@@ -154,67 +155,64 @@ if {$route_step eq "clock"} {
         incr lifted [lift_clock_guides $net $allowed $reach]
     }
 
-    # Pass 1 routes every upper net in one call. A later pass takes the
-    # nets still off in groups, one call each: a net loses its wire when
-    # its group's call starts, and the other nets keep theirs.
+    # Each pass routes its nets in one call: pass 1 every upper net, a
+    # later pass the nets still off, which lose their wires first while the
+    # other nets keep theirs
     set side     [expr {int(round($clock_opening_side_um * $dbu))}]
     set end      [expr {int(round($clock_opening_end_um * $dbu))}]
     set to_route $upper
     set lines    {}
     for {set pass 1} {$pass <= $clock_route_passes && [llength $to_route] > 0} {incr pass} {
-        set margin [expr {int(round(($pass == 1 ? $clock_window_um : $clock_repair_window_um) * $dbu))}]
-        if {$pass == 1} {
-            set groups [list $to_route]
-        } else {
-            set groups [window_groups $to_route $margin [expr {int(round($clock_group_gap_um * $dbu))}]]
+        set routing [dict create]
+        foreach net $to_route {
+            dict set routing [$net getName] 1
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
-        set still {}
-        set call  0
-        foreach group $groups {
-            incr call
-            set routing [dict create]
-            foreach net $group {
-                dict set routing [$net getName] 1
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
+        set kept {}
+        foreach net $upper {
+            if {![dict exists $routing [$net getName]]} {
+                lappend kept {*}[lower_wire_boxes $net $allowed $side $end]
             }
-            set kept {}
-            foreach net $upper {
-                if {![dict exists $routing [$net getName]]} {
-                    lappend kept {*}[lower_wire_boxes $net $allowed $side $end]
-                }
-            }
-            set closed [close_outside [pin_windows $group $margin] $kept $clock_closed_layers]
-            set start  [clock seconds]
-            # Pin access comes from the global step (pin_access there); run
-            # again here it would meet the obstructions
-            route_nets_without_wires $reports/clock_route_drc_${pass}_$call.rpt -no_pin_access
-            set violations [drt::detailed_route_num_drvs]
-            foreach obstruction $closed {
-                odb::dbObstruction_destroy $obstruction
-            }
-            set off_nets 0
-            set off_um   0.0
-            set unrouted 0
-            foreach net $group {
-                if {[$net getWire] eq "NULL"} {
-                    incr unrouted
-                    lappend still $net
-                    continue
-                }
-                set off [wire_off_layers $net $allowed $reach]
-                if {$off > 0} {
-                    incr off_nets
-                    lappend still $net
-                    set off_um [expr {$off_um + $off / double($dbu)}]
-                }
-            }
-            lappend lines [format "pass %d call %2d: %4d nets, %6d obstructions, %5.1f min, %3d violations, %4d nets off (%.1f um), %d without wire" \
-                $pass $call [llength $group] [llength $closed] [expr {([clock seconds] - $start) / 60.0}] \
-                $violations $off_nets $off_um $unrouted]
-            puts "route: [lindex $lines end]"
         }
+        set closed {}
+        foreach {layers window} [list $clock_window_layers \
+                                     [expr {$pass == 1 ? $clock_window_um : $clock_repair_window_um}] \
+                                     $clock_pad_layers $clock_pad_window_um] {
+            set margin [expr {int(round($window * $dbu))}]
+            lappend closed {*}[close_outside [pin_windows $to_route $margin] $kept $layers]
+        }
+        set start [clock seconds]
+        # Pin access comes from the global step (pin_access there); run
+        # again here it would meet the obstructions
+        detailed_route \
+            -output_drc  $reports/clock_route_drc_$pass.rpt \
+            -no_pin_access \
+            -verbose     1
+        set violations [drt::detailed_route_num_drvs]
+        foreach obstruction $closed {
+            odb::dbObstruction_destroy $obstruction
+        }
+        set still    {}
+        set off_um   0.0
+        set unrouted 0
+        foreach net $to_route {
+            if {[$net getWire] eq "NULL"} {
+                incr unrouted
+                lappend still $net
+                continue
+            }
+            set off [wire_off_layers $net $allowed $reach]
+            if {$off > 0} {
+                lappend still $net
+                set off_um [expr {$off_um + $off / double($dbu)}]
+            }
+        }
+        lappend lines [format "pass %d: %4d nets, %6d obstructions, %5.1f min, %3d violations, %4d nets off (%.1f um), %d without wire" \
+            $pass [llength $to_route] [llength $closed] [expr {([clock seconds] - $start) / 60.0}] \
+            $violations [expr {[llength $still] - $unrouted}] $off_um $unrouted]
+        puts "route: [lindex $lines end]"
         set to_route $still
     }
     set off_nets 0
