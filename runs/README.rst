@@ -41,6 +41,18 @@ S1e     596d53c  ECO             +18.3     0           +8.3      \-        1    
                                                                                              66 clock nets off, 1 short
 S2      800ff10  sign-off        +4.4      0           +8.7      0         0      62,233     One clean make signoff:
                                                                                              SIGNOFF PASS; S1's layout
+K1      c7abc5e  clock nets      \-        \-          \-        \-        0      \-         Upper clock nets alone, M2-M4
+                 (trial)                                                                     closed: 44 nets off, 41.5 um
+K2      c7abc5e  detailed route  \-        \-          \-        \-        0      \-         K1 then all other nets;
+                 (trial)                                                                     clock wires kept, 33.5 min
+K4      c7abc5e  clock nets      \-        \-          \-        \-        0      \-         Repair passes on K1, new
+                 (trial)                                                                     session: 22, then 21 off
+T0      b82433b  clock nets      \-        \-          \-        \-        8      \-         Flow on S2's global route;
+                 (stopped)                                                                   M4 windows 0.3 um: 27 off
+K5      e0e83be  clock nets      \-        \-          \-        \-        12     \-         Branch trial-k5; 3 passes in
+                 (trial)                                                                     one session: 26 off
+K7      c7abc5e  clock nets      \-        \-          \-        \-        2      \-         Repair pass on K5's database,
+                 (trial)                                                                     new session: 17 off, 7.1 um
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each. runs/signoff.csv holds the main figures of the latest run recorded, written by ``signoff run --record``; the sign-off's record check compares later runs with it.

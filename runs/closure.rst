@@ -250,7 +250,40 @@ Clock layers                        failed, 76 of 892 upper clock nets partly of
 
 ``make signoff`` therefore ended with ``make: *** [Makefile:47: signoff] Error 1``, and the clock-layer row stays in signoff/pending.
 
-10. Findings and where they stand
+10. Upper clock nets routed first (trials K1 to K7, runs T0 and T1)
+===================================================================
+
+Section 8 showed that the detailed router leaves its guides on the lower layers. The clock step of the routing stage (commits 0ec69ce and b82433b) therefore routes the 892 upper clock nets before any other net and alone, with routing obstructions on M2 to M4 everywhere but in windows around their pins, so that from a pin the router can only climb. The other nets' global-route guides wait in a file, and the detailed step routes them around the clock wires. The trials ran on S2's global route (the flow's own, unchanged by these commits), at 8 threads unless the table says otherwise. K1 to K4 and K7 ran from session scripts that are not in the repository, with the clock-net procedures of commit c7abc5e and the settings that the table gives; K5 and K6 ran the clock step of branch trial-k5, which is not merged.
+
+=====  =====================================================================  ==============  =========  =============================
+Trial  What                                                                   Upper nets off  Wire off   Router
+=====  =====================================================================  ==============  =========  =============================
+S2     As routed (section 9)                                                  76              214.9 um   0 violations
+K1     Upper nets alone; M2 to M4 open only within 0.7 um of their pins       44              41.5 um    0 violations, 10.3 min
+K2     K1, then the detailed route of every other net                         44              41.5 um    0 violations, 33.5 min
+K3     Repair pass on K1 (new session): off nets' windows only, kept wire     \-              \-         5,820 violations at 60 % of
+       under the obstructions                                                                            the first pass, stopped
+K4     Repair passes on K1 (new session, 6 threads): kept nets' lower wire    22, then 21     15.9 um,   0 violations, 12.7 and
+       open with a 0.15 um halo; 0.5 um windows                                               15.5 um    12.0 min
+T0a    Flow, stepped router schedule (commit 0ec69ce), pass 1                 59              68.8 um    0 violations, 11.9 min;
+                                                                                                         stopped in pass 2
+T0     Flow (commit b82433b): 0.3 um windows on M4, pass 1                    29              19.8 um    4 violations, 26.6 min
+T0     Pass 2 of the same session                                             27              18.2 um    8 violations, 23.9 min
+K5     T0 with openings per layer and the router stopped at 16 iterations     28, 26, 26      18.7,      4 to 12 violations,
+       (branch trial-k5, e0e83be), passes 1 to 3 in one session                               17.1 um    14.2 to 13.2 min a pass
+K6     Repair pass on K5 (new session): 32 nm beside and 45 nm beyond kept    \-              \-         2,577 violations (M4
+       wire, obstructions as minimum-width wire (fe76864, 7 threads)                                     spacing 1,949), stopped
+K7     Repair pass on K5 (new session, 7 threads): K4's openings, 0.3 um      17              7.1 um     2 violations, 20.8 min
+       windows on M4
+=====  =====================================================================  ==============  =========  =============================
+
+K1 and K2 show that the approach holds: alone and with every lower layer closed away from the pins, the router left 44 nets off, and the detailed route of every other net kept the clock wires as they were and ended with 0 violations in 33.5 minutes, as long as S2's. The wire left off is short pieces. In K1, 58 M4 segments and 79 M4-to-M5 vias lay more than 1 um from their own net's pins: steps of 96 nm between M5 tracks on M4 inside another net's window, up to 8.8 um from the net's own pins, and runs along M4 of up to 3.4 um from a pin through the windows of neighbouring nets, mostly among the clock gates of the streamer's slots and cursors, whose pins lie close together. Narrowing the M4 windows to 0.3 um (T0) took the first pass from 44 to 29 nets and from 41.5 to 19.8 um. The router's own schedule did better than the ECO's stepped one (T0a, 59 nets).
+
+The repair passes did not work in the flow's session. A net still off lost its wire and was routed again with new obstructions, but the second and third router calls of one session gave the same wire at the same places (K5: 26 and 26 nets, 17.1 um both times; T0: 29 to 27). In K5, the off segments that were left lie outside every window and every opening of the last pass, where an obstruction stood, and no violation was reported there. This points to the router's later calls in a session working from what its first call read, without the changed wires and obstructions; the router's source was not read to confirm it. A repair pass in a session of its own does route again (K4: 44 to 22 nets), but it needs openings that clear the kept nets' wire: with the kept wire under the obstructions (K3) or with tight openings (K6), the kept pin-access wire ran into the obstructions by the thousand. With K4's openings and the 0.3 um M4 windows, one repair pass in a session of its own (K7) took K5's 26 nets to 17 and 17.1 to 7.1 um. So the flow's passes 2 and 3 change little, and each session of the clock step should hold one pass.
+
+What K7 leaves is eight steps of 96 nm between M5 tracks on M4, each 1.2 to 8.8 um from its own net's pins, most of them at the same places since K1. Two of them were traced in K5's last pass. One lies beside another net's pin-access via on M4 (``clknet_5_9_0_clk_regs`` at x 69.036, y 58.812 um): the opening for that via is a square of 0.19 um around its centre, and the obstructions are cut in bands of 0.135 um, with a kept box opening every band that it touches, so the opening reaches up to 0.135 um past the box, which leaves room for a wire on the next M4 track. The other (``clknet_3_4_1_clk_regs`` at x 245.532, y 36.060 um) lies under an obstruction of K5's last pass, whose router call was the session's third; where it lies against K7's openings was not traced. Openings that follow the kept wire and its vias exactly, with the vias' real pads rather than a fixed square, and bands no taller than a quarter of the M4 pitch, were not tried.
+
+11. Findings and where they stand
 =================================
 
 The findings of the closure plan are given below with their outcome on run S2 (section 9), whose layout equals S1's.
