@@ -232,7 +232,11 @@ set repair_passes {
 }
 
 
+# Without a net to route, the router is not run and the wires stay those
+# of the detailed route, whose violations its summary gives; the router
+# has no count of its own then (DRT-0002), so the stage counts none.
 set route_start [clock seconds]
+set violations  0
 if {$rerouted == 0} {
     puts "eco: nothing to route again, the router is not run"
 } else {
@@ -246,9 +250,9 @@ if {$rerouted == 0} {
         drt::step_dr {*}$pass
     }
     drt::step_end
+    set violations [drt::detailed_route_num_drvs]
 }
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-set violations    [drt::detailed_route_num_drvs]
 set unrouted      [signal_nets_without_wires]
 
 save_stage 5_3_eco
