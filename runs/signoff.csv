@@ -7,10 +7,10 @@ bsf,core_area_um2,37534.6
 bsf,die_area_um2,38849.1
 bsf,excepted_endpoints,0
 bsf,exceptions,2
-bsf,hold_slack_ns,0.008728
+bsf,hold_slack_ns,0.009646
 bsf,period_ns,1
-bsf,power_mw,71.9321
-bsf,setup_slack_ns,0.0044
+bsf,power_mw,71.9122
+bsf,setup_slack_ns,0.005302
 bsf,synth_cells,44891
 bsf,timed_endpoints,74049
-bsf,wire_length_um,419749
+bsf,wire_length_um,418695
