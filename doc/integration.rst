@@ -8,9 +8,9 @@ Lunette-BSF integration
 
 Lunette-BSF is one flat hard macro on ASAP7, clocked at 1.0 GHz and placed eight times on the die between the scalar fetch unit (north) and the bucket adder array (south). It takes 256-bit scalar beats on its north edge and sends sorted bucket entries south on two 40-bit lanes. This datasheet gives what the top level needs to place, route, power, clock and time the block. The port behaviour is specified in the Lunette-BSF interface document, and the design behind it in the Lunette-BSF plan.
 
-Every figure below comes from run S1 unless its table names another source. S1 was built with ``make signoff`` in a clean clone of commit 35d56a6, which gives the clock tree one more level below its largest drivers, and its views are those that main carries since commit 800ff10. The outline, the pins and the abstract of S1 are byte-identical to those of the release build REL (commit 40cb90e). A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
+Every figure below comes from run S1 unless its table names another source. S1 was built with ``make signoff`` in a clean clone of commit 35d56a6, which gives the clock tree one more level below its largest drivers, and its views are those that main carried from commit 800ff10 to commit cd8780e. Since commit cd8780e main carries the views of the closure run T1, whose routing stage routes the upper clock nets first. T1's abstract and pin tables are byte-identical to S1's, but its timing models and per-mode SDC differ (the clock wires changed), and the timing figures of this document were not rebuilt from them. The outline, the pins and the abstract of S1 are byte-identical to those of the release build REL (commit 40cb90e). A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
 
-The block passes sign-off: the closure run S2, the same command in a clean clone of commit 800ff10, ended SIGNOFF PASS, with 28 checks passed and lock, frozen, antenna, levels, faults and record not applicable. S2 rebuilt views byte-identical to the committed ones, and every sign-off figure used here is the same on S1 and S2. The sign-off of S1 itself failed only its rebuilt check, because main still carried the views of REL. The release bars (``--release``) on S2's build, run from the project checkout, also passed, with 30 checks and the lock and record checks among them. Of the project's own checks, the clock-slew check passes on S1 and S2 at every corner, with 40.7 ps at worst at SS and 38.2 ps at TT and FF against its limit of 50 ps on every tree pin. The clock-layer check is the only own check that fails on both runs, because 76 of the 892 upper clock nets leave M5 to M7 away from pin access.
+The block passes sign-off on the build of the closure run T1: the release bars (``--release``) run from the project checkout on T1's build ended SIGNOFF PASS with 30 checks, the lock, rebuilt and record checks among them. T1's own sign-off, a ``make signoff`` in a clean clone of commit b82433b with the ECO and later stages rebuilt after the fix of commit 26a97ff, failed only its rebuilt check, because main still carried S1's views. Before it, the closure run S2 (commit 800ff10) ended SIGNOFF PASS with 28 checks, with every sign-off figure equal to S1's. Of the project's own checks, the clock-slew check passes on T1 at every corner, with 40.2 ps at worst at SS and 37.9 and 37.8 ps at TT and FF against its limit of 50 ps on every tree pin. The clock-layer check is the only own check that fails: on T1, 29 of the 892 upper clock nets leave M5 to M7 away from pin access (S1 and S2: 76).
 
 1. Outline and placement
 ========================
@@ -232,7 +232,7 @@ The three 2048x39 SRAMs lie rotated along the north and south edges, with their 
 12. Views
 =========
 
-The flow builds every view from the final routed database with ``make views``, which ``make signoff`` runs. The views are listed below, and the committed ones are those of run S1 (commit 800ff10). Sign-off's rebuilt check compares them with the ones just built (7 of 7 items passed in the sign-off of S2 at commit 800ff10), and the others are built only.
+The flow builds every view from the final routed database with ``make views``, which ``make signoff`` runs. The views are listed below, and the committed ones are those of run T1 (commit cd8780e). Sign-off's rebuilt check compares them with the ones just built (7 of 7 items passed in the release-bar run on T1's build), and the others are built only.
 
 ==================  ====================================  ====================================================  =========
 View                File                                  Corner and content                                    Committed

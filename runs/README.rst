@@ -53,6 +53,8 @@ K5      e0e83be  clock nets      \-        \-          \-        \-        12   
                  (trial)                                                                     one session: 26 off
 K7      c7abc5e  clock nets      \-        \-          \-        \-        2      \-         Repair pass on K5's database,
                  (trial)                                                                     new session: 17 off, 7.1 um
+T1      b82433b  sign-off        +5.3      0           +9.6      0         0      62,233     Clean make signoff, ECO and
+        26a97ff                                                                              later rebuilt: 29 clock nets off
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each. runs/signoff.csv holds the main figures of the latest run recorded, written by ``signoff run --record``; the sign-off's record check compares later runs with it.

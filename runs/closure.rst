@@ -283,41 +283,84 @@ The repair passes did not work in the flow's session. A net still off lost its w
 
 What K7 leaves is eight steps of 96 nm between M5 tracks on M4, each 1.2 to 8.8 um from its own net's pins, most of them at the same places since K1. Two of them were traced in K5's last pass. One lies beside another net's pin-access via on M4 (``clknet_5_9_0_clk_regs`` at x 69.036, y 58.812 um): the opening for that via is a square of 0.19 um around its centre, and the obstructions are cut in bands of 0.135 um, with a kept box opening every band that it touches, so the opening reaches up to 0.135 um past the box, which leaves room for a wire on the next M4 track. The other (``clknet_3_4_1_clk_regs`` at x 245.532, y 36.060 um) lies under an obstruction of K5's last pass, whose router call was the session's third; where it lies against K7's openings was not traced. Openings that follow the kept wire and its vias exactly, with the vias' real pads rather than a fixed square, and bands no taller than a quarter of the M4 pitch, were not tried.
 
-11. Findings and where they stand
+11. Run T1
+==========
+
+Run T1 is ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit b82433b with an empty HOME. It built every stage (synthesis 50 s, global place 144 s, global route 572 s, clock step 4,679 s, detailed route 2,155 s) and stopped in the ECO stage after 137 minutes, with the tool's line::
+
+    eco: nothing to route again, the router is not run
+    [ERROR DRT-0002] Detailed routing has not been run yet.
+
+The ECO found nothing to repair in its own timing (setup +18.3 ps, hold +2.1 ps), so it changed no cell, but it then asked the router, which it had not run, for a violation count. Commit 26a97ff counts none in that case. The clone was updated to 26a97ff and the same command ran again; it kept every stage up to the detailed route, whose inputs had not changed, and rebuilt the ECO, finish, GDS and views (2 to 3 minutes each). The clock step's summary is::
+
+    pass 1:  892 nets,  10926 obstructions,  28.8 min,   4 violations,   29 nets off (19.8 um), 0 without wire
+    pass 2:   29 nets,  19796 obstructions,  25.6 min,   8 violations,   27 nets off (18.2 um), 0 without wire
+    pass 3:   27 nets,  19813 obstructions,  23.4 min,  12 violations,   27 nets off (18.2 um), 0 without wire
+
+These equal run T0's pass 1 and 2 lines in all but the minutes. The detailed route of every other net ended with 0 violations, and on the final database the own clock-layer script finds 29 of 892 upper nets off M5 to M7, with 13.7 um of wire away from pin access (S2: 76 nets, 214.9 um). The sign-off's last line was::
+
+    SIGNOFF FAIL bsf (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+The rebuilt check failed on the two timing models and the three per-mode SDC files, which follow the routed clock (the SDC names the register whose arrival sits nearest the mean as each port's reference); the LEF abstract and the pin tables came out unchanged. Commit cd8780e commits T1's views and commit 0e67b56 T1's runs/signoff.csv. ``signoff run signoff/bsf.toml -D build=build/t1 -j 8 --release`` from the project checkout on T1's build then gave::
+
+    SIGNOFF PASS bsf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the lock, rebuilt (7 of 7) and record (17 of 17 figures) checks passed and the release bars on.
+
+The own checks of T1's ``make signoff`` are given below; the clock-layer check failed, so ``make signoff`` ended with an error.
+
+==================================  ============================================================
+Own check on T1                     Result
+==================================  ============================================================
+Reset simulation, RTL and netlist   passed
+Scan shift, 8 chains                passed
+SLVT share                          passed, 3.49% (2,171 cells)
+Cell report, func and shift         passed; register insertion 409.2 to 509.5 ps, skew 100.3 ps
+Clock slew, every tree pin          passed at SS, TT and FF in every mode (40.2, 37.9, 37.8 ps)
+Clock layers                        failed, 29 of 892 upper clock nets partly off M5 to M7
+==================================  ============================================================
+
+Against S2, setup at SS moved from +4.4 to +5.3 ps (still ``s_axis_tvalid`` to ``u_ingress.accepted``), hold at FF from +8.7 to +9.6 ps, the wire from 419,749 to 418,695 um, and the DRC deck's stock markers from 50,275 to 49,672. The cells are the same 62,233, since the clock step adds none.
+
+12. Findings and where they stand
 =================================
 
-The findings of the closure plan are given below with their outcome on run S2 (section 9), whose layout equals S1's.
+The findings of the closure plan are given below with their outcome on run T1 (section 11), or on S2 (section 9) where T1 did not change it.
 
 ==  ==========================================  ===================================================================
 #   Finding                                     Outcome
 ==  ==========================================  ===================================================================
-1   Port paths carry logic and fan-out          Registered boundary (section 1). Setup at SS +4.4 ps, now on
-                                                port paths (``s_axis_tvalid`` to ``u_ingress.accepted``, then
-                                                ``m_axis1_tready`` at +13.1 ps). ``pass_cycles`` 6,006.
+1   Port paths carry logic and fan-out          Registered boundary (section 1). Setup at SS +5.3 ps on T1
+                                                (S2 +4.4 ps), on a port path (``s_axis_tvalid`` to
+                                                ``u_ingress.accepted``). ``pass_cycles`` 6,006.
 2   SLVT is not used                            SLVT tree and SLVT in setup repair from the tree on; plan
                                                 section 7.1 gives the plan. Share 3.49% of 62,233 cells.
 3   Tree not built for 50 ps at SS              SLVT, clusters of 12 within 30 um, leaf limit 8, driver sizing,
-                                                one more level below full-size drivers (section 7). Own script:
-                                                worst 40.7 ps at SS, 38.2 ps at TT and FF; sign-off 37.8 ps.
-4   Port registers drift from the mean          32.6 ps at SS against 50 ps, 375 port registers (release build
-                                                33.1 ps, R5 52.4 ps).
+                                                one more level below full-size drivers (section 7). Own script
+                                                on T1: worst 40.2 ps at SS, 37.9 at TT, 37.8 at FF; sign-off
+                                                37.5 ps.
+4   Port registers drift from the mean          32.4 ps at SS on T1 against 50 ps, 375 port registers (S2 32.6
+                                                ps, release build 33.1 ps, R5 52.4 ps).
 5   Hold cells                                  Counted by cause at the tree stage (537 port, 8 SRAM, 4,831
                                                 register on S1). Data slew passes at every corner. The register
                                                 count follows the skew (99.8 ps at SS) under the aged hold
                                                 derate, and was not reduced.
 6   scan_en                                     Three-level tree at scan stitching; shift setup +3,367 ps at SS.
-7   Clock layers                                Open: 76 of 892 upper nets partly off M5 to M7 on S1 (release
-                                                build 71 of 869). Five trials beyond the global-route setting
-                                                (section 8), best 63 nets; the detailed router routes on M2 to
-                                                M4 outside its guides for those layers.
-8   The routed ECO stage does not work          Cause found (extraction in the routing session); stage kept the
-                                                wires on R5 and S1 but left 4 shorts (R5) and 1 short (S1, 31
-                                                min). Outside the chain. The finish stage's threshold swap
-                                                fixes data slew without rerouting.
+7   Clock layers                                Open: 29 of 892 upper nets partly off M5 to M7 on T1 (13.7 um;
+                                                S2 76 nets). The upper nets are routed first with M2 to M4
+                                                closed outside pin windows (section 10); best trial 17 nets.
+                                                The steps left run on M4 inside other nets' windows and
+                                                beside their pin-access vias.
+8   The routed ECO stage does not work          In the chain from commit 0ec69ce: it repairs setup and hold
+                                                only where its extraction shows a violation, and reroutes only
+                                                the nets of changed cells. On T1 it found none (setup +18.3,
+                                                hold +2.1 ps) and ran no router. Earlier repairs left 4 shorts
+                                                (R5) and 1 (S1); a routed repair has not run in the chain.
 9   Hold at SS carries the aging derate         Kept as conservative; plan section 8 gives the cost (about
                                                 33 ps at the input port registers).
 10  The strips' run-time abstract               Band derived and trialled (48 to 96 nm); 96 nm is the least
                                                 that passes; plan section 6.2 states the assumption.
 11  No clean rebuild                            S2: one ``make signoff`` in a clean clone at 8 threads
-                                                (section 9).
+                                                (section 9). T1: the same on the clock step, with the ECO
+                                                and later stages rebuilt after a fix (section 11).
 ==  ==========================================  ===================================================================

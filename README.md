@@ -2,47 +2,51 @@
 
 Lunette-BSF is the bucket-sort front end of a multi-scalar-multiplication engine: one flat hard macro on ASAP7 at 1.0 GHz, placed eight times on the die between the scalar fetch unit (north) and the bucket adder array (south). It recodes each 255-bit scalar into 22 signed 12-bit window digits, sorts the points of two windows per pass into 2,048 buckets with three 2048x39 and four 256x64 SRAMs, and streams the sorted entries south on two 40-bit lanes, keeping two entries of one bucket at least 48 adder pipeline steps apart. Setup closes at SS with a 7% aging derate on top of 5% OCV, for a ten-year life at full load.
 
-![Routed layout, closure run S2](runs/layout.png)
+![Routed layout, closure run T1](runs/layout.png)
 
-The picture shows the final database of the closure run S2 (commit 800ff10): the digit buffer flush north with the scalar pins crossing it, the two index lists flush south with the output gap between them, and the four count banks standing in the middle band.
+The picture shows the final database of the closure run T1 (commits b82433b and 26a97ff): the digit buffer flush north with the scalar pins crossing it, the two index lists flush south with the output gap between them, and the four count banks standing in the middle band.
 
-The block is **signed off by `signoff`**: one `make signoff` in a clean clone (run S2) ends SIGNOFF PASS with 28 checks passed, and the release bars pass on the same build (30 checks). One of the project's own checks stays open and is listed in `signoff/pending`: 76 of 892 upper clock nets leave M5 to M7 for part of their length. The own clock-slew script, which holds every tree pin to 50 ps at SS, TT and FF, passes. The RTL was frozen at commit a644877, with the core fixed at 387.234 x 96.930 um (die 389.934 x 99.630 um, 38,849 um2); six changes have followed it, each with its reason in the plan (section 6.1). The table gives each target against S2's figure. S2 rebuilt the layout of run S1 (commit 35d56a6) exactly.
+The block is **signed off by `signoff`** on the build of run T1: the release bars (`signoff run signoff/bsf.toml -D build=build/t1 -j 8 --release`) end **SIGNOFF PASS, 30 checks passed**, with the committed views equal to the build's. T1 is `make signoff` in a clean clone; its routing stage now routes the upper clock nets first, and its own sign-off failed only the rebuilt check, because the committed views were S2's until commit cd8780e. One of the project's own checks stays open and is listed in `signoff/pending`: 29 of 892 upper clock nets leave M5 to M7 for part of their length (13.7 um in all; 76 nets and 214.9 um on S2). The own clock-slew script, which holds every tree pin to 50 ps at SS, TT and FF, passes. The RTL was frozen at commit a644877, with the core fixed at 387.234 x 96.930 um (die 389.934 x 99.630 um, 38,849 um2); six changes have followed it, each with its reason in the plan (section 6.1). The table gives each target against T1's figure; T1's sign-off and own checks ran on commit 26a97ff, on a build whose stages up to the detailed route come from commit b82433b, whose flow up to there is the same.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, mean pass interval (`pass_cycles`) | at most 6,200 cycles | 6,006 | S2 sign-off bench, commit 800ff10 |
-| Interval after the window 20/21 pass | none (recorded conflict) | 15,509 | S2 sign-off bench, commit 800ff10 |
-| Setup, func and capture, SS aged, extracted | WNS at least 0 | +4.4 ps (`s_axis_tvalid` to `u_ingress.accepted`) | S2 sign-off, commit 800ff10 |
-| Setup at TT and FF, func and capture | WNS at least 0 | +198.4 ps (TT), +270.4 ps (FF) | S2 sign-off, commit 800ff10 |
-| Setup, shift, every corner | WNS at least 0 | +3,354.6 ps (SS) | S2 sign-off, commit 800ff10 |
-| Hold, every mode, SS, TT and FF | WNS at least 0 | +29.4 ps (SS), +17.9 ps (TT), +8.7 ps (FF) | S2 sign-off, commit 800ff10 |
-| Data slew at SS, TT and FF | at most 90 ps at every pin | no pin over (worst 89.1 ps at SS) | S2 sign-off, commit 800ff10 |
-| Clock slew at TT, register clock pins (sign-off) | at most 50 ps | 37.8 ps | S2 sign-off, commit 800ff10 |
-| Clock slew at SS, TT and FF, every tree pin (own script) | at most 50 ps | 40.7 ps (SS), 38.2 ps (TT), 38.2 ps (FF) | S2 own check, commit 800ff10 |
-| Port register arrival against the mean | within 50 ps | 32.6 ps (SS), 25.0 ps (TT), 23.0 ps (FF), 375 port registers | S2 sign-off, commit 800ff10 |
-| Clock insertion and skew at SS, registers | none | 409.8 to 509.5 ps, skew 99.8 ps | S2 own check, commit 800ff10 |
-| Upper clock nets on M5 to M7 (own script) | full compliance | 76 of 892 nets partly off (missed) | S2 own check, commit 800ff10 |
-| Static IR drop | at most 3% per rail | 1.01% (VDD), 0.93% (VSS) | S2 sign-off, commit 800ff10 |
-| SLVT share | at most 35% of cells | 3.49% (2,171 of 62,233 cells) | S2 own check, commit 800ff10 |
-| Die area | at most 38,850 um2 (frozen outline) | 38,849 um2 | S2 sign-off, commit 800ff10 |
-| Router violations, DRC and LVS | none beyond a stock block's | 0 router violations; DRC none beyond a stock block's (the deck ran on 78 of 390 windows, and 50,275 markers of 19 rules that stock blocks also break are not judged); LVS passed | S2 sign-off, commit 800ff10 |
-| Instances, routed | about 50,000 | 62,233 standard cells without taps and fill (44,883 logic cells from synthesis) | S2, commit 800ff10 |
-| Power, workload at TT | none | 71.9 mW | S2 sign-off, commit 800ff10 |
-| Bench mutants caught | at least 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%) | S2 sign-off, commit 800ff10 |
-| RTL coverage | 90% of lines and branches | 99.4% and 99.3% | S2 sign-off, commit 800ff10 |
-| Bench, gate-level bench, equivalence | pass | passed | S2 sign-off, commit 800ff10 |
-| Four-state reset simulation, RTL and synthesized netlist | no unknown control output | passed | S2 own check, commit 800ff10 |
-| Scan shift through all eight chains | every chain shifts | passed (8 chains of 1,273 or 1,274 flip-flops) | S2 own check, commit 800ff10 |
+| Throughput, mean pass interval (`pass_cycles`) | at most 6,200 cycles | 6,006 | T1 sign-off bench, commit 26a97ff |
+| Interval after the window 20/21 pass | none (recorded conflict) | 15,509 | T1 sign-off bench, commit 26a97ff |
+| Setup, func and capture, SS aged, extracted | WNS at least 0 | +5.3 ps (`s_axis_tvalid` to `u_ingress.accepted`) | T1 sign-off, commit 26a97ff |
+| Setup at TT and FF, func and capture | WNS at least 0 | +198.5 ps (TT), +270.7 ps (FF) | T1 sign-off, commit 26a97ff |
+| Setup, shift, every corner | WNS at least 0 | +3,354.2 ps (SS) | T1 sign-off, commit 26a97ff |
+| Hold, every mode, SS, TT and FF | WNS at least 0 | +27.3 ps (SS), +18.3 ps (TT), +9.6 ps (FF) | T1 sign-off, commit 26a97ff |
+| Data slew at SS, TT and FF | at most 90 ps at every pin | no pin over (worst 89.1 ps at SS) | T1 sign-off, commit 26a97ff |
+| Clock slew at TT, register clock pins (sign-off) | at most 50 ps | 37.5 ps | T1 sign-off, commit 26a97ff |
+| Clock slew at SS, TT and FF, every tree pin (own script) | at most 50 ps | 40.2 ps (SS), 37.9 ps (TT), 37.8 ps (FF) | T1 own check, commit 26a97ff |
+| Port register arrival against the mean | within 50 ps | 32.4 ps (SS), 24.9 ps (TT), 22.3 ps (FF), 375 port registers | T1 sign-off, commit 26a97ff |
+| Clock insertion and skew at SS, registers | none | 409.2 to 509.5 ps, skew 100.3 ps | T1 own check, commit 26a97ff |
+| Upper clock nets on M5 to M7 (own script) | full compliance | 29 of 892 nets partly off, 13.7 um (missed) | T1 own check, commit 26a97ff |
+| Static IR drop | at most 3% per rail | 1.01% (VDD), 0.93% (VSS) | T1 sign-off, commit 26a97ff |
+| SLVT share | at most 35% of cells | 3.49% (2,171 of 62,233 cells) | T1 own check, commit 26a97ff |
+| Die area | at most 38,850 um2 (frozen outline) | 38,849 um2 | T1 sign-off, commit 26a97ff |
+| Router violations, DRC and LVS | none beyond a stock block's | 0 router violations; DRC none beyond a stock block's (the deck ran on 78 of 390 windows, and 49,672 markers of 19 rules that stock blocks also break are not judged); LVS passed | T1 sign-off, commit 26a97ff |
+| Instances, routed | about 50,000 | 62,233 standard cells without taps and fill (44,883 logic cells from synthesis) | T1, commit 26a97ff |
+| Power, workload at TT | none | 71.9 mW | T1 sign-off, commit 26a97ff |
+| Bench mutants caught | at least 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%) | T1 sign-off, commit 26a97ff |
+| RTL coverage | 90% of lines and branches | 99.4% and 99.3% | T1 sign-off, commit 26a97ff |
+| Bench, gate-level bench, equivalence | pass | passed | T1 sign-off, commit 26a97ff |
+| Four-state reset simulation, RTL and synthesized netlist | no unknown control output | passed | T1 own check, commit 26a97ff |
+| Scan shift through all eight chains | every chain shifts | passed (8 chains of 1,273 or 1,274 flip-flops) | T1 own check, commit 26a97ff |
 
 Window 21 holds only scalar bits 254 to 252 plus a carry, so its entries fall in 8 buckets, and at one transfer per bucket every 48 cycles its drain takes over 13,000 cycles. The interval after the window 20/21 pass therefore misses the per-pass bound of 6,200 cycles, and the throughput figure is the mean over a full 11-pass batch. The plan records this conflict between the throughput requirement and the spacing rule (section 3.6).
 
-## Closure run S2
+## Closure runs S2 and T1
 
-Commit 35d56a6 gives the clock tree one more level below any `BUFx24` whose loads still see more than 30 ps at the placement estimate, and brings the repeaters of `repair_clock_nets` to the tree's sizes. Its clean build (run S1) cleared the own clock-slew script at every corner, and its sign-off failed only the rebuilt check, because the committed views were the release build's. Commit 800ff10 commits S1's views. Run S2 is `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty HOME, in one invocation of 99 minutes. It rebuilt S1's layout exactly and ended **SIGNOFF PASS, 28 checks passed**, with lock, frozen, antenna, levels, faults and record not applicable. `signoff run signoff/bsf.toml -D build=build/s2 -j 8 --release` from the project checkout on the same build then gave **SIGNOFF PASS, 30 checks passed**, with the lock and record checks passed and the release bars on. `make signoff` itself ended with an error, because the own clock-layer check failed. The records are in runs/closure.rst (sections 7 to 9).
+Run S2 (commit 800ff10, one `make signoff` in a clean clone with an empty HOME, 99 minutes) rebuilt the layout of run S1 exactly and ended **SIGNOFF PASS, 28 checks passed**; the release bars on its build passed with 30 checks. Its own clock-layer check failed: 76 of 892 upper clock nets left M5 to M7, because the detailed router routes parts of them on M2 to M4 outside its guides for those layers (Closure runs after R5, sections 7 to 9).
+
+From commit 0ec69ce the routing stage has a clock step between the global and the detailed route. It routes the upper clock nets alone, with M2 to M4 closed by routing obstructions everywhere but in windows around their pins (0.7 um on M2 and M3, 0.3 um on M4), keeps the other nets' guides in a file, and the detailed step routes every other net around the clock wires. The ECO stage joined the chain: it repairs setup and hold only where its own extraction shows a violation, and without one it changes no cell and runs no router; the finish stage reads its database.
+
+Run T1 is `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit b82433b with an empty HOME. It stopped in the ECO stage after 137 minutes (DRT-0002: the stage asked the router, which it had not run, for a violation count). Commit 26a97ff fixed that; the clone was updated to it and the same command ran again, which kept every stage up to the detailed route and rebuilt the ECO and what follows it (40 minutes). Its sign-off ended SIGNOFF FAIL with 27 checks passed and only the rebuilt check failed, since the committed views were still S2's. Commit cd8780e commits T1's views and commit 0e67b56 its runs/signoff.csv. The release bars from the project checkout on T1's build then gave **SIGNOFF PASS, 30 checks passed**, with the lock, rebuilt and record checks passed. The clock step took 78 minutes, because its repair passes share one session with its first router call and the router's later calls did not route again (Closure runs after R5, sections 10 and 11).
 
 What stays open is listed in `signoff/pending`, with its figure and cause:
 
-- The clock-layer rule (own script): 76 of 892 upper clock nets have wire off M5 to M7 away from pin access. The global router gives some of them M4 guides, and the detailed router routes parts of the others on M2 to M4 outside its guides for those layers. Five trials beyond the global-route setting (runs/closure.rst, section 8) brought the count to 63 at best, none in the flow.
+- The clock-layer rule (own script): 29 of 892 upper clock nets have 13.7 um of wire off M5 to M7 away from pin access. What is left are 96 nm steps between M5 tracks on M4 and short M4 runs inside other nets' windows or beside their pin-access vias. A repair pass in a session of its own took a trial from 26 to 17 nets (7.1 um); it is not in the flow.
 
 ## Release 1.0
 
@@ -60,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench, coverage and mutants through `signoff`, the flow through placement with its own stops, the floorplan and scan rule check with its failing case, and `signoff run --early` on the placed database. `make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, then runs the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to the command). The flow uses 8 threads (`NUM_THREADS`), and a given thread count repeats exactly. The routed ECO stage (`make eco`) stays outside that chain. On R5's routed database it kept the existing wires and rerouted 511 nets, taking setup from -30.0 to -0.2 ps, but its router left 4 M2 shorts after 50.7 minutes. On S1's it also rerouted the upper clock nets that leave M5 to M7, in 31 minutes, and left one M2 short and 66 such nets (runs/closure.rst, sections 6 and 8).
+It runs the bench, coverage and mutants through `signoff`, the flow through placement with its own stops, the floorplan and scan rule check with its failing case, and `signoff run --early` on the placed database. `make signoff` rebuilds every result from a clean checkout to the GDS and the hand-off views, then runs the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to the command). The flow uses 8 threads (`NUM_THREADS`), and a given thread count repeats exactly. The routing stage runs in three sessions: the global route (`make grt`), the upper clock nets (`make clock_route`) and the detailed route (`make route`). The routed ECO stage (`make eco`) is in the chain: on T1 it found no violation in its own timing and ran no router. Earlier, on R5's and S1's routed databases, its repairs rerouted 511 and 305 nets and left 4 and 1 M2 shorts (Closure runs after R5, sections 6 and 8); a routed repair has not run in the chain yet.
 
 ## Documents
 
