@@ -307,6 +307,18 @@ The rebuilt check failed on the two timing models and the three per-mode SDC fil
 
 with the lock, rebuilt (7 of 7) and record (17 of 17 figures) checks passed and the release bars on.
 
+The worst items of that run's report, copied from its report.json, are::
+
+    slack      setup/func/SS                0.005302 ns (at least 0), s_axis_tvalid to u_ingress.accepted$_SDFF_PP0_/D
+    slack      hold/func/SS                 0.027305 ns (at least 0), u_lane1.u_streamer.g_region[15].start[4]$_DFF_P_/QN to u_lane1.u_streamer.g_region[12].start[11]$_DFF_P_/SI
+    slack      hold/func/FF                 0.009646 ns (at least 0), u_lane0.u_count.g_bank[0].queue[13][17]$_DFFE_PP_/QN to u_lane0.u_count.g_bank[0].queue[13][6]$_DFFE_PP_/SI
+    slack      setup/shift/SS               3.3542 ns (at least 0), scan_en to u_lane1.u_streamer.g_region[27].u_gate.u_cell/SE
+    slack      setup/capture/SS             0.005302 ns (at least 0), s_axis_tvalid to u_ingress.accepted$_SDFF_PP0_/D
+    electrical slew/func/SS                 0 pins over; worst _74149_/A2 0.08911 ns (at most 0.09)
+    electrical slew/func/FF                 0 pins over; worst u_lane1.u_streamer.g_slot[6].u_gate.u_cell/SE 0.0781 ns (at most 0.09)
+    clocks     port_skew/func/SS/core_clk   0.032411 ns (at most 0.05), u_lane0.u_streamer.g_cursor[10].bottom[9]$_DFF_P_/CLK at 0.4538, mean 0.4214; 0 of 375 port registers over
+    clocks     slew/func/TT                 37.53 ps (at most 50), u_lane1.u_streamer.g_cursor[14].bottom[2]$_DFF_P_/CLK; 0 of 10185 pins over
+
 The own checks of T1's ``make signoff`` are given below; the clock-layer check failed, so ``make signoff`` ended with an error.
 
 ==================================  ============================================================
