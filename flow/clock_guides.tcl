@@ -9,7 +9,7 @@
 # router routes parts of others on M2 to M4 outside its guides for those
 # layers (76 of 892 nets off the range on run S1). Lifting the guides onto
 # the clock layers did not hold the router to them (66 of 76 still off,
-# runs/closure.rst, section 8).
+# "Closure runs after R5", section 8).
 #
 # The procedures below pick the upper clock nets, measure their wire off
 # the range, lift their guides, and close M2 to M4 outside given openings
@@ -17,7 +17,8 @@
 # route these nets before all others with the lower layers open only
 # around their pins (flow/route.tcl).
 #
-# Sourced by flow/route.tcl and flow/eco.tcl after flow/settings.tcl.
+# Sourced by flow/route.tcl, flow/clock_fix.tcl and flow/eco.tcl after
+# flow/settings.tcl.
 
 # Pin access: the part of a net within this distance of one of its pins
 # may use any layer (the same distance as the clock-layer report's)
@@ -32,11 +33,14 @@ set clock_guide_reach_um 1.0
 # pin through neighbouring windows, or stepped between M5 tracks on 96 nm
 # of M4 inside other nets' windows (S2's global route, 44 nets off after
 # pass 1). Such a window, 0.6 um wide and more, is wider than an M5 strap
-# pair (0.312 um), so an M5 track stays within reach of every pin. The kept nets' lower wire stays open:
-# 32 nm beside it, above the 18 to 24 nm spacing of M2 to M4 and too
-# little for a wire on the next track (pitch 36 to 48 nm), and 45 nm
-# beyond its ends and around its vias, above the 31 to 40 nm end-of-line
-# and corner spacing.
+# pair (0.312 um), so an M5 track stays within reach of every pin.
+#
+# The step routes once. Further passes of one session routed nothing new
+# (trial K5, "Closure runs after R5", section 10) and took 49 of run T1's 78
+# minutes, so the nets left off are routed again after the detailed route
+# by the fix step, one pass a session. With more than one pass here, a
+# later pass keeps the other nets' lower wire open: 32 nm beside it and
+# 45 nm beyond its ends and around its vias.
 set clock_window_layers    {M2 M3}
 set clock_window_um        0.7
 set clock_repair_window_um 0.5
@@ -44,7 +48,7 @@ set clock_pad_layers       {M4}
 set clock_pad_window_um    0.3
 set clock_opening_side_um  0.032
 set clock_opening_end_um   0.045
-set clock_route_passes     3
+set clock_route_passes     1
 
 # The routing layers from the first clock layer up to the last
 proc clock_layer_names {} {
@@ -127,8 +131,9 @@ proc distance_to_pins {x0 y0 x1 y1 boxes} {
 }
 
 # Routed wire of a net off the clock layers farther than the reach from
-# its pins, in database units: segments by their points at steps of a
-# tenth of the reach, and vias whose lower layer is off the range
+# its pins, in database units: segments by their points at steps of 5 nm
+# (at a tenth of the reach, 40 nm off on one net of run T1 went unseen),
+# and vias whose lower layer is off the range
 proc wire_off_layers {net allowed reach} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -136,7 +141,7 @@ proc wire_off_layers {net allowed reach} {
     }
     set boxes    [pin_boxes $net]
     set off      0.0
-    set step     [expr {max(1, int($reach / 10))}]
+    set step     [expr {max(1, int($reach / 200))}]
     set iterator [odb::dbWirePathItr]
     set path     [odb::dbWirePath]
     set shape    [odb::dbWirePathShape]

@@ -8,7 +8,11 @@ source flow/clock_guides.tcl
 
 set reports $build_dir/reports
 
-load_repair_stage 5_2_route
+# The routed database after the clock nets' fix passes (Makefile.route)
+if {![info exists ::env(BSF_ECO_INPUT)]} {
+    error "eco: BSF_ECO_INPUT names no routed database"
+}
+load_repair_stage $::env(BSF_ECO_INPUT)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_flow
@@ -67,18 +71,6 @@ proc data_slew_violators {file} {
         }
     }
     close $handle
-    return $count
-}
-
-proc signal_nets_without_wires {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        if {[$net getWire] eq "NULL"} {
-            incr count
-        }
-    }
     return $count
 }
 
@@ -185,52 +177,9 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 set rerouted [signal_nets_without_wires]
 puts "eco: $changed cells new, resized or moved, $rerouted nets to route again,\
     $clock_off upper clock nets off [join $allowed {, }]"
-
-# Only nets without wires keep their guides, so that track assignment
-# works on them alone (3,673 wires on R5 against 497,270 with all guides)
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-    }
-}
+drop_routed_guides
 
 # ---- detailed route --------------------------------------------------
-
-# The router's first pass leaves nets with wires in place and routes the
-# rest, but it still works through every tile of the block (14 minutes at
-# 4 threads on R5). The router's own schedule runs three such passes and
-# rips up whole tiles again every eighth pass, so here the first pass is
-# followed only by the schedule's repair passes 3 to 24, less pass 17,
-# which work on tiles with violations. Columns: tile size in gcells,
-# offset, maze iterations, DRC cost, marker cost, fixed-shape cost, marker
-# decay, rip-up mode (0 violations, 2 near violations, 3 nets without
-# wires), follow guides.
-set first_pass    {7  0 3  8  0  8 0.95 3 1}
-set repair_passes {
-    {7  0 8  8 32 16 0.95 0 0}
-    {7 -1 8  8 32 16 0.95 0 0}
-    {7 -2 8  8 32 16 0.95 0 0}
-    {7 -3 8  8 32 16 0.95 0 0}
-    {7 -4 8  8 32 16 0.95 0 0}
-    {7 -5 8  8 32 16 0.95 0 0}
-    {7 -6 8  8 32 16 0.95 0 0}
-    {7  0 8 16 32 24 0.95 0 0}
-    {7 -1 8 16 32 24 0.95 0 0}
-    {7 -2 8 16 32 24 0.95 0 0}
-    {7 -3 8 16 32 24 0.95 0 0}
-    {7 -4 8 16 32 24 0.95 0 0}
-    {7 -5 8 16 32 32 0.95 0 0}
-    {7 -6 8 16 32 32 0.95 0 0}
-    {7  0 8 32 32 32 0.95 0 0}
-    {7 -1 8 32 32 32 0.95 0 0}
-    {7 -2 8 32 32 80 0.95 0 0}
-    {7 -3 8 32 32 80 0.95 0 0}
-    {7 -4 8 32 32 80 0.95 0 0}
-    {7 -5 8  8 32 80 0.95 2 0}
-    {7 -6 8 32 32 80 0.95 0 0}
-}
-
 
 # Without a net to route, the router is not run and the wires stay those
 # of the detailed route, whose violations its summary gives; the router
@@ -240,17 +189,7 @@ set violations  0
 if {$rerouted == 0} {
     puts "eco: nothing to route again, the router is not run"
 } else {
-    detailed_route \
-        -output_drc     $reports/eco_drc.rpt \
-        -single_step_dr \
-        -verbose        1
-    drt::step_dr {*}$first_pass
-    foreach pass $repair_passes {
-        if {[drt::detailed_route_num_drvs] == 0} break
-        drt::step_dr {*}$pass
-    }
-    drt::step_end
-    set violations [drt::detailed_route_num_drvs]
+    set violations [route_nets_without_wires $reports/eco_drc.rpt]
 }
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 set unrouted      [signal_nets_without_wires]

@@ -117,7 +117,7 @@ if {$route_step eq "global"} {
 
 # The detailed router leaves the clock layer range of the global route on
 # parts of some upper clock nets, and lifted guides did not hold it there
-# (runs/closure.rst, section 8). So these nets are routed first and alone,
+# ("Closure runs after R5", section 8). So these nets are routed first and alone,
 # with M2 to M4 closed by obstructions everywhere but in windows around
 # their pins: from a pin the router can only climb to the clock layers.
 # A net that still leaves the range, through another net's window, loses

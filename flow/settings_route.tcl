@@ -135,6 +135,91 @@ proc legalize {} {
     check_placement -verbose
 }
 
+# ---- routing again on a routed database ------------------------------
+
+proc signal_nets_without_wires {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Only nets without wires keep their guides, so that track assignment
+# works on them alone (3,673 wires on R5 against 497,270 with all guides)
+proc drop_routed_guides {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+    }
+}
+
+# The router's first pass leaves nets with wires in place and routes the
+# rest, but it still works through every tile of the block (14 minutes at
+# 4 threads on R5). The router's own schedule runs three such passes and
+# rips up whole tiles again every eighth pass, so here the first pass is
+# followed only by the schedule's repair passes 3 to 24, less pass 17,
+# which work on tiles with violations. Columns: tile size in gcells,
+# offset, maze iterations, DRC cost, marker cost, fixed-shape cost, marker
+# decay, rip-up mode (0 violations, 2 near violations, 3 nets without
+# wires), follow guides.
+set route_first_pass    {7  0 3  8  0  8 0.95 3 1}
+set route_repair_passes {
+    {7  0 8  8 32 16 0.95 0 0}
+    {7 -1 8  8 32 16 0.95 0 0}
+    {7 -2 8  8 32 16 0.95 0 0}
+    {7 -3 8  8 32 16 0.95 0 0}
+    {7 -4 8  8 32 16 0.95 0 0}
+    {7 -5 8  8 32 16 0.95 0 0}
+    {7 -6 8  8 32 16 0.95 0 0}
+    {7  0 8 16 32 24 0.95 0 0}
+    {7 -1 8 16 32 24 0.95 0 0}
+    {7 -2 8 16 32 24 0.95 0 0}
+    {7 -3 8 16 32 24 0.95 0 0}
+    {7 -4 8 16 32 24 0.95 0 0}
+    {7 -5 8 16 32 32 0.95 0 0}
+    {7 -6 8 16 32 32 0.95 0 0}
+    {7  0 8 32 32 32 0.95 0 0}
+    {7 -1 8 32 32 32 0.95 0 0}
+    {7 -2 8 32 32 80 0.95 0 0}
+    {7 -3 8 32 32 80 0.95 0 0}
+    {7 -4 8 32 32 80 0.95 0 0}
+    {7 -5 8  8 32 80 0.95 2 0}
+    {7 -6 8 32 32 80 0.95 0 0}
+}
+
+# Routes the nets without wires around every other net's wire, on their
+# guides, and returns the router's violation count. With stall set, the
+# repair passes stop once a pass leaves as many violations as the one
+# before: the router's own stubborn-tile pass, which follows such a pass,
+# grew to the machine's 47 GB among the clock step's obstructions (run T1's
+# post-route database). Further arguments go to the router.
+proc route_nets_without_wires {drc_report {stall 0} args} {
+    global route_first_pass route_repair_passes
+    detailed_route \
+        -output_drc     $drc_report \
+        -single_step_dr \
+        -verbose        1 \
+        {*}$args
+    drt::step_dr {*}$route_first_pass
+    set before [drt::detailed_route_num_drvs]
+    foreach pass $route_repair_passes {
+        if {$before == 0} break
+        drt::step_dr {*}$pass
+        set now [drt::detailed_route_num_drvs]
+        if {$stall && $now >= $before} break
+        set before $now
+    }
+    drt::step_end
+    return [drt::detailed_route_num_drvs]
+}
+
 # Every input and output pin on the tree, through buffers and clock gates
 proc clock_tree_pins {net} {
     set pins {}
