@@ -387,13 +387,59 @@ proc distance_to_any {box boxes} {
 }
 
 # The router's violation count that the last fix pass left in the database
-# (a block property), 0 before the first
-proc fix_violations_left {} {
-    set property [odb::dbIntProperty_find [ord::get_db_block] clock_fix_violations]
-    if {$property eq "NULL"} {
-        return 0
+# and that pass's kind (0 routed clock nets again among obstructions, 1
+# repaired with the wires kept, 2 repaired with the clock nets routed
+# again), as block properties; {0 0} before the first pass
+proc fix_pass_left {} {
+    set block  [ord::get_db_block]
+    set values {}
+    foreach name {clock_fix_violations clock_fix_kind} {
+        set property [odb::dbIntProperty_find $block $name]
+        if {$property eq "NULL"} {
+            lappend values 0
+            continue
+        }
+        lappend values [$property getValue]
+        odb::dbProperty_destroy $property
     }
-    set count [$property getValue]
-    odb::dbProperty_destroy $property
-    return $count
+    return $values
+}
+
+proc fix_pass_record {violations kind} {
+    set block [ord::get_db_block]
+    odb::dbIntProperty_create $block clock_fix_violations $violations
+    odb::dbIntProperty_create $block clock_fix_kind $kind
+}
+
+# Signal nets of the violations in a router report that involve no
+# routing obstruction, by name
+proc violation_nets {report} {
+    if {![file exists $report]} {
+        error "violation_nets: $report is missing"
+    }
+    set handle [open $report]
+    set text   [read $handle]
+    close $handle
+    set block [ord::get_db_block]
+    set names [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        if {[string match *obstruction:* $sources]} continue
+        foreach token [regexp -all -inline {net:\S+} $sources] {
+            # The report writes names as the database holds them, with
+            # escaped brackets
+            set name [string range $token 4 end]
+            set net  [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "violation_nets: no net $name in the database"
+            }
+            set name [$net getName]
+            if {[$net isSpecial]} continue
+            dict set names $name 1
+        }
+    }
+    return [dict keys $names]
 }

@@ -30,16 +30,63 @@ if {[llength [$block getObstructions]] > 0} {
 }
 set upper [upper_clock_nets]
 set off   [clock_nets_off $upper]
-set left  [fix_violations_left]
+lassign [fix_pass_left] left previous
 set lines [list [format "pass %d: %4d upper clock nets, %3d off and %d router violations on entry" \
                      $pass [llength $upper] [llength $off] $left]]
 set start [clock seconds]
+set nets  [expr {$left > 0 ? [violation_nets $reports/clock_fix_drc_[expr {$pass - 1}].rpt] : {}}]
+if {$left > 0 && [llength $nets] == 0} {
+    # Every violation that the last pass left involved its obstructions,
+    # which are gone
+    lappend lines "the last pass's $left violations all involved its obstructions; nothing to repair"
+    fix_pass_record 0 0
+    write_report clock_fix_summary_$pass.txt $lines
+    save_stage 5_2_fix_$pass
+    exit
+}
 if {$left > 0} {
-    # The last pass left violations: this pass repairs them with the
-    # lower layers open
-    lappend lines "repair of the violations, no obstructions"
-    drop_routed_guides
-    set violations [route_nets_without_wires $reports/clock_fix_drc_$pass.rpt 1 -no_pin_access]
+    # The last pass left violations between nets: this pass repairs them
+    # with the lower layers open and the router's whole repair schedule.
+    # The router needs guides, so the nets in those violations get their
+    # global-route guides back, lifted for the upper clock nets. The first
+    # such repair keeps the nets' wires. If it leaves violations, or in the
+    # last pass, an upper clock net among them also loses its wire and is
+    # routed again: on run T1's routed database, a slot clock net routed
+    # again among the obstructions kept shorts to a VDD strap on M6 through
+    # a repair with its wire kept and the repair stopped at its first pass
+    # without progress (7 violations left), and routed again, four such
+    # nets came back with 28.0 um off the clock layers and no violation.
+    set kind [expr {$last || $previous == 1 ? 2 : 1}]
+    lappend lines "repair of the violations of [llength $nets] nets, no obstructions"
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+    }
+    read_guides $build_dir/5_1_grt.guide
+    set names [dict create]
+    foreach name $nets {
+        dict set names $name 1
+    }
+    foreach net [$block getNets] {
+        if {[dict exists $names [$net getName]]} continue
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+    }
+    set allowed [clock_layer_names]
+    set reach   [expr {int(round($clock_guide_reach_um * $dbu))}]
+    set again   0
+    foreach net $upper {
+        if {![dict exists $names [$net getName]]} continue
+        lift_clock_guides $net $allowed $reach
+        if {$kind == 2 && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr again
+        }
+    }
+    lappend lines "$again upper clock nets among them routed again on lifted guides"
+    set violations [route_nets_without_wires $reports/clock_fix_drc_$pass.rpt 0 -no_pin_access]
     set obstructions 0
 } elseif {!$last && [llength $off] > 0} {
     # Nets whose pins lie near another's are left to a later pass, so
@@ -47,6 +94,7 @@ if {$left > 0} {
     set chosen [clock_nets_apart $off [expr {int(round($clock_fix_apart_um * $dbu))}]]
     lappend lines [format "%d nets routed again, %d left to a later pass" [llength $chosen] \
                        [expr {[llength $off] - [llength $chosen]}]]
+    set kind 0
     lassign [route_clock_nets_again $chosen [expr {int(round($clock_fix_zone_um * $dbu))}] \
                  $reports/clock_fix_drc_$pass.rpt] obstructions violations
 } else {
@@ -56,7 +104,7 @@ if {$left > 0} {
     save_stage 5_2_fix_$pass
     exit
 }
-odb::dbIntProperty_create $block clock_fix_violations $violations
+fix_pass_record $violations $kind
 
 set still   [clock_nets_off $upper]
 set allowed [clock_layer_names]
