@@ -28,13 +28,32 @@ set dbu   [$block getDefUnits]
 if {[llength [$block getObstructions]] > 0} {
     error "clock_fix: $input already holds routing obstructions"
 }
+# Every pass starts from the global route's guides: a pass drops the
+# guides of the nets that it does not route, and a net whose wire a later
+# pass destroyed without guides stayed without wire (6 upper clock nets
+# after pass 3 of run U1, commit cb189ad)
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+}
+read_guides $build_dir/5_1_grt.guide
 set upper [upper_clock_nets]
 set off   [clock_nets_off $upper]
 lassign [fix_pass_left] left previous
+# Nets without wire are routed in any pass, as if in a violation
+set bare {}
+foreach net $upper {
+    if {[$net getWire] eq "NULL"} {
+        lappend bare [$net getName]
+        incr left
+    }
+}
 set lines [list [format "pass %d: %4d upper clock nets, %3d off and %d router violations on entry" \
                      $pass [llength $upper] [llength $off] $left]]
 set start [clock seconds]
-set nets  [expr {$left > 0 ? [violation_nets $reports/clock_fix_drc_[expr {$pass - 1}].rpt] : {}}]
+set nets  [expr {$left > [llength $bare] ? [violation_nets $reports/clock_fix_drc_[expr {$pass - 1}].rpt] : {}}]
+set nets  [lsort -unique [concat $nets $bare]]
 if {$left > 0 && [llength $nets] == 0} {
     # Every violation that the last pass left involved its obstructions,
     # which are gone
@@ -57,13 +76,7 @@ if {$left > 0} {
     # without progress (7 violations left), and routed again, four such
     # nets came back with 28.0 um off the clock layers and no violation.
     set kind [expr {$last || $previous == 1 ? 2 : 1}]
-    lappend lines "repair of the violations of [llength $nets] nets, no obstructions"
-    foreach net [$block getNets] {
-        foreach guide [$net getGuides] {
-            odb::dbGuide_destroy $guide
-        }
-    }
-    read_guides $build_dir/5_1_grt.guide
+    lappend lines "repair of the violations of [llength $nets] nets ([llength $bare] without wire), no obstructions"
     set names [dict create]
     foreach name $nets {
         dict set names $name 1
@@ -104,8 +117,6 @@ if {$left > 0} {
     save_stage 5_2_fix_$pass
     exit
 }
-fix_pass_record $violations $kind
-
 set still   [clock_nets_off $upper]
 set allowed [clock_layer_names]
 set reach   [expr {int(round($clock_guide_reach_um * $dbu))}]
@@ -115,8 +126,16 @@ foreach net $still {
         set off_um [expr {$off_um + [wire_off_layers $net $allowed $reach] / double($dbu)}]
     }
 }
-lappend lines [format "pass %d: %6d obstructions, %5.1f min, %3d violations, %4d nets off (%.1f um)" \
-    $pass $obstructions [expr {([clock seconds] - $start) / 60.0}] $violations [llength $still] $off_um]
+set unrouted [llength [lmap net $upper {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]]
+lappend lines [format "pass %d: %6d obstructions, %5.1f min, %3d violations, %4d nets off (%.1f um), %d without wire" \
+    $pass $obstructions [expr {([clock seconds] - $start) / 60.0}] $violations [llength $still] $off_um $unrouted]
+# A later pass routes nets left without wire; after the last, nothing
+# would, so the stage stops
+fix_pass_record [expr {$violations + $unrouted}] $kind
+if {$unrouted > 0 && $last} {
+    write_report clock_fix_summary_$pass.txt $lines
+    error "clock_fix: $unrouted upper clock nets without wire after the last pass"
+}
 foreach net $still {
     lappend lines "    still off: [$net getName]"
 }
