@@ -9,8 +9,8 @@ bsf,excepted_endpoints,0
 bsf,exceptions,2
 bsf,hold_slack_ns,0.009646
 bsf,period_ns,1
-bsf,power_mw,71.9122
-bsf,setup_slack_ns,0.005302
+bsf,power_mw,71.9131
+bsf,setup_slack_ns,0.005163
 bsf,synth_cells,44891
 bsf,timed_endpoints,74049
-bsf,wire_length_um,418695
+bsf,wire_length_um,418686
