@@ -304,9 +304,9 @@ Port delay                                     400 ps north and west, 450 ps sou
 Driver and load                                ``BUFx2_ASAP7_75t_R`` and 5 fF
 =============================================  ==========================================
 
-The aging derate is also present in SS hold, which is more than the specification asks (hold unaged at SS and FF). OpenSTA's derates distinguish early from late but not setup from hold, and the late derate on the capture clock is what setup needs on the launch clock, so it stays as a conservative choice. Its cost falls on paths without a common clock path, which are the port paths. At an input port register the extra 7.4% of late derate on some 450 ps of capture clock insertion raises the hold requirement by about 33 ps, which the flow meets with delay cells at the port inputs, and the same delay then comes off those inputs' setup budget. A run-time copy of the kit's SS Liberty, made at build time and never committed, carries the tighter transition limits for the repair steps. The clock layer range is set for the global route. The detailed router does not keep to it, so the routing stage routes the upper clock nets first and alone, with M2 to M4 closed by routing obstructions outside windows around their pins (0.7 um on M2 and M3, 0.3 um on M4), and then routes every other net around them; the record Closure runs after R5 gives the trials and what this leaves (section 10).
+The aging derate is also present in SS hold, which is more than the specification asks (hold unaged at SS and FF). OpenSTA's derates distinguish early from late but not setup from hold, and the late derate on the capture clock is what setup needs on the launch clock, so it stays as a conservative choice. Its cost falls on paths without a common clock path, which are the port paths. At an input port register the extra 7.4% of late derate on some 450 ps of capture clock insertion raises the hold requirement by about 33 ps, which the flow meets with delay cells at the port inputs, and the same delay then comes off those inputs' setup budget. A run-time copy of the kit's SS Liberty, made at build time and never committed, carries the tighter transition limits for the repair steps. The clock layer range is set for the global route. The detailed router does not keep to it, so the routing stage routes the upper clock nets first and alone, with M2 to M4 closed by routing obstructions outside windows around their pins (0.7 um on M2 and M3, 0.3 um on M4), and then routes every other net around them. After the detailed route, a fix step reroutes the upper clock nets still off, one pass a session, with every free stretch of the M2 to M4 tracks around their guides filled by obstructions of minimum width, except around their own pins, and repairs what that leaves without obstructions; the record Closure runs after R5 gives the trials and what this leaves (sections 10 and 13).
 
 9. Flow and checks
 ==================
 
-The flow is the project's own Yosys and OpenROAD Tcl, one script per stage (synthesis, floorplan, power grid, scan replacement, placement, clock tree, routing in three steps: global, upper clock nets and detailed, then ECO and finish), each writing a checkpoint, driven by make. It uses the installed platform in place. The project's own scripts cover the scan shift simulation, the four-state reset simulation, the clock-layer report, the clock slew at every tree pin, the SLVT share, cell counts, utilization, and the floorplan and scan rules checked in CI. The block is flat, so there is no flat-timing script.
+The flow is the project's own Yosys and OpenROAD Tcl, one script per stage (synthesis, floorplan, power grid, scan replacement, placement, clock tree, routing in four steps: global, upper clock nets, detailed and the upper clock nets' fix passes, then ECO and finish), each writing a checkpoint, driven by make. It uses the installed platform in place. The project's own scripts cover the scan shift simulation, the four-state reset simulation, the clock-layer report, the clock slew at every tree pin, the SLVT share, cell counts, utilization, and the floorplan and scan rules checked in CI. The block is flat, so there is no flat-timing script.

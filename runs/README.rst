@@ -55,6 +55,12 @@ K7      c7abc5e  clock nets      \-        \-          \-        \-        2    
                  (trial)                                                                     new session: 17 off, 7.1 um
 T1      b82433b  sign-off        +5.3      0           +9.6      0         0      62,233     Clean make signoff, ECO and
         26a97ff                                                                              later rebuilt: 29 clock nets off
+F5      3c4263f  clock fix       \-        \-          \-        \-        53     \-         Track fill on T1's routed
+                 (trial)                                                                     database: 29 nets off to 4
+F7d     cb189ad  clock fix       \-        \-          \-        \-        0      \-         Passes 2 and 3 on F5: 4 nets
+                 (trial)                                                                     off, 3.7 um, 0 violations
+U1      3c4263f  sign-off        +5.2      0           +9.6      0         0      62,233     Fix step in the flow; rerun
+        925f066                                                                              from it: 12 clock nets off
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each. runs/signoff.csv holds the main figures of the latest run recorded, written by ``signoff run --record``; the sign-off's record check compares later runs with it.

@@ -358,11 +358,11 @@ The findings of the closure plan are given below with their outcome on run T1 (s
                                                 count follows the skew (99.8 ps at SS) under the aged hold
                                                 derate, and was not reduced.
 6   scan_en                                     Three-level tree at scan stitching; shift setup +3,367 ps at SS.
-7   Clock layers                                Open: 29 of 892 upper nets partly off M5 to M7 on T1 (13.7 um;
-                                                S2 76 nets). The upper nets are routed first with M2 to M4
-                                                closed outside pin windows (section 10); best trial 17 nets.
-                                                The steps left run on M4 inside other nets' windows and
-                                                beside their pin-access vias.
+7   Clock layers                                Open: 12 of 892 upper nets partly off M5 to M7 on U1 (39.7 um;
+                                                T1 29 nets, 13.7 um; S2 76 nets). The upper nets are routed
+                                                first with M2 to M4 closed outside pin windows (section 10),
+                                                and the fix step reroutes those left off with the tracks
+                                                filled around them (section 13); best trial 4 nets, 3.7 um.
 8   The routed ECO stage does not work          In the chain from commit 0ec69ce: it repairs setup and hold
                                                 only where its extraction shows a violation, and reroutes only
                                                 the nets of changed cells. On T1 it found none (setup +18.3,
@@ -373,6 +373,60 @@ The findings of the closure plan are given below with their outcome on run T1 (s
 10  The strips' run-time abstract               Band derived and trialled (48 to 96 nm); 96 nm is the least
                                                 that passes; plan section 6.2 states the assumption.
 11  No clean rebuild                            S2: one ``make signoff`` in a clean clone at 8 threads
-                                                (section 9). T1: the same on the clock step, with the ECO
-                                                and later stages rebuilt after a fix (section 11).
+                                                (section 9). T1 and U1: the same, each rebuilt from one
+                                                stage on after a fix (sections 11 and 14).
 ==  ==========================================  ===================================================================
+
+13. The fix step after the detailed route
+=========================================
+
+Run T1 left 29 upper clock nets off M5 to M7 (section 11), and the detailed route of the other nets may rip up and reroute clock wires. The fix step (flow/clock_fix.tcl and flow/clock_fill.tcl, commits 3c4263f and cb189ad) works on the routed database, one pass a session. A pass routes the upper clock nets still off again, with every other net's wire kept, on guides lifted to the clock layers, with the lower layers closed around them by routing obstructions. The trials below ran on T1's routed database (5_2_route) at 8 threads, the repair variants of pass 3 at 6. The checks of a closed database ran the router's own checker (``drt::check_drc``) around one net's guides before any routing.
+
+=====  ======================================================================  ============  ===============================
+Trial  What                                                                    Nets off      Router
+=====  ======================================================================  ============  ===============================
+F1     Areas closed outside openings (exact polygon cuts, per layer, 32 nm     \-            25,047 violations at 60 % of
+       beside and 50 nm beyond kept wire), every net's guides kept                           the first pass, stopped
+F2     As F1 with only the rerouted nets' guides kept, as in the ECO stage     \-            31,841 at 80 %, stopped; check:
+                                                                                             556 in one box (490 M4 spacing)
+F3     As F2 with 72 nm beside and 80 nm beyond kept M4 wire and the           18 (24.7 um)  222 after the first pass; then
+       router's patches opened (first pass only for the count)                               58, stalled, killed (memory)
+F4     Minimum-width obstructions on every free track stretch, the next        6 (1.5 um)    212 after the first pass
+       tracks cut around kept wire ends; first pass only
+F5     F4 with 56 nm cuts on M4 and wrong-way stubs cleared; repair passes     4 (1.4 um)    53 (49 against the
+       until one makes no progress (pass 1)                                                  obstructions), 15.7 min
+F6     Pass 2 on F5: the 2 of the 4 nets whose pins lie 3 um from the          3 (0.7 um)    17 (7 against the
+       other's                                                                               obstructions), 8.3 min
+F7a    Pass 3 on F6, repair without obstructions, wires kept, stopped at the   3             7 left, stalled
+       first pass without progress
+F7b    As F7a with the clock nets in violations routed again from their        5 (41.9 um)   0, 7.5 min
+       global-route guides
+F7c    As F7b on lifted guides                                                 5 (28.0 um)   0, 10.0 min
+F7d    As F7a with the router's whole repair schedule                          4 (3.7 um)    0, 9.5 min
+=====  ======================================================================  ============  ===============================
+
+F1's track assignment took all 289,470 vertical wires again, since every net kept its guides; with only the rerouted nets' guides (F2) it took 458, but the violations stayed. F2's check shows why tight openings fail (trial K6 of section 10 too): the router counts a wide obstruction as wide metal, and the spacing table of M4 asks 72 nm between wide and minimum metal, so kept M4 wire 32 nm from an obstruction is a violation. With 72 nm beside kept M4 wire the check found 10 violations, and none once the router's patches ("RECT" in DEF, its minimum-area fills, which the wire path iterator skips) were opened too: one such patch reached 61 nm past a via under an obstruction. But F3 still left 18 nets off: at x 53.5, y 83.58 um a rerouted net ran on the M4 track between two kept wires two tracks apart, whose openings together left that track open. Its repair passes stalled at 58 violations, and the router's stubborn-tile pass that followed grew to 49 GB and was killed by the kernel.
+
+F4 closes each free stretch of every track with an obstruction of the layer's minimum width, on the track, like a wire, so that no opening is wider than the kept wire's own track, and a wire on the next track lies at the minimum spacing from the fill. Without the cuts around kept wire ends, the check found 44 convex-corner violations between fill ends and kept wire corners on the next track; with cuts of 20 nm (M2, M3) and 40 nm (M4) it found none. F5 widens the M4 cuts to 56 nm, for the end-of-line keep-out, and clears wrong-way stubs by the along clearance; its check found none in the box, and it took 29 nets to 4. Of its 53 violations, 49 end-of-line keep-outs on M2 lie between kept wire and the fill, and go with the fill; 4 shorts were real: between the lane-0 slot clock nets ``g_slot[0]`` and ``g_slot[2]``, whose nine pins each lie close together, ``g_slot[0]`` against a VDD strap on M6, and the ingress scalar clock against a data net on M4. F6 routed only nets whose pins lie 3 um from every other chosen net's pins. The repair pass without obstructions (F7) settled the real violations: with the wires kept and the whole repair schedule (F7d) it left 0 violations and 4 nets off with 3.7 um, against 28.0 and 41.9 um when the clock nets were routed again. F7a stopped at its first pass without progress, a rule that F3 showed is needed among the obstructions but not without them.
+
+The fix step of commit cb189ad runs four passes. A pass that finds violations between nets left by the pass before (not against its obstructions) repairs them without obstructions, with the wires kept the first time and the clock nets among them routed again on lifted guides after a repair or in the last pass; a pass without such violations routes the nets still off again among the obstructions; the last pass only repairs. A trial of the same fill in the clock step's own session, on T1's clock-step database (28 nets off), took them to 5 in its first pass (3.9 min, 151 violations) and was not pursued, since the detailed route that follows changes clock wires again.
+
+On run U1 (section 14), pass 3 of commit cb189ad left 6 upper clock nets without any wire: they had waited in pass 1 for a later pass, pass 1 had dropped the guides of every net that it did not route and saved the database so, and pass 3 destroyed their wires and had no guides to route them by. Commit 925f066 starts every pass from the global route's guides, routes any upper clock net without wire in a repair pass, and stops the stage if one is left after the last pass.
+
+14. Run U1
+==========
+
+Run U1 is ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit 3c4263f with an empty HOME. During its detailed route the clone was updated to commit cb189ad, which changes only the fix step's scripts and its make rules (the running make kept the rules of 3c4263f). Its fourth fix pass was stopped by hand once pass 3 was found to have left 6 upper clock nets without wire (section 13); after commit 925f066 the same command ran again in the clone, kept every stage up to the detailed route and rebuilt the fix passes and everything after them. Stage times: global route 464 s, clock step 1,623 s, detailed route 2,101 s, fix passes 882, 462, 910 and 471 s. The clock step's line and the fix step's summaries::
+
+    pass 1:  892 nets,  10926 obstructions,  26.9 min,   4 violations,   30 nets off (14.4 um), 0 without wire
+    pass 1:  892 upper clock nets,  31 off and 0 router violations on entry
+    pass 1: 196652 obstructions,  14.5 min,  48 violations,   13 nets off (7.3 um), 0 without wire
+    pass 2:      0 obstructions,   7.5 min,   0 violations,   16 nets off (10.0 um), 0 without wire
+    pass 3: 172417 obstructions,  14.9 min,  60 violations,    8 nets off (5.0 um), 0 without wire
+    pass 4:      0 obstructions,   7.7 min,   0 violations,   12 nets off (39.9 um), 0 without wire
+
+Pass 1 routed 18 of the 31 nets and left 13 to a later pass (their pins lie within 3 um of a chosen net's), pass 3 routed 9 of 16. Pass 4, the last, routed the six clock nets among its 60 violations again without obstructions, which cleared them and took the off wire from 5.0 to 39.9 um; pass 2 had cleared 48 with the wires kept. A last pass that repairs with the wires kept first, and more passes for the nets that wait, were not tried. The ECO stage found no violation in its own timing and ran no router. The sign-off's last line was::
+
+    SIGNOFF FAIL bsf (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+The rebuilt check failed on the SS timing model and the three per-mode SDC files; the FF model, the LEF abstract and the pin tables equalled T1's. Against T1: setup at SS +5.2 ps (+5.3), at TT +198.4 ps (+198.5), at FF +270.7 ps, shift +3,355.1 ps (+3,354.2); hold +27.3, +18.3 and +9.6 ps at SS, TT and FF; data slew at most 89.05 ps at SS; port skew 32.4 ps at SS; sign-off clock slew 37.5 ps at TT; IR drop 1.01% and 0.93%; power 71.9 mW; 418,686 um of wire (418,695); 0 router violations, 0 opens and shorts; 49,670 stock DRC markers (49,672). Commit 4f5f59d commits U1's views. The own checks: reset simulations, scan shift, SLVT share (3.49%), cell report (register insertion 409.2 to 509.4 ps, skew 100.2 ps) and clock slew (40.2 ps at SS) passed; the clock-layer check failed with 12 of 892 upper nets and 39.7 um off M5 to M7.
