@@ -429,4 +429,8 @@ Pass 1 routed 18 of the 31 nets and left 13 to a later pass (their pins lie with
 
     SIGNOFF FAIL bsf (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
 
-The rebuilt check failed on the SS timing model and the three per-mode SDC files; the FF model, the LEF abstract and the pin tables equalled T1's. Against T1: setup at SS +5.2 ps (+5.3), at TT +198.4 ps (+198.5), at FF +270.7 ps, shift +3,355.1 ps (+3,354.2); hold +27.3, +18.3 and +9.6 ps at SS, TT and FF; data slew at most 89.05 ps at SS; port skew 32.4 ps at SS; sign-off clock slew 37.5 ps at TT; IR drop 1.01% and 0.93%; power 71.9 mW; 418,686 um of wire (418,695); 0 router violations, 0 opens and shorts; 49,670 stock DRC markers (49,672). Commit 4f5f59d commits U1's views. The own checks: reset simulations, scan shift, SLVT share (3.49%), cell report (register insertion 409.2 to 509.4 ps, skew 100.2 ps) and clock slew (40.2 ps at SS) passed; the clock-layer check failed with 12 of 892 upper nets and 39.7 um off M5 to M7.
+The rebuilt check failed on the SS timing model and the three per-mode SDC files; the FF model, the LEF abstract and the pin tables equalled T1's. Against T1: setup at SS +5.2 ps (+5.3), at TT +198.4 ps (+198.5), at FF +270.7 ps, shift +3,355.1 ps (+3,354.2); hold +27.3, +18.3 and +9.6 ps at SS, TT and FF; data slew at most 89.05 ps at SS; port skew 32.4 ps at SS; sign-off clock slew 37.5 ps at TT; IR drop 1.01% and 0.93%; power 71.9 mW; 418,686 um of wire (418,695); 0 router violations, 0 opens and shorts; 49,670 stock DRC markers (49,672). Commit 4f5f59d commits U1's views. ``signoff run signoff/bsf.toml -D build=build/u1 -j 8 --release`` from the project checkout at commit 237ea00 then gave::
+
+    SIGNOFF PASS bsf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the lock, rebuilt (7 of 7) and record (17 of 17 figures) checks passed. The own checks: reset simulations, scan shift, SLVT share (3.49%), cell report (register insertion 409.2 to 509.4 ps, skew 100.2 ps) and clock slew (40.2 ps at SS) passed; the clock-layer check failed with 12 of 892 upper nets and 39.7 um off M5 to M7.

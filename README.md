@@ -6,7 +6,7 @@ Lunette-BSF is the bucket-sort front end of a multi-scalar-multiplication engine
 
 The picture shows the final database of the closure run U1 (commits 3c4263f and 925f066): the digit buffer flush north with the scalar pins crossing it, the two index lists flush south with the output gap between them, and the four count banks standing in the middle band.
 
-The block was **signed off by `signoff`** on the build of run T1: the release bars (`signoff run signoff/bsf.toml -D build=build/t1 -j 8 --release`) ended **SIGNOFF PASS, 30 checks passed**. Since then the routing stage has a fix step after the detailed route, and the closure run U1 built the layout with it: its `make signoff` passed every sign-off check but rebuilt (27 passed), since the committed views were still T1's; commit 4f5f59d commits U1's views. No single `make signoff` of the final commit has run from a clean checkout yet. One of the project's own checks stays open and is listed in `signoff/pending`: on U1, 12 of 892 upper clock nets leave M5 to M7 for part of their length (39.7 um in all; T1 29 nets and 13.7 um, S2 76 nets and 214.9 um). The own clock-slew script, which holds every tree pin to 50 ps at SS, TT and FF, passes. The RTL was frozen at commit a644877, with the core fixed at 387.234 x 96.930 um (die 389.934 x 99.630 um, 38,849 um2); six changes have followed it, each with its reason in the plan (section 6.1). The table gives each target against U1's figure; U1's sign-off and own checks ran on commit 925f066, on a build whose stages up to the detailed route come from commit 3c4263f, whose flow up to there is the same.
+The block was **signed off by `signoff`** on the build of run T1: the release bars (`signoff run signoff/bsf.toml -D build=build/t1 -j 8 --release`) ended **SIGNOFF PASS, 30 checks passed**. Since then the routing stage has a fix step after the detailed route, and the closure run U1 built the layout with it: its `make signoff` passed every sign-off check but rebuilt (27 passed), since the committed views were still T1's; commit 4f5f59d commits U1's views, and the release bars from the project checkout on U1's build (`signoff run signoff/bsf.toml -D build=build/u1 -j 8 --release`) then end **SIGNOFF PASS, 30 checks passed**, with the lock, rebuilt (7 of 7) and record checks passed. No single `make signoff` of the final commit has run from a clean checkout yet. One of the project's own checks stays open and is listed in `signoff/pending`: on U1, 12 of 892 upper clock nets leave M5 to M7 for part of their length (39.7 um in all; T1 29 nets and 13.7 um, S2 76 nets and 214.9 um). The own clock-slew script, which holds every tree pin to 50 ps at SS, TT and FF, passes. The RTL was frozen at commit a644877, with the core fixed at 387.234 x 96.930 um (die 389.934 x 99.630 um, 38,849 um2); six changes have followed it, each with its reason in the plan (section 6.1). The table gives each target against U1's figure; U1's sign-off and own checks ran on commit 925f066, on a build whose stages up to the detailed route come from commit 3c4263f, whose flow up to there is the same.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ From commit 0ec69ce the routing stage has a clock step between the global and th
 
 Run T1 is `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit b82433b with an empty HOME. It stopped in the ECO stage after 137 minutes (DRT-0002: the stage asked the router, which it had not run, for a violation count). Commit 26a97ff fixed that; the clone was updated to it and the same command ran again, which kept every stage up to the detailed route and rebuilt the ECO and what follows it (40 minutes). Its sign-off ended SIGNOFF FAIL with 27 checks passed and only the rebuilt check failed, since the committed views were still S2's. Commit cd8780e commits T1's views and commit 0e67b56 its runs/signoff.csv. The release bars from the project checkout on T1's build then gave **SIGNOFF PASS, 30 checks passed**, with the lock, rebuilt and record checks passed. The clock step took 78 minutes, because its repair passes share one session with its first router call and the router's later calls did not route again (Closure runs after R5, sections 10 and 11).
 
-From commit 3c4263f the clock step routes once, and a fix step after the detailed route reroutes the upper clock nets still off, one pass a session, with every free stretch of the M2 to M4 tracks around their guides filled by routing obstructions of minimum width, so that from a pin the router can only climb; a later pass repairs what that leaves without obstructions (Closure runs after R5, section 13). Run U1 is `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit 3c4263f with an empty HOME. The clone was updated to commit cb189ad during its detailed route, and stopped in the fix step's fourth pass after pass 3 had left 6 clock nets without any wire; commit 925f066 fixed that, and the same command ran again from the fix step. The clock step took 27 minutes (T1 78), and the four fix passes 15, 8, 15 and 8 minutes. The fix step took the 31 nets that the detailed route left off to 8 after three passes, but its last pass routed six of them again, without obstructions, to clear 60 router violations, and left 12 nets off with 39.7 um; that pass should first repair with the wires kept, as pass 2 did (0 violations). The sign-off ended SIGNOFF FAIL with 27 checks passed and only the rebuilt check failed (the committed views were T1's); its timing figures are within 1 ps of T1's. Commit 4f5f59d commits U1's views.
+From commit 3c4263f the clock step routes once, and a fix step after the detailed route reroutes the upper clock nets still off, one pass a session, with every free stretch of the M2 to M4 tracks around their guides filled by routing obstructions of minimum width, so that from a pin the router can only climb; a later pass repairs what that leaves without obstructions (Closure runs after R5, section 13). Run U1 is `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit 3c4263f with an empty HOME. The clone was updated to commit cb189ad during its detailed route, and stopped in the fix step's fourth pass after pass 3 had left 6 clock nets without any wire; commit 925f066 fixed that, and the same command ran again from the fix step. The clock step took 27 minutes (T1 78), and the four fix passes 15, 8, 15 and 8 minutes. The fix step took the 31 nets that the detailed route left off to 8 after three passes, but its last pass routed six of them again, without obstructions, to clear 60 router violations, and left 12 nets off with 39.7 um; that pass should first repair with the wires kept, as pass 2 did (0 violations). The sign-off ended SIGNOFF FAIL with 27 checks passed and only the rebuilt check failed (the committed views were T1's); its timing figures are within 1 ps of T1's. Commit 4f5f59d commits U1's views, and the release bars on U1's build from the project checkout at commit 237ea00 ended SIGNOFF PASS with 30 checks.
 
 What stays open is listed in `signoff/pending`, with its figure and cause:
 
