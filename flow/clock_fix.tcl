@@ -17,10 +17,13 @@ set reports $build_dir/reports
 # net's wire on each layer, so that the rerouted nets can only leave the
 # clock layers at their pins. Every other net keeps its wire.
 
-# The last pass routes no clock net again: it only repairs what the pass
-# before it left, so that the stage never ends on a pass with obstructions
+# The last two passes route no clock net again among obstructions: they
+# only repair what the passes before them left, so that the stage never
+# ends on a pass with obstructions, and a repair that keeps the wires has
+# one more pass after it if it leaves violations
 set pass  $::env(BSF_FIX_PASS)
 set last  [expr {$pass == $::env(BSF_FIX_PASSES)}]
+set fills [expr {$pass <= $::env(BSF_FIX_PASSES) - 2}]
 set input [expr {$pass == 1 ? "5_2_route" : "5_2_fix_[expr {$pass - 1}]"}]
 read_db $build_dir/$input.odb
 set block [ord::get_db_block]
@@ -58,24 +61,24 @@ if {$left > 0 && [llength $nets] == 0} {
     # Every violation that the last pass left involved its obstructions,
     # which are gone
     lappend lines "the last pass's $left violations all involved its obstructions; nothing to repair"
-    fix_pass_record 0 0
-    write_report clock_fix_summary_$pass.txt $lines
-    save_stage 5_2_fix_$pass
-    exit
+    set left 0
 }
-if {$left > 0} {
+if {[llength $nets] > 0} {
     # The last pass left violations between nets: this pass repairs them
     # with the lower layers open and the router's whole repair schedule.
     # The router needs guides, so the nets in those violations get their
-    # global-route guides back, lifted for the upper clock nets. The first
-    # such repair keeps the nets' wires. If it leaves violations, or in the
-    # last pass, an upper clock net among them also loses its wire and is
-    # routed again: on run T1's routed database, a slot clock net routed
+    # global-route guides back, lifted for the upper clock nets. A repair
+    # after a pass among obstructions keeps the nets' wires (on run U1 such
+    # a repair cleared 48 violations and left 3 more nets off, where the
+    # last pass, which routed six clock nets among the violations again,
+    # left 6 more nets off and 34.9 um more). If it leaves violations, the
+    # next repair also takes the upper clock nets among them off and routes
+    # them again: on run T1's routed database, a slot clock net routed
     # again among the obstructions kept shorts to a VDD strap on M6 through
     # a repair with its wire kept and the repair stopped at its first pass
     # without progress (7 violations left), and routed again, four such
     # nets came back with 28.0 um off the clock layers and no violation.
-    set kind [expr {$last || $previous == 1 ? 2 : 1}]
+    set kind [expr {$previous >= 1 ? 2 : 1}]
     lappend lines "repair of the violations of [llength $nets] nets ([llength $bare] without wire), no obstructions"
     set names [dict create]
     foreach name $nets {
@@ -101,7 +104,7 @@ if {$left > 0} {
     lappend lines "$again upper clock nets among them routed again on lifted guides"
     set violations [route_nets_without_wires $reports/clock_fix_drc_$pass.rpt 0 -no_pin_access]
     set obstructions 0
-} elseif {!$last && [llength $off] > 0} {
+} elseif {$fills && [llength $off] > 0} {
     # Nets whose pins lie near another's are left to a later pass, so
     # that no net can step through another net's windows
     set chosen [clock_nets_apart $off [expr {int(round($clock_fix_apart_um * $dbu))}]]
@@ -111,8 +114,12 @@ if {$left > 0} {
     lassign [route_clock_nets_again $chosen [expr {int(round($clock_fix_zone_um * $dbu))}] \
                  $reports/clock_fix_drc_$pass.rpt] obstructions violations
 } else {
-    lappend lines [expr {[llength $off] > 0 ? "last pass, nothing to repair, the router is not run" \
+    lappend lines [expr {[llength $off] > 0 ? "no pass among obstructions left and nothing to repair, the router is not run" \
                              : "nothing to route again, the router is not run"}]
+    fix_pass_record 0 $previous
+    foreach net $off {
+        lappend lines "    still off: [$net getName]"
+    }
     write_report clock_fix_summary_$pass.txt $lines
     save_stage 5_2_fix_$pass
     exit
