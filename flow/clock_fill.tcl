@@ -49,34 +49,6 @@ set clock_fill_corner_um   {M2 0.020 M3 0.020 M4 0.056}
 # in um
 set clock_fix_apart_um     3.0
 
-# A pass among the obstructions stopped at the first repair pass without
-# progress (stall), because the router's stubborn-tile pass, which follows
-# a pass without effect when the next one differs from it only in tile
-# size and offset, grew to the machine's 47 GB among them. On run U1 that
-# stop left real violations in both passes among obstructions: 48 and 60,
-# shorts of the rerouted nets to the VDD straps on M6 and to kept wires on
-# M4, at the repair schedule's first costs (fixed-shape cost 16), and the
-# repairs that cleared them routed 3 and 6 of those nets off the clock
-# layers again. So a pass without progress moves on to the next pass of
-# the schedule whose costs differ, where the router takes its guide-tile
-# flow rather than the stubborn one, and after the schedule's last cost
-# these rows follow, the router's own later costs: maze iterations, DRC
-# cost, marker cost, fixed-shape cost and marker decay as in the repair
-# schedule's columns.
-set clock_fix_escalation {
-    {7  0  8  64  64  80 0.95  0 0}
-    {7 -1  8  64  64 400 0.95  0 0}
-    {7 -2  8 128 128 400 0.95  0 0}
-    {7 -3 16 128 128 800 0.99  0 0}
-    {7 -4 32 256 256 800 0.999 0 0}
-}
-
-# Router passes that work over the whole block (above 100 violations the
-# router takes every tile, about 6.5 minutes a pass at 8 threads) are
-# bounded: a pass among the obstructions stops after this many repair
-# passes while more than 100 violations stand
-set clock_fix_full_passes  3
-
 # Boxes of a net's routed wire on the layers below the clock layers, each
 # as {layer x0 y0 x1 y1} in database units: wire segments as drawn (with
 # their end extensions) grown by the side halo across and the end halo
@@ -368,50 +340,11 @@ proc route_clock_nets_again {nets zone_margin drc_report} {
     # Pin access is that of the global step: run again here it would meet
     # the obstructions
     drop_routed_guides
-    set violations [route_escalating $drc_report -no_pin_access]
+    set violations [route_nets_without_wires $drc_report 1 -no_pin_access]
     foreach obstruction $closed {
         odb::dbObstruction_destroy $obstruction
     }
     return [list [llength $closed] $violations]
-}
-
-# The router on the nets without wires, as route_nets_without_wires does
-# with the stall stop, but a repair pass that leaves as many violations as
-# the pass before it moves on to the next pass whose costs differ (the
-# repair schedule, then the escalation rows) instead of stopping. Returns
-# the router's violation count.
-proc route_escalating {drc_report args} {
-    global route_first_pass route_repair_passes clock_fix_escalation clock_fix_full_passes
-    set rows [concat $route_repair_passes $clock_fix_escalation]
-    detailed_route \
-        -output_drc     $drc_report \
-        -single_step_dr \
-        -verbose        1 \
-        {*}$args
-    drt::step_dr {*}$route_first_pass
-    set before [drt::detailed_route_num_drvs]
-    set next   0
-    set done   0
-    while {$before > 0 && $next < [llength $rows]} {
-        if {$before > 100 && $done >= $clock_fix_full_passes} break
-        set row [lindex $rows $next]
-        drt::step_dr {*}$row
-        incr done
-        incr next
-        set now [drt::detailed_route_num_drvs]
-        puts [format "clock_fix: repair pass %d (costs %s): %d violations" $done [lrange $row 2 end] $now]
-        if {$now >= $before} {
-            # Same costs again after a pass without progress would be the
-            # stubborn-tile flow
-            while {$next < [llength $rows] && [lrange [lindex $rows $next] 2 end] eq [lrange $row 2 end]} {
-                incr next
-            }
-        } else {
-            set before $now
-        }
-    }
-    drt::step_end
-    return [drt::detailed_route_num_drvs]
 }
 
 # Upper clock nets without wire or with wire off the clock layers
