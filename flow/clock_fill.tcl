@@ -306,6 +306,7 @@ proc route_clock_nets_again {nets zone_margin drc_report} {
             odb::dbWire_destroy [$net getWire]
         }
         lift_clock_guides $net $allowed $reach
+        widen_clock_guides $net $allowed
     }
     set zone [guide_zone $nets $zone_margin]
     set kept [dict create]
@@ -345,6 +346,41 @@ proc route_clock_nets_again {nets zone_margin drc_report} {
         odb::dbObstruction_destroy $obstruction
     }
     return [list [llength $closed] $violations]
+}
+
+# A net's guides on the two lower clock layers, grown by one gcell on every
+# side, on both layers. The lifted guides keep a net in the gcells of its
+# global route, which can leave it no M6 track: on run V1, pass 1, three
+# nets were left in the 11 violations between nets (of 48), which no cost
+# up to the router's fixed-shape cost 800 settled. They ran along rows of
+# cells with their pins, and the 0.57 um gcell row of one of them
+# (clknet_leaf_47_clk, y 55.86 to 56.43 um) lies wholly under the VSS and
+# VDD straps on M6 (55.719 to 56.007 and 56.103 to 56.391 um). It shorted
+# to both straps and, at its V4 vias, to kept wire on M4. Returns the
+# number of grown guides.
+proc widen_clock_guides {net allowed} {
+    set tech  [ord::get_db_tech]
+    set die   [[ord::get_db_block] getDieArea]
+    set names [lrange $allowed 0 1]
+    set grown [dict create]
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ni $names} continue
+        set box  [$guide getBox]
+        set size [expr {min([$box dx], [$box dy])}]
+        dict set grown [list [expr {max([$box xMin] - $size, [$die xMin])}] \
+                            [expr {max([$box yMin] - $size, [$die yMin])}] \
+                            [expr {min([$box xMax] + $size, [$die xMax])}] \
+                            [expr {min([$box yMax] + $size, [$die yMax])}]] 1
+    }
+    set top  [$tech findLayer [lindex $names end]]
+    set rect [odb::Rect]
+    dict for {box unused} $grown {
+        $rect init {*}$box
+        foreach name $names {
+            odb::dbGuide_create $net [$tech findLayer $name] $top $rect 0
+        }
+    }
+    return [dict size $grown]
 }
 
 # Upper clock nets without wire or with wire off the clock layers

@@ -219,9 +219,9 @@ set route_full_passes   3
 # pass differs from it only in tile size and offset, and that flow grew to
 # the machine's 47 GB among the clock step's obstructions (run T1's
 # post-route database). On run U1 the earlier stall stop, which ended the
-# run at the first pass without progress, left 48 and 60 real violations
-# among the fix step's obstructions: shorts of rerouted clock nets to the
-# VDD straps on M6 and to kept wires on M4, at fixed-shape cost 16.
+# run at the first pass without progress, left 48 and 60 violations among
+# the fix step's obstructions, 11 and 23 of them between nets (shorts of
+# rerouted clock nets to the power straps on M6 and to kept wires on M4).
 # Further arguments go to the router.
 proc route_nets_without_wires {drc_report {stall 0} args} {
     global route_first_pass route_repair_passes route_escalation_passes route_full_passes
