@@ -9,8 +9,8 @@ bsf,excepted_endpoints,0
 bsf,exceptions,2
 bsf,hold_slack_ns,0.009646
 bsf,period_ns,1
-bsf,power_mw,71.9131
-bsf,setup_slack_ns,0.005163
+bsf,power_mw,71.9112
+bsf,setup_slack_ns,0.005527
 bsf,synth_cells,44891
 bsf,timed_endpoints,74049
-bsf,wire_length_um,418686
+bsf,wire_length_um,418696
