@@ -350,14 +350,14 @@ proc route_clock_nets_again {nets zone_margin drc_report} {
 
 # A net's guides on the two lower clock layers, grown by one gcell on every
 # side, on both layers. The lifted guides keep a net in the gcells of its
-# global route, which can leave it no M6 track: on run V1, pass 1, three
-# nets were left in the 11 violations between nets (of 48), which no cost
-# up to the router's fixed-shape cost 800 settled. They ran along rows of
-# cells with their pins, and the 0.57 um gcell row of one of them
-# (clknet_leaf_47_clk, y 55.86 to 56.43 um) lies wholly under the VSS and
-# VDD straps on M6 (55.719 to 56.007 and 56.103 to 56.391 um). It shorted
-# to both straps and, at its V4 vias, to kept wire on M4. Returns the
-# number of grown guides.
+# global route, which can leave it hardly any M6 track: on run V1, pass 1,
+# three nets were left in the 11 violations between nets (of 48), which no
+# cost up to the router's fixed-shape cost 800 settled. The one traced,
+# clknet_leaf_47_clk, has its pins within 1 um in y over 20 um in x, and
+# its 0.57 um gcell row on M4 (y 55.86 to 56.43 um) lies under the VSS and
+# VDD straps on M6 (55.719 to 56.007 and 56.103 to 56.391 um) but for gaps
+# of 96 and 39 nm. It shorted to both straps and, at its V4 vias, to kept
+# wire on M4. Returns the number of grown guides.
 proc widen_clock_guides {net allowed} {
     set tech  [ord::get_db_tech]
     set die   [[ord::get_db_block] getDieArea]

@@ -71,7 +71,7 @@ if {[llength $nets] > 0} {
     # after a pass among obstructions keeps the nets' wires (on run U1 such
     # a repair cleared 48 violations and left 3 more nets off, where the
     # last pass, which routed six clock nets among the violations again,
-    # left 6 more nets off and 34.9 um more). If it leaves violations, the
+    # left 4 more nets off and 34.9 um more). If it leaves violations, the
     # next repair also takes the upper clock nets among them off and routes
     # them again: on run T1's routed database, a slot clock net routed
     # again among the obstructions kept shorts to a VDD strap on M6 through
