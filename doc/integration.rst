@@ -8,9 +8,9 @@ Lunette-BSF integration
 
 Lunette-BSF is one flat hard macro on ASAP7, clocked at 1.0 GHz and placed eight times on the die between the scalar fetch unit (north) and the bucket adder array (south). It takes 256-bit scalar beats on its north edge and sends sorted bucket entries south on two 40-bit lanes. This datasheet gives what the top level needs to place, route, power, clock and time the block. The port behaviour is specified in the Lunette-BSF interface document, and the design behind it in the Lunette-BSF plan.
 
-Every figure below comes from run S1 unless its table names another source. S1 was built with ``make signoff`` in a clean clone of commit 35d56a6, which gives the clock tree one more level below its largest drivers, and its views are those that main carried from commit 800ff10 to commit cd8780e. From commit cd8780e main carried the views of the closure run T1, whose routing stage routes the upper clock nets first, and since commit 4f5f59d those of the closure run U1, whose routing stage also reroutes the upper clock nets left off M5 to M7 after the detailed route. T1's and U1's abstract and pin tables are byte-identical to S1's, but their timing models and per-mode SDC differ (the clock wires changed), and the timing figures of this document were not rebuilt from them. The outline, the pins and the abstract of S1 are byte-identical to those of the release build REL (commit 40cb90e). A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
+Every figure below comes from run S1 unless its table names another source. S1 was built with ``make signoff`` in a clean clone of commit 35d56a6, which gives the clock tree one more level below its largest drivers, and its views are those that main carried from commit 800ff10 to commit cd8780e. From commit cd8780e main carried the views of the closure run T1, whose routing stage routes the upper clock nets first, from commit 4f5f59d those of the closure run U1, whose routing stage also reroutes the upper clock nets left off M5 to M7 after the detailed route, and since commit 79fdaa2 those of the closure run V2, on which every upper clock net lies on M5 to M7. T1's, U1's and V2's abstract and pin tables are byte-identical to S1's, but their timing models and per-mode SDC differ (the clock wires changed), and the timing figures of this document were not rebuilt from them. The outline, the pins and the abstract of S1 are byte-identical to those of the release build REL (commit 40cb90e). A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
 
-The block passes sign-off on the build of the closure run T1: the release bars (``--release``) run from the project checkout on T1's build ended SIGNOFF PASS with 30 checks, the lock, rebuilt and record checks among them. T1's own sign-off, a ``make signoff`` in a clean clone of commit b82433b with the ECO and later stages rebuilt after the fix of commit 26a97ff, failed only its rebuilt check, because main still carried S1's views. Before it, the closure run S2 (commit 800ff10) ended SIGNOFF PASS with 28 checks, with every sign-off figure equal to S1's. Of the project's own checks, the clock-slew check passes on T1 at every corner, with 40.2 ps at worst at SS and 37.9 and 37.8 ps at TT and FF against its limit of 50 ps on every tree pin. The clock-layer check is the only own check that fails: on T1, 29 of the 892 upper clock nets leave M5 to M7 away from pin access (S1 and S2: 76), and on U1 12 (39.7 um of wire). U1's own sign-off failed only its rebuilt check, since main still carried T1's views; its other sign-off figures are within 1 ps of T1's.
+The block passes sign-off on the build of the closure run T1: the release bars (``--release``) run from the project checkout on T1's build ended SIGNOFF PASS with 30 checks, the lock, rebuilt and record checks among them. T1's own sign-off, a ``make signoff`` in a clean clone of commit b82433b with the ECO and later stages rebuilt after the fix of commit 26a97ff, failed only its rebuilt check, because main still carried S1's views. Before it, the closure run S2 (commit 800ff10) ended SIGNOFF PASS with 28 checks, with every sign-off figure equal to S1's. Of the project's own checks, the clock-slew check passes on T1 at every corner, with 40.2 ps at worst at SS and 37.9 and 37.8 ps at TT and FF against its limit of 50 ps on every tree pin. The clock-layer check failed on T1 (29 of the 892 upper clock nets leave M5 to M7 away from pin access; S1 and S2: 76) and on U1 (12 nets, 39.7 um of wire), and passes on the closure run V2 (0 nets), a ``make signoff`` in a clean clone of commit b06519b, on which every own check passed. U1's and V2's own sign-offs failed only their rebuilt checks, since main still carried the views of the run before; their other sign-off figures are within 1 ps of T1's.
 
 1. Outline and placement
 ========================

@@ -304,7 +304,7 @@ Port delay                                     400 ps north and west, 450 ps sou
 Driver and load                                ``BUFx2_ASAP7_75t_R`` and 5 fF
 =============================================  ==========================================
 
-The aging derate is also present in SS hold, which is more than the specification asks (hold unaged at SS and FF). OpenSTA's derates distinguish early from late but not setup from hold, and the late derate on the capture clock is what setup needs on the launch clock, so it stays as a conservative choice. Its cost falls on paths without a common clock path, which are the port paths. At an input port register the extra 7.4% of late derate on some 450 ps of capture clock insertion raises the hold requirement by about 33 ps, which the flow meets with delay cells at the port inputs, and the same delay then comes off those inputs' setup budget. A run-time copy of the kit's SS Liberty, made at build time and never committed, carries the tighter transition limits for the repair steps. The clock layer range is set for the global route. The detailed router does not keep to it, so the routing stage routes the upper clock nets first and alone, with M2 to M4 closed by routing obstructions outside windows around their pins (0.7 um on M2 and M3, 0.3 um on M4), and then routes every other net around them. After the detailed route, a fix step reroutes the upper clock nets still off, one pass a session, with every free stretch of the M2 to M4 tracks around their guides filled by obstructions of minimum width, except around their own pins, and repairs what that leaves without obstructions; the record Closure runs after R5 gives the trials and what this leaves (sections 10 and 13).
+The aging derate is also present in SS hold, which is more than the specification asks (hold unaged at SS and FF). OpenSTA's derates distinguish early from late but not setup from hold, and the late derate on the capture clock is what setup needs on the launch clock, so it stays as a conservative choice. Its cost falls on paths without a common clock path, which are the port paths. At an input port register the extra 7.4% of late derate on some 450 ps of capture clock insertion raises the hold requirement by about 33 ps, which the flow meets with delay cells at the port inputs, and the same delay then comes off those inputs' setup budget. A run-time copy of the kit's SS Liberty, made at build time and never committed, carries the tighter transition limits for the repair steps. The clock layer range is set for the global route. The detailed router does not keep to it, so the routing stage routes the upper clock nets first and alone, with M2 to M4 closed by routing obstructions outside windows around their pins (0.7 um on M2 and M3, 0.3 um on M4), and then routes every other net around them. After the detailed route, a fix step reroutes the upper clock nets still off, one pass a session, on their guides lifted to M5 and M6 and grown by one gcell, with every free stretch of the M2 to M4 tracks around those guides filled by obstructions of minimum width, except around their own pins, and repairs without obstructions any violation between nets that this leaves; on run V2 it left every upper clock net on M5 to M7. The record Closure runs after R5 gives the trials and runs (sections 10, 13, 15 and 16).
 
 9. Flow and checks
 ==================

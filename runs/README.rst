@@ -61,6 +61,12 @@ F7d     cb189ad  clock fix       \-        \-          \-        \-        0    
                  (trial)                                                                     off, 3.7 um, 0 violations
 U1      3c4263f  sign-off        +5.2      0           +9.6      0         0      62,233     Fix step in the flow; rerun
         925f066                                                                              from it: 12 clock nets off
+V1      a0abb4e  clock fix       \-        \-          \-        \-        48     \-         Pass 1 on U1's routed database,
+                 (stopped)                                                                   higher costs: 14 nets off
+W2      b06519b  clock fix       \-        \-          \-        \-        23     \-         Passes 1 and 2, guides grown
+                 (trial)                                                                     a gcell: 6 off, all waiting
+V2      b06519b  sign-off        +5.5      0           +9.6      0         0      62,233     Clean make signoff: 0 clock
+                                                                                             nets off; rebuilt failed
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each. runs/signoff.csv holds the main figures of the latest run recorded, written by ``signoff run --record``; the sign-off's record check compares later runs with it.
