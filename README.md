@@ -10,29 +10,29 @@ The block was **signed off by `signoff`** on the build of run T1 and again on th
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, mean pass interval (`pass_cycles`) | at most 6,200 cycles | 6,006 | V2 sign-off bench |
-| Interval after the window 20/21 pass | none (recorded conflict) | 15,509 | V2 sign-off bench |
-| Setup, func and capture, SS aged, extracted | WNS at least 0 | +5.5 ps (`s_axis_tvalid` to `u_ingress.accepted`) | V2 sign-off |
-| Setup at TT and FF, func and capture | WNS at least 0 | +198.3 ps (TT), +270.3 ps (FF) | V2 sign-off |
-| Setup, shift, every corner | WNS at least 0 | +3,355.8 ps (SS) | V2 sign-off |
-| Hold, every mode, SS, TT and FF | WNS at least 0 | +27.3 ps (SS), +18.3 ps (TT), +9.6 ps (FF) | V2 sign-off |
-| Data slew at SS, TT and FF | at most 90 ps at every pin | no pin over (worst 89.05 ps at SS) | V2 sign-off |
-| Clock slew at TT, register clock pins (sign-off) | at most 50 ps | 37.5 ps | V2 sign-off |
-| Clock slew at SS, TT and FF, every tree pin (own script) | at most 50 ps | 40.2 ps (SS), 37.9 ps (TT), 37.8 ps (FF) | V2 own check |
-| Port register arrival against the mean | within 50 ps | 32.6 ps (SS), 25.0 ps (TT), 22.4 ps (FF), 375 port registers | V2 sign-off |
-| Clock insertion and skew at SS, registers | none | 408.4 to 509.3 ps, skew 100.9 ps | V2 own check |
-| Upper clock nets on M5 to M7 (own script) | full compliance | 0 of 892 nets off (U1 12 nets, 39.7 um; T1 29) | V2 own check |
-| Static IR drop | at most 3% per rail | 1.01% (VDD), 0.93% (VSS) | V2 sign-off |
-| SLVT share | at most 35% of cells | 3.49% (2,171 of 62,233 cells) | V2 own check |
-| Die area | at most 38,850 um2 (frozen outline) | 38,849 um2 | V2 sign-off |
-| Router violations, DRC and LVS | none beyond a stock block's | 0 router violations; DRC none beyond a stock block's (the deck ran on 78 of 390 windows, and 49,686 markers of 19 rules that stock blocks also break are not judged); LVS passed | V2 sign-off |
-| Instances, routed | about 50,000 | 62,233 standard cells without taps and fill (44,883 logic cells from synthesis) | V2 |
-| Power, workload at TT | none | 71.9 mW | V2 sign-off |
-| Bench mutants caught | at least 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%) | V2 sign-off |
-| RTL coverage | 90% of lines and branches | 99.4% and 99.3% | V2 sign-off |
-| Bench, gate-level bench, equivalence | pass | passed | V2 sign-off |
-| Four-state reset simulation, RTL and synthesized netlist | no unknown control output | passed | V2 own check |
-| Scan shift through all eight chains | every chain shifts | passed (8 chains of 1,273 or 1,274 flip-flops) | V2 own check |
+| Throughput, mean pass interval (`pass_cycles`) | at most 6,200 cycles | 6,006 | V2 sign-off bench, commit b06519b |
+| Interval after the window 20/21 pass | none (recorded conflict) | 15,509 | V2 sign-off bench, commit b06519b |
+| Setup, func and capture, SS aged, extracted | WNS at least 0 | +5.5 ps (`s_axis_tvalid` to `u_ingress.accepted`) | V2 sign-off, commit b06519b |
+| Setup at TT and FF, func and capture | WNS at least 0 | +198.3 ps (TT), +270.3 ps (FF) | V2 sign-off, commit b06519b |
+| Setup, shift, every corner | WNS at least 0 | +3,355.8 ps (SS) | V2 sign-off, commit b06519b |
+| Hold, every mode, SS, TT and FF | WNS at least 0 | +27.3 ps (SS), +18.3 ps (TT), +9.6 ps (FF) | V2 sign-off, commit b06519b |
+| Data slew at SS, TT and FF | at most 90 ps at every pin | no pin over (worst 89.05 ps at SS) | V2 sign-off, commit b06519b |
+| Clock slew at TT, register clock pins (sign-off) | at most 50 ps | 37.5 ps | V2 sign-off, commit b06519b |
+| Clock slew at SS, TT and FF, every tree pin (own script) | at most 50 ps | 40.2 ps (SS), 37.9 ps (TT), 37.8 ps (FF) | V2 own check, commit b06519b |
+| Port register arrival against the mean | within 50 ps | 32.6 ps (SS), 25.0 ps (TT), 22.4 ps (FF), 375 port registers | V2 sign-off, commit b06519b |
+| Clock insertion and skew at SS, registers | none | 408.4 to 509.3 ps, skew 100.9 ps | V2 own check, commit b06519b |
+| Upper clock nets on M5 to M7 (own script) | full compliance | 0 of 892 nets off (U1 12 nets, 39.7 um; T1 29) | V2 own check, commit b06519b |
+| Static IR drop | at most 3% per rail | 1.01% (VDD), 0.93% (VSS) | V2 sign-off, commit b06519b |
+| SLVT share | at most 35% of cells | 3.49% (2,171 of 62,233 cells) | V2 own check, commit b06519b |
+| Die area | at most 38,850 um2 (frozen outline) | 38,849 um2 | V2 sign-off, commit b06519b |
+| Router violations, DRC and LVS | none beyond a stock block's | 0 router violations; DRC none beyond a stock block's (the deck ran on 78 of 390 windows, and 49,686 markers of 19 rules that stock blocks also break are not judged); LVS passed | V2 sign-off, commit b06519b |
+| Instances, routed | about 50,000 | 62,233 standard cells without taps and fill (44,883 logic cells from synthesis) | V2, commit b06519b |
+| Power, workload at TT | none | 71.9 mW | V2 sign-off, commit b06519b |
+| Bench mutants caught | at least 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%) | V2 sign-off, commit b06519b |
+| RTL coverage | 90% of lines and branches | 99.4% and 99.3% | V2 sign-off, commit b06519b |
+| Bench, gate-level bench, equivalence | pass | passed | V2 sign-off, commit b06519b |
+| Four-state reset simulation, RTL and synthesized netlist | no unknown control output | passed | V2 own check, commit b06519b |
+| Scan shift through all eight chains | every chain shifts | passed (8 chains of 1,273 or 1,274 flip-flops) | V2 own check, commit b06519b |
 
 Window 21 holds only scalar bits 254 to 252 plus a carry, so its entries fall in 8 buckets, and at one transfer per bucket every 48 cycles its drain takes over 13,000 cycles. The interval after the window 20/21 pass therefore misses the per-pass bound of 6,200 cycles, and the throughput figure is the mean over a full 11-pass batch. The plan records this conflict between the throughput requirement and the spacing rule (section 3.6).
 
