@@ -6,7 +6,7 @@ Lunette-BSF is the bucket-sort front end of a multi-scalar-multiplication engine
 
 The picture shows the final database of the closure run V2 (commit b06519b): the digit buffer flush north with the scalar pins crossing it, the two index lists flush south with the output gap between them, and the four count banks standing in the middle band.
 
-The block was **signed off by `signoff`** on the build of run T1 and again on the build of run U1: the release bars (`signoff run signoff/bsf.toml -D build=... -j 8 --release`) ended **SIGNOFF PASS, 30 checks passed** on both. Since then the fix step of the routing stage grows the guides of the clock nets that it routes again, and the closure run V2, one `make signoff` in a clean clone of commit b06519b, built the layout with **every upper clock net on M5 to M7**: every own check passed, the clock-layer check among them (0 of 892 nets off; U1 12, T1 29, S2 76), and the sign-off passed every check but rebuilt (27 passed), since the committed views were still U1's. Commit 79fdaa2 commits V2's views. No `make signoff` of a commit that carries V2's views has ended yet, so the block is not signed off on V2's layout; `signoff/pending` is empty. The RTL was frozen at commit a644877, with the core fixed at 387.234 x 96.930 um (die 389.934 x 99.630 um, 38,849 um2); six changes have followed it, each with its reason in the plan (section 6.1). The table gives each target against V2's figure (sign-off and own checks of `make signoff` in the clean clone of commit b06519b).
+The block was **signed off by `signoff`** on the build of run T1 and again on the build of run U1: the release bars (`signoff run signoff/bsf.toml -D build=... -j 8 --release`) ended **SIGNOFF PASS, 30 checks passed** on both. Since then the fix step of the routing stage grows the guides of the clock nets that it routes again, and the closure run V2, one `make signoff` in a clean clone of commit b06519b, built the layout with **every upper clock net on M5 to M7**: every own check passed, the clock-layer check among them (0 of 892 nets off; U1 12, T1 29, S2 76), and the sign-off passed every check but rebuilt (27 passed), since the committed views were still U1's. Commit 79fdaa2 commits V2's views, and the release bars from the project checkout at commit 8e21431 on V2's build (`signoff run signoff/bsf.toml -D build=build/v2/bsf -j 4 --release`) then ended **SIGNOFF PASS, 30 checks passed**, with the lock, rebuilt (7 of 7) and record (17 of 17 figures) checks passed. No single `make signoff` of a commit that carries V2's views has ended yet; `signoff/pending` is empty. The RTL was frozen at commit a644877, with the core fixed at 387.234 x 96.930 um (die 389.934 x 99.630 um, 38,849 um2); six changes have followed it, each with its reason in the plan (section 6.1). The table gives each target against V2's figure (sign-off and own checks of `make signoff` in the clean clone of commit b06519b).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ Run T1 is `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone o
 
 From commit 3c4263f the clock step routes once, and a fix step after the detailed route reroutes the upper clock nets still off, one pass a session, with every free stretch of the M2 to M4 tracks around their guides filled by routing obstructions of minimum width, so that from a pin the router can only climb; a later pass repairs what that leaves without obstructions (Closure runs after R5, section 13). Run U1 is `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit 3c4263f with an empty HOME. The clone was updated to commit cb189ad during its detailed route, and stopped in the fix step's fourth pass after pass 3 had left 6 clock nets without any wire; commit 925f066 fixed that, and the same command ran again from the fix step. The clock step took 27 minutes (T1 78), and the four fix passes 15, 8, 15 and 8 minutes. The fix step took the 31 nets that the detailed route left off to 8 after three passes, but its last pass routed six of them again, without obstructions, to clear 60 router violations, and left 12 nets off with 39.7 um; that pass should first repair with the wires kept, as pass 2 did (0 violations). The sign-off ended SIGNOFF FAIL with 27 checks passed and only the rebuilt check failed (the committed views were T1's); its timing figures are within 1 ps of T1's. Commit 4f5f59d commits U1's views, and the release bars on U1's build from the project checkout at commit 237ea00 ended SIGNOFF PASS with 30 checks.
 
-From commit a0abb4e a pass among the obstructions that stalls moves on to higher router costs instead of stopping, a repair after such a pass keeps the wires, and the step runs seven passes. That settled nothing: on U1's routed database (trial V1) the 11 violations between nets that pass 1 leaves stood at every cost. One of the three nets in them runs along a gcell row that lies under the VSS and VDD straps on M6 but for gaps of 96 and 39 nm, so its guides, lifted in place to M5 and M6, left it hardly any M6 track. From commit b06519b the fix step grows those guides by one gcell on every side; in trials W1 and W2 every net that it routed again came back on M5 to M7 with no violation between nets (Closure runs after R5, section 15). Run V2 is `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit b06519b with an empty HOME, one invocation of 170 minutes. Its detailed-route database is byte-identical to U1's; the fix step took the 31 nets that it leaves off to 13, 6, 2 and 0 in four passes (15, 16, 8 and 8 minutes), and passes 5 to 7 had nothing to do. Every own check passed, the clock-layer check with 0 of 892 nets off. The sign-off ended SIGNOFF FAIL with 27 checks passed and only the rebuilt check failed (the committed views were U1's); its timing figures are within 1 ps of U1's (Closure runs after R5, section 16). Commit 79fdaa2 commits V2's views.
+From commit a0abb4e a pass among the obstructions that stalls moves on to higher router costs instead of stopping, a repair after such a pass keeps the wires, and the step runs seven passes. That settled nothing: on U1's routed database (trial V1) the 11 violations between nets that pass 1 leaves stood at every cost. One of the three nets in them runs along a gcell row that lies under the VSS and VDD straps on M6 but for gaps of 96 and 39 nm, so its guides, lifted in place to M5 and M6, left it hardly any M6 track. From commit b06519b the fix step grows those guides by one gcell on every side; in trials W1 and W2 every net that it routed again came back on M5 to M7 with no violation between nets (Closure runs after R5, section 15). Run V2 is `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit b06519b with an empty HOME, one invocation of 170 minutes. Its detailed-route database is byte-identical to U1's; the fix step took the 31 nets that it leaves off to 13, 6, 2 and 0 in four passes (15, 16, 8 and 8 minutes), and passes 5 to 7 had nothing to do. Every own check passed, the clock-layer check with 0 of 892 nets off. The sign-off ended SIGNOFF FAIL with 27 checks passed and only the rebuilt check failed (the committed views were U1's); its timing figures are within 1 ps of U1's (Closure runs after R5, section 16). Commit 79fdaa2 commits V2's views, and the release bars on V2's build from the project checkout at commit 8e21431 ended SIGNOFF PASS with 30 checks.
 
 Nothing is listed in `signoff/pending`. What the closure still needs is a `make signoff` from a clean checkout of a commit that carries V2's views, ending SIGNOFF PASS with every own check passed on the same build.
 
