@@ -67,6 +67,8 @@ W2      b06519b  clock fix       \-        \-          \-        \-        23   
                  (trial)                                                                     a gcell: 6 off, all waiting
 V2      b06519b  sign-off        +5.5      0           +9.6      0         0      62,233     Clean make signoff: 0 clock
                                                                                              nets off; rebuilt failed
+V3      79fdaa2  sign-off        +5.5      0           +9.6      0         0      62,233     Clean make signoff with V2's
+                                                                                             views: SIGNOFF PASS, exit 0
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each. runs/signoff.csv holds the main figures of the latest run recorded, written by ``signoff run --record``; the sign-off's record check compares later runs with it.

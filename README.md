@@ -6,33 +6,33 @@ Lunette-BSF is the bucket-sort front end of a multi-scalar-multiplication engine
 
 The picture shows the final database of the closure run V2 (commit b06519b): the digit buffer flush north with the scalar pins crossing it, the two index lists flush south with the output gap between them, and the four count banks standing in the middle band.
 
-The block was **signed off by `signoff`** on the build of run T1 and again on the build of run U1: the release bars (`signoff run signoff/bsf.toml -D build=... -j 8 --release`) ended **SIGNOFF PASS, 30 checks passed** on both. Since then the fix step of the routing stage grows the guides of the clock nets that it routes again, and the closure run V2, one `make signoff` in a clean clone of commit b06519b, built the layout with **every upper clock net on M5 to M7**: every own check passed, the clock-layer check among them (0 of 892 nets off; U1 12, T1 29, S2 76), and the sign-off passed every check but rebuilt (27 passed), since the committed views were still U1's. Commit 79fdaa2 commits V2's views, and the release bars from the project checkout at commit 8e21431 on V2's build (`signoff run signoff/bsf.toml -D build=build/v2/bsf -j 4 --release`) then ended **SIGNOFF PASS, 30 checks passed**, with the lock, rebuilt (7 of 7) and record (17 of 17 figures) checks passed. No single `make signoff` of a commit that carries V2's views has ended yet; `signoff/pending` is empty. The RTL was frozen at commit a644877, with the core fixed at 387.234 x 96.930 um (die 389.934 x 99.630 um, 38,849 um2); six changes have followed it, each with its reason in the plan (section 6.1). The table gives each target against V2's figure (sign-off and own checks of `make signoff` in the clean clone of commit b06519b).
+The block was **signed off by `signoff`** on the build of run T1 and again on the build of run U1: the release bars (`signoff run signoff/bsf.toml -D build=... -j 8 --release`) ended **SIGNOFF PASS, 30 checks passed** on both. Since then the fix step of the routing stage grows the guides of the clock nets that it routes again, and the closure run V2, one `make signoff` in a clean clone of commit b06519b, built the layout with **every upper clock net on M5 to M7**: every own check passed, the clock-layer check among them (0 of 892 nets off; U1 12, T1 29, S2 76), and the sign-off passed every check but rebuilt (27 passed), since the committed views were still U1's. Commit 79fdaa2 commits V2's views, and the release bars from the project checkout at commit 8e21431 on V2's build (`signoff run signoff/bsf.toml -D build=build/v2/bsf -j 4 --release`) then ended **SIGNOFF PASS, 30 checks passed**, with the lock, rebuilt (7 of 7) and record (17 of 17 figures) checks passed. **Run V3, one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit 79fdaa2 (which carries V2's views) with an empty HOME, ended SIGNOFF PASS, 28 checks passed, and every own check passed on the same build (`make signoff` exit 0, 177 minutes).** Its runs/signoff.csv, layout picture and views are byte-identical to V2's; `signoff/pending` is empty. Later commits change only documents, runs/ and comments in the fix step's scripts. The RTL was frozen at commit a644877, with the core fixed at 387.234 x 96.930 um (die 389.934 x 99.630 um, 38,849 um2); six changes have followed it, each with its reason in the plan (section 6.1). The table gives each target against V3's figure (sign-off and own checks of its `make signoff`), which equals V2's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, mean pass interval (`pass_cycles`) | at most 6,200 cycles | 6,006 | V2 sign-off bench, commit b06519b |
-| Interval after the window 20/21 pass | none (recorded conflict) | 15,509 | V2 sign-off bench, commit b06519b |
-| Setup, func and capture, SS aged, extracted | WNS at least 0 | +5.5 ps (`s_axis_tvalid` to `u_ingress.accepted`) | V2 sign-off, commit b06519b |
-| Setup at TT and FF, func and capture | WNS at least 0 | +198.3 ps (TT), +270.3 ps (FF) | V2 sign-off, commit b06519b |
-| Setup, shift, every corner | WNS at least 0 | +3,355.8 ps (SS) | V2 sign-off, commit b06519b |
-| Hold, every mode, SS, TT and FF | WNS at least 0 | +27.3 ps (SS), +18.3 ps (TT), +9.6 ps (FF) | V2 sign-off, commit b06519b |
-| Data slew at SS, TT and FF | at most 90 ps at every pin | no pin over (worst 89.05 ps at SS) | V2 sign-off, commit b06519b |
-| Clock slew at TT, register clock pins (sign-off) | at most 50 ps | 37.5 ps | V2 sign-off, commit b06519b |
-| Clock slew at SS, TT and FF, every tree pin (own script) | at most 50 ps | 40.2 ps (SS), 37.9 ps (TT), 37.8 ps (FF) | V2 own check, commit b06519b |
-| Port register arrival against the mean | within 50 ps | 32.6 ps (SS), 25.0 ps (TT), 22.4 ps (FF), 375 port registers | V2 sign-off, commit b06519b |
-| Clock insertion and skew at SS, registers | none | 408.4 to 509.3 ps, skew 100.9 ps | V2 own check, commit b06519b |
-| Upper clock nets on M5 to M7 (own script) | full compliance | 0 of 892 nets off (U1 12 nets, 39.7 um; T1 29) | V2 own check, commit b06519b |
-| Static IR drop | at most 3% per rail | 1.01% (VDD), 0.93% (VSS) | V2 sign-off, commit b06519b |
-| SLVT share | at most 35% of cells | 3.49% (2,171 of 62,233 cells) | V2 own check, commit b06519b |
-| Die area | at most 38,850 um2 (frozen outline) | 38,849 um2 | V2 sign-off, commit b06519b |
-| Router violations, DRC and LVS | none beyond a stock block's | 0 router violations; DRC none beyond a stock block's (the deck ran on 78 of 390 windows, and 49,686 markers of 19 rules that stock blocks also break are not judged); LVS passed | V2 sign-off, commit b06519b |
-| Instances, routed | about 50,000 | 62,233 standard cells without taps and fill (44,883 logic cells from synthesis) | V2, commit b06519b |
-| Power, workload at TT | none | 71.9 mW | V2 sign-off, commit b06519b |
-| Bench mutants caught | at least 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%) | V2 sign-off, commit b06519b |
-| RTL coverage | 90% of lines and branches | 99.4% and 99.3% | V2 sign-off, commit b06519b |
-| Bench, gate-level bench, equivalence | pass | passed | V2 sign-off, commit b06519b |
-| Four-state reset simulation, RTL and synthesized netlist | no unknown control output | passed | V2 own check, commit b06519b |
-| Scan shift through all eight chains | every chain shifts | passed (8 chains of 1,273 or 1,274 flip-flops) | V2 own check, commit b06519b |
+| Throughput, mean pass interval (`pass_cycles`) | at most 6,200 cycles | 6,006 | V3 sign-off bench, commit 79fdaa2 |
+| Interval after the window 20/21 pass | none (recorded conflict) | 15,509 | V3 sign-off bench, commit 79fdaa2 |
+| Setup, func and capture, SS aged, extracted | WNS at least 0 | +5.5 ps (`s_axis_tvalid` to `u_ingress.accepted`) | V3 sign-off, commit 79fdaa2 |
+| Setup at TT and FF, func and capture | WNS at least 0 | +198.3 ps (TT), +270.3 ps (FF) | V3 sign-off, commit 79fdaa2 |
+| Setup, shift, every corner | WNS at least 0 | +3,355.8 ps (SS) | V3 sign-off, commit 79fdaa2 |
+| Hold, every mode, SS, TT and FF | WNS at least 0 | +27.3 ps (SS), +18.3 ps (TT), +9.6 ps (FF) | V3 sign-off, commit 79fdaa2 |
+| Data slew at SS, TT and FF | at most 90 ps at every pin | no pin over (worst 89.05 ps at SS) | V3 sign-off, commit 79fdaa2 |
+| Clock slew at TT, register clock pins (sign-off) | at most 50 ps | 37.5 ps | V3 sign-off, commit 79fdaa2 |
+| Clock slew at SS, TT and FF, every tree pin (own script) | at most 50 ps | 40.2 ps (SS), 37.9 ps (TT), 37.8 ps (FF) | V3 own check, commit 79fdaa2 |
+| Port register arrival against the mean | within 50 ps | 32.6 ps (SS), 25.0 ps (TT), 22.4 ps (FF), 375 port registers | V3 sign-off, commit 79fdaa2 |
+| Clock insertion and skew at SS, registers | none | 408.4 to 509.3 ps, skew 100.9 ps | V3 own check, commit 79fdaa2 |
+| Upper clock nets on M5 to M7 (own script) | full compliance | 0 of 892 nets off (U1 12 nets, 39.7 um; T1 29) | V3 own check, commit 79fdaa2 |
+| Static IR drop | at most 3% per rail | 1.01% (VDD), 0.93% (VSS) | V3 sign-off, commit 79fdaa2 |
+| SLVT share | at most 35% of cells | 3.49% (2,171 of 62,233 cells) | V3 own check, commit 79fdaa2 |
+| Die area | at most 38,850 um2 (frozen outline) | 38,849 um2 | V3 sign-off, commit 79fdaa2 |
+| Router violations, DRC and LVS | none beyond a stock block's | 0 router violations; DRC none beyond a stock block's (the deck ran on 78 of 390 windows, and 49,686 markers of 19 rules that stock blocks also break are not judged); LVS passed | V3 sign-off, commit 79fdaa2 |
+| Instances, routed | about 50,000 | 62,233 standard cells without taps and fill (44,883 logic cells from synthesis) | V2, commit 79fdaa2 |
+| Power, workload at TT | none | 71.9 mW | V3 sign-off, commit 79fdaa2 |
+| Bench mutants caught | at least 85% and 70% | 27 of 30 (90%) and 19 of 20 (95%) | V3 sign-off, commit 79fdaa2 |
+| RTL coverage | 90% of lines and branches | 99.4% and 99.3% | V3 sign-off, commit 79fdaa2 |
+| Bench, gate-level bench, equivalence | pass | passed | V3 sign-off, commit 79fdaa2 |
+| Four-state reset simulation, RTL and synthesized netlist | no unknown control output | passed | V3 own check, commit 79fdaa2 |
+| Scan shift through all eight chains | every chain shifts | passed (8 chains of 1,273 or 1,274 flip-flops) | V3 own check, commit 79fdaa2 |
 
 Window 21 holds only scalar bits 254 to 252 plus a carry, so its entries fall in 8 buckets, and at one transfer per bucket every 48 cycles its drain takes over 13,000 cycles. The interval after the window 20/21 pass therefore misses the per-pass bound of 6,200 cycles, and the throughput figure is the mean over a full 11-pass batch. The plan records this conflict between the throughput requirement and the spacing rule (section 3.6).
 
@@ -48,7 +48,7 @@ From commit 3c4263f the clock step routes once, and a fix step after the detaile
 
 From commit a0abb4e a pass among the obstructions that stalls moves on to higher router costs instead of stopping, a repair after such a pass keeps the wires, and the step runs seven passes. That settled nothing: on U1's routed database (trial V1) the 11 violations between nets that pass 1 leaves stood at every cost. One of the three nets in them runs along a gcell row that lies under the VSS and VDD straps on M6 but for gaps of 96 and 39 nm, so its guides, lifted in place to M5 and M6, left it hardly any M6 track. From commit b06519b the fix step grows those guides by one gcell on every side; in trials W1 and W2 every net that it routed again came back on M5 to M7 with no violation between nets (Closure runs after R5, section 15). Run V2 is `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit b06519b with an empty HOME, one invocation of 170 minutes. Its detailed-route database is byte-identical to U1's; the fix step took the 31 nets that it leaves off to 13, 6, 2 and 0 in four passes (15, 16, 8 and 8 minutes), and passes 5 to 7 had nothing to do. Every own check passed, the clock-layer check with 0 of 892 nets off. The sign-off ended SIGNOFF FAIL with 27 checks passed and only the rebuilt check failed (the committed views were U1's); its timing figures are within 1 ps of U1's (Closure runs after R5, section 16). Commit 79fdaa2 commits V2's views, and the release bars on V2's build from the project checkout at commit 8e21431 ended SIGNOFF PASS with 30 checks.
 
-Nothing is listed in `signoff/pending`. What the closure still needs is a `make signoff` from a clean checkout of a commit that carries V2's views, ending SIGNOFF PASS with every own check passed on the same build.
+Run V3 is the same command in a clean clone of commit 79fdaa2, one invocation of 177 minutes: its routed database, fix passes, views and sign-off figures equal V2's, and it ended **SIGNOFF PASS, 28 checks passed** (lock, frozen, antenna, levels, faults and record not applicable in the clone), with every own check passed and `make signoff` exiting 0. Nothing is listed in `signoff/pending`.
 
 ## Release 1.0
 
