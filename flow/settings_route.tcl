@@ -194,38 +194,17 @@ set route_repair_passes {
     {7 -6 8 32 32 80 0.95 0 0}
 }
 
-# After the repair schedule, a stalled run may go on to these rows, the
-# router's own later costs (same columns)
-set route_escalation_passes {
-    {7  0  8  64  64  80 0.95  0 0}
-    {7 -1  8  64  64 400 0.95  0 0}
-    {7 -2  8 128 128 400 0.95  0 0}
-    {7 -3 16 128 128 800 0.99  0 0}
-    {7 -4 32 256 256 800 0.999 0 0}
-}
-
-# A stalled run takes at most this many repair passes while more than 100
-# violations stand: above 100 the router works over every tile of the
-# block (about 6.5 minutes a pass at 8 threads)
-set route_full_passes   3
-
 # Routes the nets without wires around every other net's wire, on their
-# guides, and returns the router's violation count. Without stall the
-# repair passes run to the end of the schedule or to no violation. With
-# stall, a repair pass that leaves as many violations as the pass before
-# it moves on to the next pass whose costs differ (the repair schedule,
-# then the escalation rows), and the run ends after the last: the router
-# takes its stubborn-tile flow after a pass without effect when the next
-# pass differs from it only in tile size and offset, and that flow grew to
-# the machine's 47 GB among the clock step's obstructions (run T1's
-# post-route database). On run U1 the earlier stall stop, which ended the
-# run at the first pass without progress, left 48 and 60 violations among
-# the fix step's obstructions, 11 and 23 of them between nets (shorts of
-# rerouted clock nets to the power straps on M6 and to kept wires on M4).
-# Further arguments go to the router.
+# guides, and returns the router's violation count. With stall set, the
+# repair passes stop once a pass leaves as many violations as the one
+# before: the router's own stubborn-tile pass, which follows such a pass,
+# grew to the machine's 47 GB among the clock step's obstructions (run T1's
+# post-route database). Higher costs after such a pass (the router's later
+# rows, up to fixed-shape cost 800) changed no violation and no via among
+# the fix step's obstructions on run V3, so the run stops there. Further
+# arguments go to the router.
 proc route_nets_without_wires {drc_report {stall 0} args} {
-    global route_first_pass route_repair_passes route_escalation_passes route_full_passes
-    set rows [expr {$stall ? [concat $route_repair_passes $route_escalation_passes] : $route_repair_passes}]
+    global route_first_pass route_repair_passes
     detailed_route \
         -output_drc     $drc_report \
         -single_step_dr \
@@ -233,22 +212,14 @@ proc route_nets_without_wires {drc_report {stall 0} args} {
         {*}$args
     drt::step_dr {*}$route_first_pass
     set before [drt::detailed_route_num_drvs]
-    set next   0
     set done   0
-    while {$before > 0 && $next < [llength $rows]} {
-        if {$stall && $before > 100 && $done >= $route_full_passes} break
-        set row [lindex $rows $next]
+    foreach row $route_repair_passes {
+        if {$before == 0} break
         drt::step_dr {*}$row
         incr done
-        incr next
         set now [drt::detailed_route_num_drvs]
         puts [format "route_nets_without_wires: repair pass %d (costs %s): %d violations" $done [lrange $row 2 end] $now]
-        if {$stall && $now >= $before} {
-            while {$next < [llength $rows] && [lrange [lindex $rows $next] 2 end] eq [lrange $row 2 end]} {
-                incr next
-            }
-            continue
-        }
+        if {$stall && $now >= $before} break
         set before $now
     }
     drt::step_end
