@@ -1,6 +1,10 @@
 # ----------------------------------------------------------------------
 # clock_layers.tcl: routing layers of the clock nets above the leaves
 # ----------------------------------------------------------------------
+#
+# The check walks the wires with its own code and shares none with the
+# flow's walk (foreach_wire_step in flow/clock_guides.tcl), so that a fault
+# in the flow's walk cannot hide in the check that judges its result.
 
 source checks/common.tcl
 

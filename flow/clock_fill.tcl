@@ -60,51 +60,28 @@ proc lower_wire_layer_boxes {net allowed side end {halos {}}} {
     if {$wire eq "NULL"} {
         return {}
     }
-    set boxes    {}
-    set iterator [odb::dbWirePathItr]
-    set path     [odb::dbWirePath]
-    set step     [odb::dbWirePathShape]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-        set point [$path cget -point]
-        set x [$point x]
-        set y [$point y]
-        while {[$iterator getNextShape $step]} {
-            set shape [$step cget -shape]
-            set point [$step cget -point]
-            set next_x [$point x]
-            set next_y [$point y]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                foreach box [$via getBoxes] {
-                    set layer [$box getTechLayer]
-                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-                    set name [$layer getName]
-                    if {$name in $allowed} continue
-                    set grow [expr {[dict exists $halos $name] ? [lindex [dict get $halos $name] 1] : $end}]
-                    lappend boxes [list $name [expr {$next_x + [$box xMin] - $grow}] [expr {$next_y + [$box yMin] - $grow}] \
-                        [expr {$next_x + [$box xMax] + $grow}] [expr {$next_y + [$box yMax] + $grow}]]
-                }
-            } else {
-                set name [[$shape getTechLayer] getName]
-                if {$name ni $allowed} {
-                    lassign [expr {[dict exists $halos $name] ? [dict get $halos $name] : [list $side $end]}] across along
-                    if {$y == $next_y} {
-                        set grow_x $along
-                        set grow_y $across
-                    } else {
-                        set grow_x $across
-                        set grow_y $along
-                    }
-                    lappend boxes [list $name [expr {[$shape xMin] - $grow_x}] [expr {[$shape yMin] - $grow_y}] \
-                        [expr {[$shape xMax] + $grow_x}] [expr {[$shape yMax] + $grow_y}]]
-                }
+    set boxes {}
+    foreach_wire_step $net {shape x y next_x next_y} {
+        if {[$shape isVia]} {
+            foreach box [via_boxes_off $shape $next_x $next_y $allowed] {
+                lassign $box name x0 y0 x1 y1
+                set grow [expr {[dict exists $halos $name] ? [lindex [dict get $halos $name] 1] : $end}]
+                lappend boxes [list $name [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
             }
-            set x $next_x
-            set y $next_y
+        } else {
+            set name [[$shape getTechLayer] getName]
+            if {$name ni $allowed} {
+                lassign [expr {[dict exists $halos $name] ? [dict get $halos $name] : [list $side $end]}] across along
+                if {$y == $next_y} {
+                    set grow_x $along
+                    set grow_y $across
+                } else {
+                    set grow_x $across
+                    set grow_y $along
+                }
+                lappend boxes [list $name [expr {[$shape xMin] - $grow_x}] [expr {[$shape yMin] - $grow_y}] \
+                    [expr {[$shape xMax] + $grow_x}] [expr {[$shape yMax] + $grow_y}]]
+            }
         }
     }
     foreach patch [wire_patches $wire] {

@@ -130,52 +130,88 @@ proc distance_to_pins {x0 y0 x1 y1 boxes} {
     return $best
 }
 
-# Routed wire of a net off the clock layers farther than the reach from
-# its pins, in database units: segments by their points at steps of 5 nm
-# (at a tenth of the reach, 40 nm off on one net of run T1 went unseen),
-# and vias whose lower layer is off the range
-proc wire_off_layers {net allowed reach} {
+# Runs body for each step of a net's routed wire, with the shape and the
+# step's start and end points set in the caller's variables (a via's
+# start and end are its place). The check's own walk in
+# checks/clock_layers.tcl is kept apart on purpose.
+proc foreach_wire_step {net names body} {
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 0.0
-    }
-    set boxes    [pin_boxes $net]
-    set off      0.0
-    set step     [expr {max(1, int($reach / 200))}]
+    if {$wire eq "NULL"} return
+    upvar 1 [lindex $names 0] shape [lindex $names 1] x [lindex $names 2] y \
+        [lindex $names 3] next_x [lindex $names 4] next_y
     set iterator [odb::dbWirePathItr]
     set path     [odb::dbWirePath]
-    set shape    [odb::dbWirePathShape]
+    set step     [odb::dbWirePathShape]
     $iterator begin $wire
     while {[$iterator getNextPath $path]} {
         set point [$path cget -point]
         set x [$point x]
         set y [$point y]
-        while {[$iterator getNextShape $shape]} {
-            set item  [$shape cget -shape]
-            set point [$shape cget -point]
+        while {[$iterator getNextShape $step]} {
+            set shape  [$step cget -shape]
+            set point  [$step cget -point]
             set next_x [$point x]
             set next_y [$point y]
-            if {[$item isVia]} {
-                set via [$item getTechVia]
-                if {$via eq "NULL"} {
-                    set via [[$item getVia] getTechVia]
-                }
-                if {[[$via getBottomLayer] getName] ni $allowed
-                    && [distance_to_pins $next_x $next_y $next_x $next_y $boxes] > $reach} {
-                    set off [expr {$off + $step}]
-                }
-            } elseif {[[$item getTechLayer] getName] ni $allowed} {
-                set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
-                for {set along 0} {$along < $length} {incr along $step} {
-                    set px [expr {$x + ($next_x == $x ? 0 : ($next_x > $x ? $along : -$along))}]
-                    set py [expr {$y + ($next_y == $y ? 0 : ($next_y > $y ? $along : -$along))}]
-                    if {[distance_to_pins $px $py $px $py $boxes] > $reach} {
-                        set off [expr {$off + min($step, $length - $along)}]
-                    }
-                }
+            set code [catch {uplevel 1 $body} result options]
+            if {$code == 1} {
+                return -options $options $result
+            } elseif {$code == 2} {
+                return -code return $result
+            } elseif {$code == 3} {
+                return
             }
             set x $next_x
             set y $next_y
+        }
+    }
+}
+
+# A via's boxes on routing layers off the allowed ones, placed at x y, each
+# as {layer x0 y0 x1 y1}
+proc via_boxes_off {shape x y allowed} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [$shape getVia]
+    }
+    set boxes {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        set name [$layer getName]
+        if {$name in $allowed} continue
+        lappend boxes [list $name [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $boxes
+}
+
+# Routed wire of a net off the clock layers farther than the reach from
+# its pins, in database units: segments by their points at steps of 5 nm
+# (at a tenth of the reach, 40 nm off on one net of run T1 went unseen),
+# and vias whose lower layer is off the range
+proc wire_off_layers {net allowed reach} {
+    set boxes [pin_boxes $net]
+    set off   0.0
+    set step  [expr {max(1, int($reach / 200))}]
+    foreach_wire_step $net {item x y next_x next_y} {
+        if {[$item isVia]} {
+            set via [$item getTechVia]
+            if {$via eq "NULL"} {
+                set via [[$item getVia] getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] ni $allowed
+                && [distance_to_pins $next_x $next_y $next_x $next_y $boxes] > $reach} {
+                set off [expr {$off + $step}]
+            }
+        } elseif {[[$item getTechLayer] getName] ni $allowed} {
+            set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+            for {set along 0} {$along < $length} {incr along $step} {
+                set px [expr {$x + ($next_x == $x ? 0 : ($next_x > $x ? $along : -$along))}]
+                set py [expr {$y + ($next_y == $y ? 0 : ($next_y > $y ? $along : -$along))}]
+                if {[distance_to_pins $px $py $px $py $boxes] > $reach} {
+                    set off [expr {$off + min($step, $length - $along)}]
+                }
+            }
         }
     }
     return $off
@@ -247,53 +283,27 @@ proc lift_clock_guides {net allowed reach} {
 # across and the end halo along, and the lower-layer boxes of each via
 # grown by the end halo
 proc lower_wire_boxes {net allowed side end} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return {}
-    }
-    set boxes    {}
-    set iterator [odb::dbWirePathItr]
-    set path     [odb::dbWirePath]
-    set step     [odb::dbWirePathShape]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-        set point [$path cget -point]
-        set x [$point x]
-        set y [$point y]
-        while {[$iterator getNextShape $step]} {
-            set shape [$step cget -shape]
-            set point [$step cget -point]
-            set next_x [$point x]
-            set next_y [$point y]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                foreach box [$via getBoxes] {
-                    set layer [$box getTechLayer]
-                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-                    if {[$layer getName] in $allowed} continue
-                    lappend boxes [list [expr {$next_x + [$box xMin] - $end}] [expr {$next_y + [$box yMin] - $end}] \
-                        [expr {$next_x + [$box xMax] + $end}] [expr {$next_y + [$box yMax] + $end}]]
-                }
-            } else {
-                set layer [$shape getTechLayer]
-                if {[$layer getName] ni $allowed} {
-                    set half [expr {[$layer getWidth] / 2}]
-                    if {$y == $next_y} {
-                        set grow_x [expr {$half + $end}]
-                        set grow_y [expr {$half + $side}]
-                    } else {
-                        set grow_x [expr {$half + $side}]
-                        set grow_y [expr {$half + $end}]
-                    }
-                    lappend boxes [list [expr {min($x, $next_x) - $grow_x}] [expr {min($y, $next_y) - $grow_y}] \
-                        [expr {max($x, $next_x) + $grow_x}] [expr {max($y, $next_y) + $grow_y}]]
-                }
+    set boxes {}
+    foreach_wire_step $net {shape x y next_x next_y} {
+        if {[$shape isVia]} {
+            foreach box [via_boxes_off $shape $next_x $next_y $allowed] {
+                lassign $box name x0 y0 x1 y1
+                lappend boxes [list [expr {$x0 - $end}] [expr {$y0 - $end}] [expr {$x1 + $end}] [expr {$y1 + $end}]]
             }
-            set x $next_x
-            set y $next_y
+        } else {
+            set layer [$shape getTechLayer]
+            if {[$layer getName] ni $allowed} {
+                set half [expr {[$layer getWidth] / 2}]
+                if {$y == $next_y} {
+                    set grow_x [expr {$half + $end}]
+                    set grow_y [expr {$half + $side}]
+                } else {
+                    set grow_x [expr {$half + $side}]
+                    set grow_y [expr {$half + $end}]
+                }
+                lappend boxes [list [expr {min($x, $next_x) - $grow_x}] [expr {min($y, $next_y) - $grow_y}] \
+                    [expr {max($x, $next_x) + $grow_x}] [expr {max($y, $next_y) + $grow_y}]]
+            }
         }
     }
     return $boxes
