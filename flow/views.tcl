@@ -349,6 +349,82 @@ if {$step eq "model"} {
     set title [expr {$corner eq "ss" ? "SS 0.63 V 100 C aged model" : "FF 0.77 V 0 C model"}]
     write_generated $views/$model_name.lib $title $text
     file delete $views/$model_name.tool.lib
+
+    # ---- early model ---------------------------------------------------
+
+    # write_timing_model gives each output only its late clock-to-output
+    # table, so a hold check at the top would read the late arrival. The
+    # early model is the same model with every output table moved by the
+    # early arrival less the late one that the writer used. The writer has
+    # put the SDC's derates back, and the Liberty copies carry the cell
+    # derates already, so the late arrival is timed without derates and
+    # the early one with the early net derate only, as in flat timing.
+    unset_timing_derate
+    set_clock_uncertainty -setup 0 [all_clocks]
+    set_clock_uncertainty -hold 0 [all_clocks]
+    set_output_delay 0 -clock core_clk [all_outputs]
+    set period [get_property [get_clocks core_clk] period]
+    set moves  [dict create]
+    foreach delay {max min} {
+        if {$delay eq "min" && [dict exists $derates global net early]} {
+            set_timing_derate -early -net_delay [dict get $derates global net early]
+        }
+        foreach port [all_outputs] {
+            foreach edge {rise fall} {
+                set path [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1]
+                if {[llength $path] == 0} {
+                    error "the early model has no timed $edge path to [get_name $port]"
+                }
+                set slack [get_property [lindex $path 0] slack]
+                if {$delay eq "max"} {
+                    dict set moves [get_name $port] $edge [expr {$slack - $period}]
+                } else {
+                    dict set moves [get_name $port] $edge [expr {[dict get $moves [get_name $port] $edge] + $slack}]
+                }
+            }
+        }
+    }
+
+    set lines   {}
+    set pin     ""
+    set edge    ""
+    set clocked 0
+    set tables  0
+    set moved   0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+            set clocked 0
+            set edge    ""
+        } elseif {[regexp {timing_type : rising_edge;} $line]} {
+            set clocked 1
+            incr tables 2
+        } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+        } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+            set edge ""
+        } elseif {$clocked && $edge ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]} {
+            if {![dict exists $moves $pin $edge]} {
+                error "the early model has no move for $pin $edge"
+            }
+            set move   [dict get $moves $pin $edge]
+            set values [join [lmap value [split $values ,] {format %.5f [expr {$value + $move}]}] ,]
+            set line   $head$values$tail
+            set edge   ""
+            incr moved
+        }
+        lappend lines $line
+    }
+    if {$moved == 0 || $moved != $tables} {
+        error "the early model moved $moved of $tables clock-to-output tables"
+    }
+    set text [join $lines \n]
+    if {[regsub "library \\($model_name\\)" $text "library (${model_name}_early)" text] != 1} {
+        error "the timing model has no library $model_name"
+    }
+    puts [format "early model: %d tables moved, by %.1f to %.1f ps" $moved \
+        [tcl::mathfunc::min {*}[lmap {port edges} $moves {tcl::mathfunc::min {*}[dict values $edges]}]] \
+        [tcl::mathfunc::max {*}[lmap {port edges} $moves {tcl::mathfunc::max {*}[dict values $edges]}]]]
+    set title [expr {$corner eq "ss" ? "SS 0.63 V 100 C aged early model" : "FF 0.77 V 0 C early model"}]
+    write_generated $views/${model_name}_early.lib $title $text
     file delete -force $copy_dir
     exit
 }

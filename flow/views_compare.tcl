@@ -9,6 +9,7 @@ unset -nocomplain ::env(SIGNOFF_ROLE) ::SIGNOFF_ROLE
 set corner $::env(BSF_VIEW_CORNER)
 set views  $build_dir/views
 set model  $views/[expr {$corner eq "ss" ? "bsf_ss_aged" : "bsf_$corner"}].lib
+set early_model [file rootname $model]_early.lib
 set load   5.0
 set inputs  {s_axis_tdata[0] s_axis_tdata[128] s_axis_tdata[254] s_axis_tvalid s_axis_tuser
              m_axis0_tready m_axis1_tready rst_n scan_en scan_in[0] scan_in[7]}
@@ -74,8 +75,7 @@ foreach port $outputs {
     }
     dict set flat $port rising_edge [expr {$period - $setup}]
 
-    # The model has one clock-to-output table, the late one, which a hold
-    # check at the top reads against the early arrival shown here
+    # The early model's clock-to-output against the early arrival
     dict set flat $port rising_edge_early [worst_slack -to [get_ports $port] -path_delay min]
 }
 set earliest ""
@@ -97,9 +97,13 @@ dict set flat clk max_clock_tree_path [tcl::mathfunc::max {*}$late]
 
 # ---- model -----------------------------------------------------------
 
-set handle [open $model]
-set text [read $handle]
-close $handle
+set texts [dict create]
+foreach {kind path} [list late $model early $early_model] {
+    set handle [open $path]
+    dict set texts $kind [read $handle]
+    close $handle
+}
+set text [dict get $texts late]
 
 set axes [dict create]
 foreach {all name values} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]+)"\)} $text] {
@@ -128,8 +132,8 @@ proc table_at {axis values x} {
     return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }
 
-# Larger of the rise and fall values of one timing type, or the smaller for
-# the early clock-to-output
+# Larger of the rise and fall values of one timing type, or for the early
+# clock-to-output the smaller of the early model's
 proc model_value {text axes port type load} {
     set pick max
     if {$type eq "rising_edge_early"} {
@@ -162,11 +166,13 @@ proc model_value {text axes port type load} {
 
 # ---- table -----------------------------------------------------------
 
-set lines [list [format "models against flat timing, corner %s, %s and %s" $corner $model $views/bsf_$corner.spef] \
+set lines [list [format "models against flat timing, corner %s, %s, %s and %s" $corner $model $early_model \
+                     $views/bsf_$corner.spef] \
     [format "%-20s %-20s %10s %10s %8s" port arc model flat difference]]
 dict for {port arcs} $flat {
     dict for {type value} $arcs {
-        set modelled [model_value $text $axes $port $type $load]
+        set modelled [model_value [dict get $texts [expr {$type eq "rising_edge_early" ? "early" : "late"}]] \
+                          $axes $port $type $load]
         lappend lines [format "%-20s %-20s %10.1f %10.1f %8.1f" $port $type $modelled $value [expr {$modelled - $value}]]
     }
 }

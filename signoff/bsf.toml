@@ -61,8 +61,16 @@ committed = "views/bsf_ss_aged.lib"
 built     = "$build/views/bsf_ss_aged.lib"
 
 [[rebuilt]]
+committed = "views/bsf_ss_aged_early.lib"
+built     = "$build/views/bsf_ss_aged_early.lib"
+
+[[rebuilt]]
 committed = "views/bsf_ff.lib"
 built     = "$build/views/bsf_ff.lib"
+
+[[rebuilt]]
+committed = "views/bsf_ff_early.lib"
+built     = "$build/views/bsf_ff_early.lib"
 
 [[rebuilt]]
 committed = "views/bsf_func.sdc"
