@@ -14,9 +14,13 @@ package bsf_ref_pkg;
   localparam int SPACING      = 48;
   localparam int POINT_SPAN   = 1 << 23;
 
-  // Cursors per lane, the design's CURSORS parameter as built.  Only the
-  // targeting of the cursor sweep depends on it, not any check.
+  // Cursors per lane, the design's CURSORS parameter as built.  The cursor
+  // sweep and the round-robin check depend on it.
   localparam int CURSORS      = 48;
+
+  // The round-robin check stands only while this many cursors still have
+  // entries, because a cursor's flag returns five cycles after its pick.
+  localparam int ROBIN_MIN    = 6;
 
   typedef bit [254:0] scalar_t;
   typedef bit [39:0]  entry_t;
@@ -126,11 +130,16 @@ package bsf_ref_pkg;
     entry_t    expected[int];
     int        bucket_left[int];
     bit        taken[int];
+    int        region_of[int];
+    int        region_left[CURSORS];
+    int        last_region;
+    bit        singles;
 
     function new(int id, int window, bit [22:0] base);
-      this.id     = id;
-      this.window = window;
-      this.base   = base;
+      this.id          = id;
+      this.window      = window;
+      this.base        = base;
+      this.last_region = -1;
     endfunction
 
     function void add(int position, scalar_t scalar);
@@ -157,6 +166,49 @@ package bsf_ref_pkg;
     function int bucket_count();
       return bucket_left.num();
     endfunction
+
+    // Buckets in increasing order, and a new region once the current one
+    // holds more than floor(E / CURSORS) entries, up to the last cursor
+    function void map_regions();
+      int threshold;
+      int region;
+      int held;
+
+      threshold = left() / CURSORS;
+      region    = 0;
+      held      = 0;
+      singles   = 1'b1;
+      foreach (region_left[r])
+        region_left[r] = 0;
+      foreach (bucket_left[bucket]) begin
+        if (held > threshold && region < CURSORS - 1) begin
+          region++;
+          held = 0;
+        end
+        region_of[bucket]    = region;
+        region_left[region] += bucket_left[bucket];
+        held                += bucket_left[bucket];
+        if (bucket_left[bucket] != 1)
+          singles = 1'b0;
+      end
+    endfunction
+
+    function int regions_left();
+      int count;
+
+      count = 0;
+      foreach (region_left[r])
+        if (region_left[r] > 0)
+          count++;
+      return count;
+    endfunction
+
+    function int next_region(int region);
+      for (int step = 1; step <= CURSORS; step++)
+        if (region_left[(region + step) % CURSORS] > 0)
+          return (region + step) % CURSORS;
+      return -1;
+    endfunction
   endclass
 
   function automatic lane_pass expected_lane(int id, int window, bit [22:0] base,
@@ -166,6 +218,7 @@ package bsf_ref_pkg;
     pass = new(id, window, base);
     foreach (scalars[p])
       pass.add(p, scalars[p]);
+    pass.map_regions();
     return pass;
   endfunction
 
@@ -177,10 +230,12 @@ package bsf_ref_pkg;
     int       lane;
     lane_pass passes[$];
     int       matched;
+    int       in_order;
 
     function new(int lane);
-      this.lane    = lane;
-      this.matched = 0;
+      this.lane     = lane;
+      this.matched  = 0;
+      this.in_order = 0;
     endfunction
 
     function void push(lane_pass pass);
@@ -211,7 +266,10 @@ package bsf_ref_pkg;
       lane_pass head;
       int       point;
       int       bucket;
+      int       region;
+      int       expected_region;
       bit       want_last;
+      string    problem;
 
       pass_id = -1;
       if (passes.size() == 0)
@@ -236,6 +294,19 @@ package bsf_ref_pkg;
         return $sformatf("entry %s in pass %0d, expected %s", describe(entry), head.id,
                          describe(head.expected[point]));
 
+      // Round-robin order where no cursor is ever on hold
+      problem = "";
+      region  = head.region_of[bucket];
+      if (head.singles && head.last_region >= 0 && head.regions_left() >= ROBIN_MIN) begin
+        expected_region = head.next_region(head.last_region);
+        in_order++;
+        if (region != expected_region)
+          problem = $sformatf("entry %s of pass %0d from cursor %0d after cursor %0d, expected cursor %0d",
+                              describe(entry), head.id, region, head.last_region, expected_region);
+      end
+      head.region_left[region]--;
+      head.last_region = region;
+
       head.expected.delete(point);
       head.taken[point] = 1'b1;
       head.bucket_left[bucket]--;
@@ -246,7 +317,7 @@ package bsf_ref_pkg;
       if (last != want_last)
         return $sformatf("tlast %0d on entry %s of pass %0d, expected %0d", last,
                          describe(entry), head.id, want_last);
-      return "";
+      return problem;
     endfunction
   endclass
 

@@ -585,8 +585,9 @@ module bsf_tb;
   task automatic finish_run();
     wait_drained();
     step(200);
-    $display("SUMMARY test %s seed %0d: %0d passes, %0d entries checked, %0d beats discarded, %0d resets, %0d cycles",
-             test_name, seed, passes_complete, entries_checked, beats_discarded, resets_seen, cycle);
+    $display("SUMMARY test %s seed %0d: %0d passes, %0d entries checked (%0d in round-robin order), %0d beats discarded, %0d resets, %0d cycles",
+             test_name, seed, passes_complete, entries_checked, board[0].in_order + board[1].in_order,
+             beats_discarded, resets_seen, cycle);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -886,6 +887,28 @@ module bsf_tb;
     return buckets;
   endfunction
 
+  // Single entries in regions of T + 1, with 1 to T left for the last
+  // cursor.  The last cursor runs out first, and the round-robin then
+  // wraps after cursor CURSORS - 2.
+  function automatic bucket_list_t short_last_cursor();
+    int threshold;
+
+    threshold = $urandom_range(20, 4);
+    return some_buckets((CURSORS - 1) * (threshold + 1) + $urandom_range(threshold, 1), 1'b0, 1);
+  endfunction
+
+  // Lists of unequal length, the shorter one padded with zero digits
+  task automatic push_dealt_pass(int buckets0[$], int buckets1[$]);
+    int length;
+
+    length = (buckets0.size() > buckets1.size()) ? buckets0.size() : buckets1.size();
+    while (buckets0.size() < length)
+      buckets0.push_back(-1);
+    while (buckets1.size() < length)
+      buckets1.push_back(-1);
+    push_dense_pass(length, 1'b1, buckets0, buckets1);
+  endtask
+
   // In sweep pass j, lane 0's cursor j and lane 1's cursor CURSORS - 1 - j
   // drain the only bucket of several entries.  A held cursor then sees no other
   // hold end while it waits, and under backpressure its next entry would
@@ -910,8 +933,16 @@ module bsf_tb;
     end
     wait_drained();
 
+    // round-robin order with the last cursor empty, under backpressure
+    // and then with both lanes always ready
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        ready_mode = '{READY_ALWAYS, READY_ALWAYS};
+      push_dealt_pass(short_last_cursor(), short_last_cursor());
+      wait_drained();
+    end
+
     // every cursor of both lanes on hold at once
-    ready_mode = '{READY_ALWAYS, READY_ALWAYS};
     lists[0] = bucket_per_cursor(32);
     lists[1] = bucket_per_cursor(32);
     push_dense_pass(lists[0].size(), 1'b1, lists[0], lists[1]);
