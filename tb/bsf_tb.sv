@@ -200,6 +200,8 @@ module bsf_tb;
   int             lane_sent_pass [2]  = '{0, 0};
   bit             bucket_sent [2][BUCKETS];
   longint         bucket_count [2][BUCKETS];
+  longint         drain_first [2][int];
+  longint         drain_last [2][int];
 
   function automatic void clear_spacing();
     for (int lane = 0; lane < 2; lane++) begin
@@ -346,6 +348,9 @@ module bsf_tb;
     lane_sent[lane]            = 1'b1;
     lane_sent_count[lane]      = counted[lane];
     lane_sent_pass[lane]       = pass_id;
+    if (!drain_first[lane].exists(pass_id))
+      drain_first[lane][pass_id] = counted[lane];
+    drain_last[lane][pass_id] = counted[lane];
     entries_checked++;
   endfunction
 
@@ -914,8 +919,11 @@ module bsf_tb;
   // hold end while it waits, and under backpressure its next entry would
   // queue right behind the last if it were released early.
   task automatic run_cursors();
-    int lists [2][$];
-    int length;
+    int     lists [2][$];
+    int     length;
+    int     size;
+    longint budget;
+    longint span;
 
     noise      = 1'b1;
     ready_mode = '{READY_RANDOM, READY_RANDOM};
@@ -942,11 +950,24 @@ module bsf_tb;
       wait_drained();
     end
 
-    // every cursor of both lanes on hold at once
-    lists[0] = bucket_per_cursor(32);
-    lists[1] = bucket_per_cursor(32);
+    // Every cursor of both lanes on hold at once, both lanes always ready.
+    // A repeat in one bucket then leaves 49 counted cycles after the last,
+    // so the lane's last entry is due 49 cycles per repeat after its first.
+    // Two rounds of the cursors are allowed on top.
+    size   = 32;
+    budget = longint'((SPACING + 1) * (size - 1) + 2 * CURSORS);
+    lists[0] = bucket_per_cursor(size);
+    lists[1] = bucket_per_cursor(size);
     push_dense_pass(lists[0].size(), 1'b1, lists[0], lists[1]);
     wait_drained();
+    for (int lane = 0; lane < 2; lane++) begin
+      span = drain_last[lane][passes_started] - drain_first[lane][passes_started];
+      $display("m_axis%0d: buckets of %0d in pass %0d sent over %0d counted cycles, budget %0d",
+               lane, size, passes_started, span, budget);
+      if (span > budget)
+        fail($sformatf("m_axis%0d: buckets of %0d in pass %0d sent over %0d counted cycles, above %0d",
+                       lane, size, passes_started, span, budget));
+    end
   endtask
 
   // ---- run: protocol -------------------------------------------------
