@@ -92,3 +92,35 @@ The findings are listed below in the order they were raised.
 ==========================
 
 The reviewers found the following parts of the plan sound: the recoding rule, including scalars 0 and 2^255 - 1 and windows of 22 or more; the bank map, the field widths, and the pass-parity and first-write flags across passes; the phase order on the single-port memories; the one-cycle paths (same-bucket forward about 760 ps, cursor pick about 650 ps at 96 cursors, prefix step about 680 ps); the port budgets with registered ports; the pin pitch on every edge, the 47 um middle band and the derate arithmetic.
+
+3. Mutant survivors
+===================
+
+The mutant draw on branch s9-mutants at commit 5aca4ef caught 29 of 30 mutants over all modules and 19 of 20 in control logic, against bars of 26 and 14, and every run of the bench passes with no mutant in 8.2 s of simulation. The draw of the same RTL with the bench before that commit caught 27 and 19 and left four survivors. The table below gives each one with the bench run that now catches it or the reason that no input can make it change an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 24 48
+
+   * - No.
+     - Place
+     - Change
+     - Answer
+   * - 20
+     - ``rtl/bsf_streamer.sv`` line 294, ``u_lane0.u_streamer.g_cursor[0].waiting``
+     - The value kept when cursor 0 is neither loaded, picked nor released is stuck at 0, so the register takes ``picked[0]`` whenever its gate opens.
+     - Cannot change an output. The status gate opens only on a load, a pick, a release or reset (``scan_en`` is 0 in function). On the first three the mutant loads the same value as the design, so only a reset edge that finds the cursor on hold differs. That edge also clears ``nonempty``, which stays 0 until the next load, and the load clears ``waiting`` in both. Until then the cursor is ineligible either way. It stays a survivor, because the draw's proof did not finish.
+   * - 28
+     - ``rtl/bsf_streamer.sv`` line 336, ``u_lane0.u_streamer``
+     - ``g_tree[7].any[46]`` is stuck at 0 as an input of ``g_tree[6].any[23]``.
+     - Caught by ``cursors`` (seed 13). Level 7 holds the 96 leaves, and leaf 46 is cursor 46 in the half above the last pick, so the node reaches a cursor that exists. With cursor 47 empty, the pick after cursor 45 wraps past cursor 46. The round-robin check on passes of single entries fails with "m_axis0: entry {window 4, sign 0, bucket 14, point 4266339} of pass 49 from cursor 0 after cursor 45, expected cursor 46".
+   * - 31
+     - ``rtl/bsf_streamer.sv`` line 464, ``u_lane1.u_streamer.head_held``
+     - The compare ``line_cursor[i] == head.cursor`` of stage 36 is inverted.
+     - Caught by ``cursors`` (seed 13). The head now waits a cycle whenever a held entry of another cursor is at stage 36, which doubles the drain when every cursor is on hold. With all 48 cursors holding a bucket of 32 and the lane always ready, the lane must finish within 49 counted cycles per repeat plus two rounds of the cursors (1,615). It fails with "m_axis1: buckets of 32 in pass 51 sent over 3021 counted cycles, above 1615", against 1,566 without the mutant.
+   * - 93
+     - ``rtl/bsf_prefix.sv`` line 350, ``u_lane1.u_prefix.region_write``
+     - The write strobe of the region table is inverted as the table's 48 gate enables read it.
+     - Cannot change an output. The entry named by ``region_index`` is then written in every cycle except the one after a start or update, so each start reaches the table one cycle late and is rewritten with the same value afterwards. The cursors read the table only in the cycle after ``drain_load``. After the last update of a pass, ``done`` rises two cycles later at the earliest, and the lane passes through ready, scatter flush and idle before ``drain_load``, so the load follows the late write by four cycles or more. The next prefix starts only after that load, and reset opens every gate of the table in both versions. It stays a survivor, because the draw's proof did not finish.
+
+The reasons for 20 and 93 were also checked by simulation outside the bench, which may not reach inside the design. Over the twelve runs the last table write of a pass came at least 26 cycles before the load, the two ``reset`` runs met 14 and 13 reset edges with cursor 0 on hold, and with either mutant on, a hash of every output over every cycle of every run matched the one without the mutant.
