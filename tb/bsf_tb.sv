@@ -200,6 +200,8 @@ module bsf_tb;
   int             lane_sent_pass [2]  = '{0, 0};
   bit             bucket_sent [2][BUCKETS];
   longint         bucket_count [2][BUCKETS];
+  longint         drain_first [2][int];
+  longint         drain_last [2][int];
 
   function automatic void clear_spacing();
     for (int lane = 0; lane < 2; lane++) begin
@@ -346,6 +348,9 @@ module bsf_tb;
     lane_sent[lane]            = 1'b1;
     lane_sent_count[lane]      = counted[lane];
     lane_sent_pass[lane]       = pass_id;
+    if (!drain_first[lane].exists(pass_id))
+      drain_first[lane][pass_id] = counted[lane];
+    drain_last[lane][pass_id] = counted[lane];
     entries_checked++;
   endfunction
 
@@ -585,8 +590,9 @@ module bsf_tb;
   task automatic finish_run();
     wait_drained();
     step(200);
-    $display("SUMMARY test %s seed %0d: %0d passes, %0d entries checked, %0d beats discarded, %0d resets, %0d cycles",
-             test_name, seed, passes_complete, entries_checked, beats_discarded, resets_seen, cycle);
+    $display("SUMMARY test %s seed %0d: %0d passes, %0d entries checked (%0d in round-robin order), %0d beats discarded, %0d resets, %0d cycles",
+             test_name, seed, passes_complete, entries_checked, board[0].in_order + board[1].in_order,
+             beats_discarded, resets_seen, cycle);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -886,13 +892,38 @@ module bsf_tb;
     return buckets;
   endfunction
 
+  // Single entries in regions of T + 1, with 1 to T left for the last
+  // cursor.  The last cursor runs out first, and the round-robin then
+  // wraps after cursor CURSORS - 2.
+  function automatic bucket_list_t short_last_cursor();
+    int threshold;
+
+    threshold = $urandom_range(20, 4);
+    return some_buckets((CURSORS - 1) * (threshold + 1) + $urandom_range(threshold, 1), 1'b0, 1);
+  endfunction
+
+  // Lists of unequal length, the shorter one padded with zero digits
+  task automatic push_dealt_pass(int buckets0[$], int buckets1[$]);
+    int length;
+
+    length = (buckets0.size() > buckets1.size()) ? buckets0.size() : buckets1.size();
+    while (buckets0.size() < length)
+      buckets0.push_back(-1);
+    while (buckets1.size() < length)
+      buckets1.push_back(-1);
+    push_dense_pass(length, 1'b1, buckets0, buckets1);
+  endtask
+
   // In sweep pass j, lane 0's cursor j and lane 1's cursor CURSORS - 1 - j
   // drain the only bucket of several entries.  A held cursor then sees no other
   // hold end while it waits, and under backpressure its next entry would
   // queue right behind the last if it were released early.
   task automatic run_cursors();
-    int lists [2][$];
-    int length;
+    int     lists [2][$];
+    int     length;
+    int     size;
+    longint budget;
+    longint span;
 
     noise      = 1'b1;
     ready_mode = '{READY_RANDOM, READY_RANDOM};
@@ -910,12 +941,33 @@ module bsf_tb;
     end
     wait_drained();
 
-    // every cursor of both lanes on hold at once
-    ready_mode = '{READY_ALWAYS, READY_ALWAYS};
-    lists[0] = bucket_per_cursor(32);
-    lists[1] = bucket_per_cursor(32);
+    // round-robin order with the last cursor empty, under backpressure
+    // and then with both lanes always ready
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        ready_mode = '{READY_ALWAYS, READY_ALWAYS};
+      push_dealt_pass(short_last_cursor(), short_last_cursor());
+      wait_drained();
+    end
+
+    // Every cursor of both lanes on hold at once, both lanes always ready.
+    // A repeat in one bucket then leaves 49 counted cycles after the last,
+    // so the lane's last entry is due 49 cycles per repeat after its first.
+    // Two rounds of the cursors are allowed on top.
+    size   = 32;
+    budget = longint'((SPACING + 1) * (size - 1) + 2 * CURSORS);
+    lists[0] = bucket_per_cursor(size);
+    lists[1] = bucket_per_cursor(size);
     push_dense_pass(lists[0].size(), 1'b1, lists[0], lists[1]);
     wait_drained();
+    for (int lane = 0; lane < 2; lane++) begin
+      span = drain_last[lane][passes_started] - drain_first[lane][passes_started];
+      $display("m_axis%0d: buckets of %0d in pass %0d sent over %0d counted cycles, budget %0d",
+               lane, size, passes_started, span, budget);
+      if (span > budget)
+        fail($sformatf("m_axis%0d: buckets of %0d in pass %0d sent over %0d counted cycles, above %0d",
+                       lane, size, passes_started, span, budget));
+    end
   endtask
 
   // ---- run: protocol -------------------------------------------------
