@@ -69,6 +69,8 @@ V2      b06519b  sign-off        +5.5      0           +9.6      0         0    
                                                                                              nets off; rebuilt failed
 V3      79fdaa2  sign-off        +5.5      0           +9.6      0         0      62,233     Clean make signoff with V2's
                                                                                              views: SIGNOFF PASS, exit 0
+X1      8868ec4  sign-off        +5.5      0           +9.6      0         0      62,233     Release 1.1: clean make
+                                                                                             signoff and release bars pass
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
-The records of the runs follow in this folder, one file each. runs/signoff.csv holds the main figures of the latest run recorded, written by ``signoff run --record``; the sign-off's record check compares later runs with it.
+The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest run recorded, written by ``signoff run --record``; the sign-off's record check compares later runs with it.
