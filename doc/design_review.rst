@@ -96,7 +96,7 @@ The reviewers found the following parts of the plan sound: the recoding rule, in
 3. Mutant survivors
 ===================
 
-The mutant draw on branch s9-mutants at commit 5aca4ef caught 29 of 30 mutants over all modules and 19 of 20 in control logic, against bars of 26 and 14, and every run of the bench passes with no mutant in 8.2 s of simulation. The draw of the same RTL with the bench before that commit caught 27 and 19 and left four survivors. The table below gives each one with the bench run that now catches it or the reason that no input can make it change an output.
+The mutant draw at commit 5aca4ef, and again in the sign-off of run X1 at the release commit 8868ec4, caught 29 of 30 mutants over all modules and 19 of 20 in control logic, against bars of 26 and 14, and every run of the bench passes with no mutant in 8.2 s of simulation. The draw of the same RTL with the bench before that commit caught 27 and 19 and left four survivors. The table below gives each one with the bench run that now catches it or the reason that no input can make it change an output.
 
 .. list-table::
    :header-rows: 1
