@@ -30,7 +30,7 @@ The block is signed off as release 1.1, commit 8868ec4. Run X1 is one `make sign
 | Size after scan insertion, before the tree | about 50,000 instances | 53,192 cells (62,233 routed, without taps and fill) |
 | Router violations, DRC, LVS | none beyond a stock block's | 0 router violations; DRC passed on 78 of the die's 390 windows, with 49,686 markers in 19 rules that stock blocks also break left unjudged; LVS passed |
 | Power, workload, TT | none | 71.9 mW, estimate |
-| Bench mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 29 of 30 (96.7%) and 19 of 20 (95%) |
+| Bench mutants caught, all modules and control | at least 85% and 70% | 29 of 30 (96.7%) and 19 of 20 (95%) |
 | RTL coverage, lines and branches | at least 90% | 99.4% and 99.3% |
 | Bench, gate-level bench, equivalence | pass | passed |
 | Reset simulation, RTL and synthesized netlist (own check) | no unknown control output | passed |
@@ -55,7 +55,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench, coverage and mutants through `signoff`, the flow through placement with its own stops, the floorplan and scan rule check with its failing case, and `signoff run --early` on the placed database. `make signoff` builds every result from a clean checkout to the GDS and the hand-off views (about three hours at 8 threads), then runs the whole sign-off and the project's own checks. `SIGNOFF_FLAGS=--record` or `--release` passes a flag to the command. A given thread count (`NUM_THREADS`, 8) repeats exactly, and each stage is rebuilt only when the content of its inputs changes. `make views_commit` copies the nine committed views (LEF, pin tables, four Liberty models and three SDC files) into views/, where sign-off's rebuilt check compares them with the build.
+It runs the bench, coverage and mutants through `signoff`, the flow through placement with its own stops, the floorplan and scan rule check with its failing case, and `signoff run --early` on the placed database. `make signoff` builds every result from a clean checkout to the GDS and the hand-off views (236 minutes at 8 threads for run X1), then runs the whole sign-off and the project's own checks. `SIGNOFF_FLAGS=--record` or `--release` passes a flag to the command. A given thread count (`NUM_THREADS`, 8) repeats exactly, and each stage is rebuilt only when the content of its inputs changes. `make views_commit` copies the nine committed views (LEF, pin tables, four Liberty models and three SDC files) into views/, where sign-off's rebuilt check compares them with the build.
 
 ## Releases
 
