@@ -62,7 +62,7 @@ Clock step of routing      1,991     Views and models             86, 71, 72, 69
 Detailed route             2,850     Final reports, six           43 to 52 each
 =========================  ========  ===========================  ========
 
-The detailed-route database and the databases of fix passes 1 to 4 are byte-identical to V3's, and the fix passes stopped at the first repair pass without progress (pass 1: 70, 36 and 36 violations). The ECO stage found no violation in its own timing and ran no router (``eco: nothing to route again, the router is not run``). The nine views that sign-off compares equal the committed ones, and runs/signoff.csv as written by the run equals the committed one. The sign-off's last lines were::
+The detailed-route database, the databases of every fix pass, the ECO stage and the finish stage, and the final netlist are byte-identical to V3's. The GDS has V3's size and differs from it in 918 bytes, six for each of its 153 cells, as the write date of each cell would; the differing bytes were not decoded. The layout picture written from X1's final database by flow/picture.tcl equals runs/layout.png byte for byte. In the fix step, the passes stopped at the first repair pass without progress (pass 1: 70, 36 and 36 violations). The ECO stage found no violation in its own timing and ran no router (``eco: nothing to route again, the router is not run``). The nine views that sign-off compares equal the committed ones, and runs/signoff.csv as written by the run equals the committed one. The sign-off's last lines were::
 
   PASS  mutants      2 of 2 items passed, 1226 s
   PASS  drc          3 of 3 items passed, 1254 s
