@@ -306,6 +306,18 @@ puts "clock drivers upsized: $upsized"
 
 legalize
 
+# ---- scan order ------------------------------------------------------
+
+# Stitched by placement, neighbours in a chain could hang from leaves whose
+# common clock path ends near the root, and the derated uncommon path then
+# took delay cells on the link. The chains are cut again in tree order.
+source flow/scan_order.tcl
+lassign [reorder_scan_chains $block [$clock_pin getNet] $scan_chains] order_lines order_summary
+write_report scan_order.txt $order_summary
+set handle [open $build_dir/scan_order.txt w]
+puts $handle [join $order_lines \n]
+close $handle
+
 # ---- func mode repair ------------------------------------------------
 
 # Port budgets follow the tree through at_mean_arrival once it is built
