@@ -9,10 +9,48 @@ proc inst_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Centres of the scan flops below a clock net, kept for the walk
+proc subtree_flops {net} {
+    global subtree_centres
+    set name [$net getName]
+    if {[info exists subtree_centres($name)]} {
+        return $subtree_centres($name)
+    }
+    set centres {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend centres [inst_centre $inst]
+        } elseif {[regexp {^(BUF|ICG|INV)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend centres {*}[subtree_flops [$output getNet]]
+                }
+            }
+        }
+    }
+    set subtree_centres($name) $centres
+    return $centres
+}
+
+proc nearest_distance {centres x y} {
+    set best ""
+    foreach centre $centres {
+        set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+        }
+    }
+    return $best
+}
+
 # Scan flops in tree order: the sinks of a net and the subtrees below it
-# are taken nearest first from where the walk stands, so that flops under
-# one leaf stay together and a step between leaves crosses as few levels
-# as the tree allows. Each flop is listed with its leaf net.
+# are taken nearest first from where the walk stands, a subtree by its
+# nearest flop, so that flops under one leaf stay together and a step
+# between leaves crosses as few levels as the tree allows. Each flop is
+# listed with its leaf net.
 proc tree_order {net cursor_name} {
     upvar 1 $cursor_name cursor
     set items {}
@@ -21,11 +59,14 @@ proc tree_order {net cursor_name} {
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-            lappend items [list flop $inst {*}[inst_centre $inst]]
+            lappend items [list flop $inst [list [inst_centre $inst]]]
         } elseif {[regexp {^(BUF|ICG|INV)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend items [list tree [$output getNet] {*}[inst_centre $inst]]
+                    set centres [subtree_flops [$output getNet]]
+                    if {[llength $centres] > 0} {
+                        lappend items [list tree [$output getNet] $centres]
+                    }
                 }
             }
         }
@@ -38,18 +79,18 @@ proc tree_order {net cursor_name} {
         set best_distance ""
         set index 0
         foreach item $items {
-            set distance [expr {abs([lindex $item 2] - $cursor_x) + abs([lindex $item 3] - $cursor_y)}]
+            set distance [nearest_distance [lindex $item 2] $cursor_x $cursor_y]
             if {$best_distance eq "" || $distance < $best_distance} {
                 set best $index
                 set best_distance $distance
             }
             incr index
         }
-        lassign [lindex $items $best] kind object x y
+        lassign [lindex $items $best] kind object centres
         set items [lreplace $items $best $best]
         if {$kind eq "flop"} {
             lappend order [list $object [$net getName]]
-            set cursor [list $x $y]
+            set cursor [lindex $centres 0]
         } else {
             lappend order {*}[tree_order $object cursor]
         }
