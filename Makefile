@@ -42,11 +42,13 @@ ci: bench mutants flow floorplan_check_bad flow_checks_bad early
 signoff_run:
 	signoff run $(SIGNOFF_CFG) -D build=$(B) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bsf $(SIGNOFF_FLAGS)
 
-# The flow to GDS, then the command and every own check, whatever fails first
+# The flow to GDS, then the command, every own check and the comparison of
+# the early models with flat timing, whatever fails first
 signoff: route_flow
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory views_compare || status=1; \
 	exit $$status
 
 # ---- layout picture --------------------------------------------------
