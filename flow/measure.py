@@ -375,7 +375,8 @@ def link_report(work, out, origin, scan_holds):
 
     report = Report(out / "measure_scan_links.txt", "Scan links on the final database", origin)
     report.text(
-        f"A scan link runs from a flop's QN to the SI pin of the next flop in scan_chains.txt. The run's "
+        f"A scan link runs from a flop's QN to the SI pin of the next flop in the chain order (scan_order.txt "
+        f"from the clock tree stage, or scan_chains.txt from placement in a build without it). The run's "
         f"{len(links)} links are traced through buffers, hold cells and inverters on the final database, with "
         "SS aged timing in the func mode and the sign-off SS SPEF.")
     report.section("1. Method")

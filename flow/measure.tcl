@@ -365,8 +365,12 @@ proc rise_fall_min {pin} {
     return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
 }
 
+# The clock tree stage writes the chains in tree order; a build from
+# before that step has only the order of placement
+set order_file [expr {[file exists $build_dir/scan_order.txt] ? "$build_dir/scan_order.txt" : "$build_dir/scan_chains.txt"}]
+puts "measure: chain order from $order_file"
 set chains [dict create]
-set handle [open [need_file $build_dir/scan_chains.txt]]
+set handle [open [need_file $order_file]]
 foreach line [split [read $handle] \n] {
     if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> chain name]} continue
     if {[$block findInst $name] eq "NULL"} {
@@ -376,7 +380,7 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 if {[dict size $chains] == 0} {
-    error "measure: $build_dir/scan_chains.txt lists no chains"
+    error "measure: $order_file lists no chains"
 }
 
 set link_rows {}
