@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# floorplan_rules.tcl: floorplan and scan rules on a placed database
+# floorplan_rules.tcl: floorplan and scan rules on a layout database
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -17,8 +17,19 @@ set failures 0
 
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
+# BSF_CHECK_RULES, when set, names the rules to run. The final database
+# is held only to the scan rule, since fill and routing break the
+# placement rules there by design.
+set selected [expr {[info exists ::env(BSF_CHECK_RULES)] ? $::env(BSF_CHECK_RULES) : ""}]
+set ran {}
+
 # Runs one rule; an error inside it counts as a failure
 proc rule {name body} {
+    if {$::selected ne "" && $name ni $::selected} {
+        puts "SKIP  $name: not selected"
+        return
+    }
+    lappend ::ran $name
     if {[catch {uplevel 1 $body} result]} {
         puts "FAIL  $name: could not be checked ($result)"
         incr ::failures
@@ -403,8 +414,14 @@ rule routing_layers {
 
 # ---- verdict ---------------------------------------------------------
 
+foreach name $selected {
+    if {$name ni $ran} {
+        puts "FAIL  $name: no such rule"
+        incr failures
+    }
+}
 if {$failures > 0} {
     puts "floorplan rules: $failures failed"
     exit 1
 }
-puts "floorplan rules: all passed"
+puts [expr {$selected eq "" ? "floorplan rules: all passed" : "floorplan rules: [join $selected {, }] passed, the others not run"}]
