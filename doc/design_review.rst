@@ -124,3 +124,63 @@ The mutant draw at commit 5aca4ef, and again in the sign-off of run X1 at the re
      - Cannot change an output. The entry named by ``region_index`` is then written in every cycle except the one after a start or update, so each start reaches the table one cycle late and is rewritten with the same value afterwards. The cursors read the table only in the cycle after ``drain_load``. After the last update of a pass, ``done`` rises two cycles later at the earliest, and the lane passes through ready, scatter flush and idle before ``drain_load``, so the load follows the late write by four cycles or more. The next prefix starts only after that load, and reset opens every gate of the table in both versions. It stays a survivor, because the draw's proof did not finish.
 
 The reasons for 20 and 93 were also checked by simulation outside the bench, which may not reach inside the design. Over the twelve runs the last table write of a pass came at least 26 cycles before the load, the two ``reset`` runs met 14 and 13 reset edges with cursor 0 on hold, and with either mutant on, a hash of every output over every cycle of every run matched the one without the mutant.
+
+4. Clock tree and scan order
+============================
+
+The plan's clock and test sections were revised for the tree with larger clusters and for the scan chains cut in tree order. One reviewer, who had only the requirements and the revised sections, worked cases through them on the tree pins' slew at every corner, the port-register arrival, the clock-layer rule, the chain lengths and pins, shift-mode hold and the routing cost of the new order. The findings are listed below with the fix and the run or check that covers each. Run Y1 is the build of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Trial T9's worst tree slew at the placement estimate is 46.1 ps, so a leaf of 20 registers on a ``BUFx24`` misses the 30 ps sizing target by 16 ps and leaves 3.9 ps against the 50 ps limit.
+     - High
+     - The plan states that such a leaf is left as it is and that the routed slew at every tree pin is read at every corner and mode.
+     - ``check_clock_slew`` (SS, TT and FF in func, shift and capture) and sign-off's clock checks on run Y1
+   * - Q2
+     - The revised sections build and repair the tree at SS only and name no reading of the slew at TT and FF or in the shift and capture modes.
+     - Medium
+     - The plan names the clock slew check at every corner and mode, and section 9 lists it.
+     - ``check_clock_slew`` on run Y1
+   * - Q3
+     - The arrivals spread over 115 ps at the estimate, more than twice the 50 ps window that the ports allow, and the plan gives no way to meet the window or a fallback.
+     - High
+     - The window is defined in section 7.1 as sign-off holds it (registers on port paths within 5% of the period of their mean, at every corner). The port registers' own spread sets the margin (32.6 ps at SS in release 1.1), and leaves of 12 registers are the fallback.
+     - Sign-off's clock checks (port skew) on run Y1
+   * - Q4
+     - The obstructions of the routing stage close only M2 to M4, so an upper clock net could be routed on M1, and the new tree adds upper nets where a leaf gets one more level.
+     - Medium
+     - Section 7.1 now states that the router is given M2 to M7 for every net, so no net is routed on M1. The added level's nets are upper nets like any other and get the same routing step.
+     - ``check_clock_layers`` on run Y1
+   * - Q5
+     - The scan rule check runs in CI on the placement order only, so the chains as cut in the tree stage are never held to their lengths and pins, and the bound of about 300 um on their end links has no derivation.
+     - Medium
+     - The scan rule now runs on the routed database too, in ``make signoff``'s checks, with a failing case (``case_scan_rules_broken``). The end-link bound is derived from the core, up to about 490 um.
+     - ``check_scan_rules`` and ``check_scan_shift`` on run Y1
+   * - Q6
+     - The new order adds 6.1 mm of scan wire and 604 repair buffers on release 1.1's placement, and no budget or fallback bounds them.
+     - Medium
+     - The plan states the flow's bars that bound them: no overflow in the global route, the data slew and every sign-off check.
+     - Global route summary, sign-off's routing and slew checks on run Y1
+   * - Q7
+     - Section 7.2 gives 60 mW and 86 mA, against 71.9 mW measured at TT in release 1.1.
+     - Medium
+     - Section 7.2 gives the measured figure with its 27 mW of SRAM load. The reviewer's sum of 97 mW counted the SRAM load twice, since 71.9 mW already holds it.
+     - Sign-off's power and drop checks on run Y1
+   * - Q8
+     - The aging derate stays in SS hold, which the requirements do not ask for, and it raises the hold cost of the port inputs and of every uncommon clock path.
+     - Low
+     - No change. Section 8 keeps it as a conservative choice, because OpenSTA's derates do not separate setup from hold.
+     - Sign-off's hold checks on run Y1
+   * - Q9
+     - The release 1.1 hold rows (5,376 after the tree stage) do not match the 5,656 of the text, the routed insertion mixes the latest pin with the latest register, and trial figures were headed as planned.
+     - Low
+     - The text names the final database for 5,656, separates the two insertion figures, and the tables are headed with trial T9.
+     - This document
