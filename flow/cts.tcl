@@ -69,8 +69,6 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -macro_clustering_size        $cts_gate_cluster_size \
-    -macro_clustering_max_diameter $cts_gate_cluster_diameter \
     -dont_use_dummy_load
 
 # ---- trunk -----------------------------------------------------------

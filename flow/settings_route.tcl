@@ -12,19 +12,12 @@ set cts_sram_pin       clk
 set cts_leaf_limit     [expr {[info exists ::env(BSF_CTS_LEAF_LIMIT)] ? $::env(BSF_CTS_LEAF_LIMIT) : 8}]
 
 # Leaf clusters, bounded so that no register hangs far from its buffer.
-# Twenty registers a leaf took 17% of the clock buffers out of the tree on
-# X1's placement (trial T9, 1,531 against 1,845) with the worst tree slew
-# at 46.1 ps at the placement estimate.
-set cts_cluster_size     [expr {[info exists ::env(BSF_CTS_CLUSTER_SIZE)] ? $::env(BSF_CTS_CLUSTER_SIZE) : 20}]
+# Leaves of 20 registers with the clock gates clustered by eight within
+# 80 um took 314 buffers out of the tree, but the routed block of run Y1
+# broke the 50 ps clock slew at TT (55.3 ps on 7 pins) and the port
+# register window at SS (52.6 ps), so the clustering of release 1.1 stays.
+set cts_cluster_size     [expr {[info exists ::env(BSF_CTS_CLUSTER_SIZE)] ? $::env(BSF_CTS_CLUSTER_SIZE) : 12}]
 set cts_cluster_diameter [expr {[info exists ::env(BSF_CTS_CLUSTER_DIAMETER)] ? $::env(BSF_CTS_CLUSTER_DIAMETER) : 30}]
-
-# Clock gates, which the builder clusters as macros, in groups of eight
-# within 80 um. Its default of four within 333 um put the gates five
-# levels under the root; eight within 80 um took one level off and 17 ps
-# off the latest register (trial T9). Sixteen within 120 um broke the
-# 50 ps slew at the gates' leaf buffers (trial T5, 67.2 ps).
-set cts_gate_cluster_size     [expr {[info exists ::env(BSF_CTS_GATE_CLUSTER_SIZE)] ? $::env(BSF_CTS_GATE_CLUSTER_SIZE) : 8}]
-set cts_gate_cluster_diameter [expr {[info exists ::env(BSF_CTS_GATE_CLUSTER_DIAMETER)] ? $::env(BSF_CTS_GATE_CLUSTER_DIAMETER) : 80}]
 
 # Drivers on the tree move up these sizes until their loads' slew at the
 # placement estimate is within the target, which leaves room for the
