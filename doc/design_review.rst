@@ -128,7 +128,7 @@ The reasons for 20 and 93 were also checked by simulation outside the bench, whi
 4. Clock tree and scan order
 ============================
 
-The plan's clock and test sections were revised for the tree with larger clusters and for the scan chains cut in tree order. One reviewer, who had only the requirements and the revised sections, worked cases through them on the tree pins' slew at every corner, the port-register arrival, the clock-layer rule, the chain lengths and pins, shift-mode hold and the routing cost of the new order. The findings are listed below with the fix and the run or check that covers each. Run Y1 is the build of release 1.2.
+The plan's clock and test sections were revised for the tree with larger clusters and for the scan chains cut in tree order. One reviewer, who had only the requirements and the revised sections, worked cases through them on the tree pins' slew at every corner, the port-register arrival, the clock-layer rule, the chain lengths and pins, shift-mode hold and the routing cost of the new order. The findings are listed below with the fix and the run or check that covers each. Run Y1 built the larger clusters in full, and two of the faults that the review raised (Q1 and Q3) appeared there, so those clusters were dropped and release 1.1's clustering stays with the new scan order.
 
 .. list-table::
    :header-rows: 1
@@ -142,43 +142,43 @@ The plan's clock and test sections were revised for the tree with larger cluster
    * - Q1
      - Trial T9's worst tree slew at the placement estimate is 46.1 ps, so a leaf of 20 registers on a ``BUFx24`` misses the 30 ps sizing target by 16 ps and leaves 3.9 ps against the 50 ps limit.
      - High
-     - The plan states that such a leaf is left as it is and that the routed slew at every tree pin is read at every corner and mode.
-     - ``check_clock_slew`` (SS, TT and FF in func, shift and capture) and sign-off's clock checks on run Y1
+     - The plan states that such a leaf is left as it is and that the routed slew at every tree pin is read at every corner and mode. Run Y1 broke the limit on one leaf (55.3 ps at TT in sign-off, 57.9 ps at SS in the project's check), so leaves of 12 registers stay.
+     - ``check_clock_slew`` (SS, TT and FF in func, shift and capture) and sign-off's clock checks. Failed on run Y1.
    * - Q2
      - The revised sections build and repair the tree at SS only and name no reading of the slew at TT and FF or in the shift and capture modes.
      - Medium
      - The plan names the clock slew check at every corner and mode, and section 9 lists it.
-     - ``check_clock_slew`` on run Y1
+     - ``check_clock_slew``, which read every corner and mode on run Y1
    * - Q3
      - The arrivals spread over 115 ps at the estimate, more than twice the 50 ps window that the ports allow, and the plan gives no way to meet the window or a fallback.
      - High
-     - The window is defined in section 7.1 as sign-off holds it (registers on port paths within 5% of the period of their mean, at every corner). The port registers' own spread sets the margin (32.6 ps at SS in release 1.1), and leaves of 12 registers are the fallback.
-     - Sign-off's clock checks (port skew) on run Y1
+     - The window is defined in section 7.1 as sign-off holds it (registers on port paths within 5% of the period of their mean, at every corner). The port registers' own spread sets the margin (32.6 ps at SS in release 1.1), and leaves of 12 registers are the fallback. Run Y1 put one port register 52.6 ps after the mean at SS, so the fallback was taken.
+     - Sign-off's clock checks (port skew). Failed on run Y1.
    * - Q4
      - The obstructions of the routing stage close only M2 to M4, so an upper clock net could be routed on M1, and the new tree adds upper nets where a leaf gets one more level.
      - Medium
      - Section 7.1 now states that the router is given M2 to M7 for every net, so no net is routed on M1. The added level's nets are upper nets like any other and get the same routing step.
-     - ``check_clock_layers`` on run Y1
+     - ``check_clock_layers``. On run Y1, 2 of 740 upper nets stayed 0.7 um off on M2 to M4 after the seventh fix pass, and two more passes on a copy of that build routed both back onto M5 to M7, so the flow now runs nine.
    * - Q5
      - The scan rule check runs in CI on the placement order only, so the chains as cut in the tree stage are never held to their lengths and pins, and the bound of about 300 um on their end links has no derivation.
      - Medium
      - The scan rule now runs on the routed database too, in ``make signoff``'s checks, with a failing case (``case_scan_rules_broken``). The end-link bound is derived from the core, up to about 490 um.
-     - ``check_scan_rules`` and ``check_scan_shift`` on run Y1
+     - ``check_scan_rules`` (run on Y1's final database after the build) and ``check_scan_shift`` on run Y1. Both passed.
    * - Q6
      - The new order adds 6.1 mm of scan wire and 604 repair buffers on release 1.1's placement, and no budget or fallback bounds them.
      - Medium
      - The plan states the flow's bars that bound them: no overflow in the global route, the data slew and every sign-off check.
-     - Global route summary, sign-off's routing and slew checks on run Y1
+     - Global route summary (no congested region), sign-off's routing and electrical checks on run Y1. All passed.
    * - Q7
      - Section 7.2 gives 60 mW and 86 mA, against 71.9 mW measured at TT in release 1.1.
      - Medium
      - Section 7.2 gives the measured figure with its 27 mW of SRAM load. The reviewer's sum of 97 mW counted the SRAM load twice, since 71.9 mW already holds it.
-     - Sign-off's power and drop checks on run Y1
+     - Sign-off's power and drop checks on run Y1 (68.4 mW, drop within limits)
    * - Q8
      - The aging derate stays in SS hold, which the requirements do not ask for, and it raises the hold cost of the port inputs and of every uncommon clock path.
      - Low
      - No change. Section 8 keeps it as a conservative choice, because OpenSTA's derates do not separate setup from hold.
-     - Sign-off's hold checks on run Y1
+     - Sign-off's hold checks on run Y1 (passed, least slack 8.7 ps at FF)
    * - Q9
      - The release 1.1 hold rows (5,376 after the tree stage) do not match the 5,656 of the text, the routed insertion mixes the latest pin with the latest register, and trial figures were headed as planned.
      - Low

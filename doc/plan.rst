@@ -272,24 +272,13 @@ The output pins sit in a gap of 20 to 25 um between the two index lists, beside 
 7.1 Clock
 ---------
 
-The clock enters at the west edge at mid-height. ``BUFx12`` trunk repeaters, the first 10 um from the pin and then one every 40 um until the next would fall within 20 um of the roots' mean position (four with this tree on release 1.1's placement, against two with release 1.1's tree), carry it east along the middle band to the roots of the two trees that the tree builder makes. One tree feeds the 312 clock gates, which the builder clusters as macros in groups of up to eight within 80 um. The other feeds the 5,491 registers that no gate drives, in leaf clusters of up to 20 registers within 30 um, and below each gate the same clustering builds a small tree for the gate's registers. The builder balances the register tree against the gates coarsely, with delay buffers on its root branch. Every clock net above the leaf level routes on M5 to M7, apart from pin access, which is the via stack and the wire within 1 um of a pin on any layer. The leaf nets, whose loads are only register and macro clock pins, may use any routing layer. The router is given M2 to M7 for every net, so M1 carries only cell pins and followpins.
+The clock enters at the west edge at mid-height. ``BUFx12`` trunk repeaters, the first 10 um from the pin and then one every 40 um until the next would fall within 20 um of the roots' mean position, carry it east along the middle band to the roots of the two trees that the tree builder makes. One tree feeds the 312 clock gates, which the builder clusters as macros by its own rule (four within 333 um). The other feeds the 5,491 registers that no gate drives, in leaf clusters of up to 12 registers within 30 um, and below each gate the same clustering builds a small tree for the gate's registers. The builder balances the register tree against the gates coarsely, with delay buffers on its root branch. Every clock net above the leaf level routes on M5 to M7, apart from pin access, which is the via stack and the wire within 1 um of a pin on any layer. The leaf nets, whose loads are only register and macro clock pins, may use any routing layer. The router is given M2 to M7 for every net, so M1 carries only cell pins and followpins.
 
 The tree is built to a 50 ps slew at SS, the slowest corner for slew. Its drivers are sized to a 30 ps load slew at the placement estimate, which leaves room for the routed wire, and a net whose loads are buffers and that misses this with a ``BUFx24`` driver gets one more level of buffers, with at most four loads each. A leaf net that misses it with a ``BUFx24`` driver is left as it is, so the routed slew at every tree pin is read by the project's clock slew check at SS, TT and FF in every mode, beside sign-off's own clock checks. Each SRAM clock pin (25 fF, as much as 54 flip-flop clock pins) has its own driver placed at the pin and balanced as a sink of the register tree, so that the 50 ps slew holds there too.
 
-The clustering sets the tree's cost. Release 1.1 used leaves of 12 registers and the builder's default of four gates within 333 um, which put the gates five H-tree levels under their root, and the register tree was then delayed to match. The larger clusters take one level off the gate tree and about a sixth of the buffers out of the tree. The figures below were measured in trial T9, the tree stage on release 1.1's placement with the new clustering, at the placement estimate, beside release 1.1's build at the same step. They are what the plan expects of the routed block.
+The clustering sets the tree's cost. With this clustering the gates sit five H-tree levels under their root, the register tree is delayed to match, and the registers' clock pins lie 14 to 19 buffer and gate levels below ``clk``. Release 1.1's tree had 1,845 buffers at the tree stage, 408.4 to 509.3 ps of register insertion at SS after routing, and the clock buffers took 13.1 of its 71.9 mW at TT on the workload. Larger clusters were built in full once (run Y1, from trial T9: leaves of 20 registers within 30 um and the gates by eight within 80 um). They took 314 buffers out of the tree, the mean register arrival at SS from 421.4 to 389.4 ps and the workload power to 68.4 mW, but the routed block broke two of sign-off's clock limits. The slew at seven register clock pins of one leaf reached 55.3 ps at TT (57.9 ps at SS in the project's check), and one port register arrived 52.6 ps after the port registers' mean at SS, against 50 ps. The clustering of release 1.1 therefore stays. At every corner sign-off holds the clock arrival at each register on a port path within 5% of the period (50 ps) of those registers' mean, and release 1.1's port registers lay within 32.6 ps at SS.
 
-=============================================  ===============  ===============
-Item                                           Release 1.1      Trial T9
-=============================================  ===============  ===============
-Clock buffers                                  1,845            1,531
-Buffer and gate levels, clk to registers       14 to 19         13 to 18
-Register and SRAM insertion at SS              419.2 to 521.9   390.0 to 504.8
-Worst tree slew at SS                          41.2 ps          46.1 ps
-=============================================  ===============  ===============
-
-In release 1.1 the latest pin at this estimate was at 521.9 ps and the latest register after routing at 509.3 ps at SS, so the latest register is expected under 500 ps. The clock buffers took 13.1 of release 1.1's 71.9 mW at TT on the workload, 8.7 mW of it in their internal power. Internal power goes with the number of buffers, while most of the 4.2 mW of clock-net switching is the registers' clock pins, which stay. About 17% of 8.7 mW, or 1.5 mW, is therefore expected to come off. The arrivals spread wider (115 ps against 103 ps at the estimate), which costs hold cells on functional paths. At every corner sign-off holds the clock arrival at each register on a port path within 5% of the period (50 ps) of those registers' mean. The port registers sit along the pins in small groups, so their own spread, 32.6 ps at SS in release 1.1 against 100.9 ps over every register, sets this margin rather than the whole tree. Should it fail, the leaf clusters go back to 12 registers.
-
-The threshold voltages are planned as follows. Flip-flops and the logic from synthesis are LVT, and placement repairs in LVT and RVT. The clock tree is built in SLVT (``BUFx12``, ``BUFx16f`` and ``BUFx24``), because its sharper edges and shorter insertion leave less of the tree under the clock derates. From the clock tree on, setup repair may also use SLVT cells. Hold delay cells are RVT. The tree holds about 1,500 of some 58,000 cells (2.6%), and setup repair is expected to add a few percent, so the expected share is under 10%, well inside the 35% that the SLVT share check holds.
+The threshold voltages are planned as follows. Flip-flops and the logic from synthesis are LVT, and placement repairs in LVT and RVT. The clock tree is built in SLVT (``BUFx12``, ``BUFx16f`` and ``BUFx24``), because its sharper edges and shorter insertion leave less of the tree under the clock derates. From the clock tree on, setup repair may also use SLVT cells. Hold delay cells are RVT. The tree holds about 1,900 of some 58,000 cells (3.3%), and setup repair is expected to add a few percent, so the expected share is under 10%, well inside the 35% that the SLVT share check holds.
 
 7.2 Power
 ---------
@@ -305,16 +294,18 @@ The chains are stitched twice. At placement each chain takes a horizontal stripe
 
 The chains are therefore cut again in the clock tree stage, once the tree stands and before any hold repair. A walk from the ``clk`` pin takes the registers and the subtrees of each clock net nearest first, a subtree by its nearest register, so that the registers of one leaf follow each other and a step between leaves climbs as few levels as the tree allows. The walk's sequence is cut into eight pieces of the lengths above, each between the port buffers that placement gave its ``scan_in`` and ``scan_out`` pins. Buffers that served only the old links are removed, and the func repair then buffers the new links. Only chain 0 starts near the west edge. The other chains' first and last links run from the west pins to a register that can lie anywhere in the 387 x 99 um core, so up to about 490 um, and the func repair buffers them like any long net.
 
-The cost is scan wire. On release 1.1's placement the links' distances add up to 27.7 mm against 21.6 mm in the placement order, with 132 links over 20 um against 53, and the tree stage's electrical repair placed 1,338 buffers against 734. No budget is set on them beyond the flow's own bars: the global route must end without overflow, and the data slew and every sign-off check hold as before. The hold cells measured in trial T9 at the tree stage are given below beside release 1.1's build at the same step.
+The cost is scan wire. On release 1.1's placement the links' distances add up to 27.7 mm against 21.6 mm in the placement order, with 132 links over 20 um against 53, and the tree stage's electrical repair placed 1,359 buffers against 734. No budget is set on them beyond the flow's own bars: the global route must end without overflow, and the data slew and every sign-off check hold as before. The hold cells measured in trial G2 (this order on release 1.1's tree and placement) at the tree stage are given below beside release 1.1's build at the same step.
 
 =============================================  ===============  ===============
-Hold cells after the tree stage                Release 1.1      Trial T9
+Hold cells after the tree stage                Release 1.1      Trial G2
 =============================================  ===============  ===============
-Between registers, scan and functional         4,831            816
-Port inputs                                    537              543
-SRAM inputs                                    8                18
-Shift mode                                     79               1
+Between registers, scan and functional         4,831            1,111
+Port inputs                                    537              528
+SRAM inputs                                    8                3
+Shift mode                                     79               69
 =============================================  ===============  ===============
+
+Run Y1, which built this order on its larger clusters, ended with 1,059 repeaters on the scan links of the final netlist against 4,883 in release 1.1, as the scan shift simulation traces them.
 
 The floorplan and scan rule check holds the placement order in CI. On the routed database its scan rule holds the final chains to the lengths above and to their pins, and the scan shift simulation shifts them on the final netlist.
 

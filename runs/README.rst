@@ -71,6 +71,14 @@ V3      79fdaa2  sign-off        +5.5      0           +9.6      0         0    
                                                                                              views: SIGNOFF PASS, exit 0
 X1      8868ec4  sign-off        +5.5      0           +9.6      0         0      62,233     Release 1.1: clean make
                                                                                              signoff and release bars pass
+G2      261897e  clock tree      +4.0      0           +5.7      \-        \-     \-         Scan chains in tree order on
+                 (trial)                                                                     X1's placement: 1,111 hold
+T9      261897e  clock tree      +7.4      0           +7.9      \-        \-     \-         G2 with leaves of 20 and gates
+                 (trial)                                                                     by 8: 1,531 clock buffers
+Y1      f9982b9  sign-off        +11.8     0           +8.7      0         0      58,225     T9 in full: clocks and rebuilt
+                                                                                             fail, 2 clock nets off, 68.4 mW
+Y1b     4fa938c  clock fix       \-        \-          \-        \-        0      \-         Passes 6 to 9 of nine on Y1's
+                 (trial)                                                                     pass 5: 0 clock nets off
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
-The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest run recorded, written by ``signoff run --record``; the sign-off's record check compares later runs with it.
+The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest released run (X1), written by ``signoff run --record``; the sign-off's record check compares later runs with it. Run Y1 also ran with ``--record``, but its figures were not committed, because it is not a release.

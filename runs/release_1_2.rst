@@ -1,0 +1,126 @@
+.. ----------------------------------------------------------------------
+.. release_1_2.rst: release 1.2 clock tree and hold recovery
+.. ----------------------------------------------------------------------
+
+==================================================
+Release 1.2
+==================================================
+
+Release 1.2 keeps the RTL, the outline, the pins and the port budgets of release 1.1 and changes only how the clock tree is clustered and how the scan chains are ordered. Its build is run Y1 in the runs table, one ``make signoff`` in a clean clone of commit f9982b9.
+
+1. Release 1.1 measured
+=======================
+
+``make measure`` reads a build's final database, its sign-off SPEF at SS, TT and FF and sign-off's per-instance power table, and writes the reports kept in runs/measure_x1 for run X1. Most of the hold cells were on scan links, and every one of them was bound by FF hold, as given below.
+
+==============================  =====  ==========
+Hold cells, run X1              Cells  Area (um2)
+==============================  =====  ==========
+Port inputs                     636    57.3
+SRAM inputs                     176    17.9
+Scan inputs                     4,469  453.5
+Functional register inputs      375    38.1
+Total                           5,656  566.8
+==============================  =====  ==========
+
+A scan link carries no logic, so its hold margin is the launch flop's clock-to-output against the clock path that its two ends do not share. The chains were stitched by placement, before the tree existed, and of X1's 10,177 links 2,392 had both ends under one leaf buffer, while 1,615 had nine or more tree levels that their two ends did not share. The uncommon path averaged 191.7 ps at SS, and 4,152 links carried hold cells, about 100 ps of delay on each.
+
+The clock buffers took 13.1 mW of X1's 71.9 mW at TT on the workload, 8.7 mW of it in internal power. The hold cells took 0.19 mW, because most of them sit on scan links, which toggle only with their launch flop. Sign-off's total holds 27.0 mW of SRAM load on top of its instance table (44.9 mW).
+
+2. Trials on X1's placement
+===========================
+
+Each change was tried at the clock tree stage on a copy of X1's placed database (4 threads), and the figures below are the stage's own summary at the placement estimate (insertion to every register, gate and SRAM clock pin at SS, setup at SS aged, hold cells by cause). G1 and G2 cut the chains in tree order on X1's tree, and T2 to T9 add a tree change to that.
+
+========  ==========================================  =======  ==============  =======  =======  ========  ====  ====
+Trial     Change                                      Clock    Insertion (ps)  Slew     Setup    Register  Port  SRAM
+                                                      buffers                  (ps)     (ps)     hold      hold  hold
+========  ==========================================  =======  ==============  =======  =======  ========  ====  ====
+X1        Release 1.1                                 1,845    419.2 - 521.9   41.2     +3.6     4,831     537   8
+G1        Chains in tree order, subtree by its        1,845    419.2 - 521.9   41.2     +4.0     1,098     527   2
+          buffer
+G2        G1, subtree by its nearest flop             1,845    419.2 - 521.9   41.2     +4.0     1,111     528   3
+T2        G1, trunk repeaters to the farthest root    1,846    396.5 - 543.9   41.2     -7.2     1,660     461   2
+T3        T2, gates by 8 within 80 um                 1,785    370.2 - 496.8   42.6     -4.5     1,475     367   2
+T4        G2, gates by 8 within 80 um                 1,785    389.4 - 513.4   42.6     -4.4     1,467     403   3
+T5        G2, gates by 16 within 120 um               1,763    381.1 - 484.5   67.2     -4.2     1,065     429   3
+T6        G2, leaves of 20 within 40 um               1,589    419.6 - 511.9   53.4     -1.0     1,119     527   5
+T7        T4, leaves of 20 within 40 um               1,526    390.0 - 504.8   53.4     +3.8     873       525   6
+T8        T4, leaves of 16 within 30 um               1,630    389.7 - 504.0   42.6     -8.1     1,504     348   41
+T9        T4, leaves of 20 within 30 um               1,531    390.0 - 504.8   46.1     +7.4     816       543   18
+========  ==========================================  =======  ==============  =======  =======  ========  ====  ====
+
+The new order took the register hold cells from 4,831 to about 1,100 at once, and left 1,376 of the links between leaves in G2. Its cost is scan wire. The links' distances add up to 27.7 mm in G2 against 21.6 mm in placement order, with 132 links over 20 um against 53, and the func repair's electrical step placed 1,359 buffers against 734, because a weak SDFH output no longer reaches a neighbour a few microns away. G2 enters each subtree at its flop nearest the walk, where G1 entered it at its buffer, which took 1.3 mm and 74 buffers off.
+
+The trunk trial T2 placed its repeaters until the farthest root was within one step. The trunk net feeds both the gate tree's root and the delay chain of the register tree, so a repeater past the point where they part lengthened the register branch, and the spread grew to 147 ps. It was not kept. Clustering the gates by eight (T4) took one level off the gate tree, and leaves of 20 registers (T6) took 256 buffers out of the tree, but within 40 um one leaf net reached 53.4 ps. T9 combines the two with leaves held to 30 um and is what release 1.2 builds. Sixteen gates within 120 um (T5) broke the slew at the gates' leaf buffers.
+
+3. Run Y1
+=========
+
+The clone was made from commit f9982b9 (T9's clustering with the new scan order, and ``make signoff`` running ``views_compare``) into a folder of its own, with its build link pointing to an empty folder, and ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` ran there with an empty HOME, in one invocation. Its tree stage gave the same summary as T9. The global route needed less repair than X1's (setup -11.5 ps before repair against -39.0 ps, 104 hold buffers against 201), and the detailed route ended with no violation in 47 minutes.
+
+Sign-off ended as given below, and ``make signoff`` exited non-zero.
+
+.. code-block:: text
+
+   FAIL  clocks       10 of 15 items passed
+         fail port_skew/func/SS/core_clk: 0.052562 ns (at most 0.05), u_lane0.u_streamer.g_region[10].start[11]$_DFF_P_/CLK
+              at 0.442, mean 0.3894; 1 of 373 port registers over
+         fail slew/func/TT: 55.273 ps (at most 50), u_lane0.u_streamer.line_cursor[2][39]$_DFFE_PP_/CLK; 7 of 10185 pins over
+   SIGNOFF FAIL bsf (not signed off): 26 passed; failed: clocks, rebuilt; not applicable: lock, frozen, antenna, levels,
+   faults, record
+
+The clocks check failed on the same two figures in func, shift and capture. Rebuilt failed because the committed views were still X1's, which a new tree must change. Of the project's own checks, the clock slew check failed with 8 pins over 50 ps at SS in every mode (worst 57.9 ps, the same leaf's registers and one leaf buffer's input at 50.7 ps), and the clock-layer check failed with 2 of 740 upper clock nets 0.7 um off M5 to M7 after the seventh fix pass. The reset simulations, the scan shift simulation (8 chains, 1,059 repeaters on the links against 4,883 in X1), the SLVT share (3.34%) and the cell report passed, and so did the scan rule on the final database, which was added after f9982b9 and was run on Y1's build afterwards.
+
+The two clock limits that Y1 broke are the ones the review of the revised plan had raised (Lunette-BSF design review, section 4, Q1 and Q3). Both come from the larger clusters: a leaf of 20 registers spread over its 30 um, and a wider spread of arrivals at the port registers. The flow therefore returns to release 1.1's clustering and keeps the scan order (commit 93b08f2). Y1's views and sign-off record were not committed.
+
+4. More clock fix passes
+========================
+
+After Y1's seventh pass two slot clock nets of the streamers were still off the clock layers. Passes 6 to 9 were run again on a copy of Y1's pass 5 database with the pass count at nine (trial Y1b), so that passes 6 and 7 route the remaining nets again among obstructions and 8 and 9 only repair. Pass 6 routed both nets back onto M5 to M7 in 11 minutes, and passes 7 to 9 found nothing to route or repair. The flow now runs nine passes (commit 4fa938c), and each pass's role joins its make stamp, so that changing the count redoes the passes whose role changes.
+
+The final layout of run Y1 is in runs/y1_layout.png, written by the finish stage (flow/finish.tcl) of that build.
+
+``make signoff`` ran ``views_compare`` on Y1's build after the checks. The early models' clock-to-output arcs were within 2.1 ps of flat timing at SS (``scan_out[0]`` and ``[7]``, optimistic) and within 1.5 ps at FF, inside the datasheet's 3 ps margin for output hold. ``make signoff`` exited 2 after 212 minutes.
+
+5. Before and after
+===================
+
+The figures of the release 1.2 targets are given below for release 1.1 (run X1) and run Y1, from ``make measure`` on each build (runs/measure_x1 and runs/measure_y1) and from sign-off. Y1 met the three targets of the job, but it is not signed off, so none of its figures is a release figure.
+
+=============================================  =================  =================  ==========================
+Figure                                         X1 (release 1.1)   Y1                 Target
+=============================================  =================  =================  ==========================
+Hold cells between registers (scan and         4,844              639                at most 2,422, met in Y1
+functional)
+Hold cells on scan inputs                      4,469              177
+Hold cells at port and SRAM inputs             636 and 176        547 and 296
+Register clock insertion at SS, late           408.4 to 509.3     375.4 to 489.5     below 509.3 ps, met in Y1
+Register skew at SS                            100.9              114.1
+Power at TT on the workload (sign-off)         71.9 mW            68.4 mW            below 71.9 mW, met in Y1
+Clock tree power at TT                         13.19 mW           9.68 mW
+Leakage at TT                                  1.087 mW           1.073 mW
+Cells without taps and fill                    62,240             58,232
+Cell area without taps and fill                22,238 um2         21,758 um2
+Standard-cell area (sign-off)                  9,267 um2          8,788 um2
+Clock buffers and gates                        1,963 and 312      1,620 and 312
+Clock wire, M5 to M7 and below                 13,654 and 17,362  12,087 and 16,828
+Wire length (sign-off)                         418,696 um         418,632 um
+Setup WNS, SS aged / hold WNS, FF              +5.5 / +9.6 ps     +11.8 / +8.7 ps
+Clock slew, sign-off at TT / own check at SS   37.5 / 40.2 ps     55.3 / 57.9 ps     at most 50 ps, failed in Y1
+Port registers against their mean, SS          32.6 ps            52.6 ps            within 50 ps, failed in Y1
+=============================================  =================  =================  ==========================
+
+The hold cells fell because a scan link in tree order has almost no uncommon clock path. Y1's SRAM-input hold cells rose from 176 to 296, and the cause was not traced. The power fell mostly in the clock buffers (internal power 8.71 to 5.70 mW), since 343 fewer buffers switch every cycle, and the hold cells' own share was small in both builds (0.19 and 0.10 mW).
+
+6. Attempts and what is left
+============================
+
+Three tree changes were judged for the insertion and power targets. Moving the trunk repeaters (T2) lengthened the register branch and was dropped at the tree stage. Clustering the gates alone (T4, T5) lowered the latest arrival by 8.5 ps but widened the spread, and sixteen gates a leaf broke the slew. Larger leaves with the gates by eight (T9) met both targets in run Y1 but broke sign-off's clock slew and port register limits, so the head of main returns to release 1.1's clustering and keeps the new scan order. On release 1.1's tree, G2 leaves the insertion where it was, so the insertion target is expected to be missed by that build, at about 509 ps, limited by the gate tree's depth. Its power is expected within a few tenths of a milliwatt of 71.9 mW, since the hold cells drew only 0.19 mW.
+
+What was not run:
+
+- The head of main (release 1.1's clustering, the scan order, nine fix passes) has not been built past the tree stage (trial G2), so its hold cells, power and insertion after routing are not known.
+- Release 1.2 needs a clean build of one commit whose committed views equal those that the build writes. As with runs V2 and V3, that takes a build to write the views and a second clean build of the commit that carries them.
+- No change to the hold repair's cells or order was tried. The repair still uses RVT ``HB4xp67`` delay cells and ``BUFx2`` (1,229 and 252 of Y1's 1,482 hold cells).
+- Y1's slew and port register failures were not repaired on its routed database, because the head of main no longer builds that tree.
