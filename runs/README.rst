@@ -79,6 +79,8 @@ Y1      f9982b9  sign-off        +11.8     0           +8.7      0         0    
                                                                                              fail, 2 clock nets off, 68.4 mW
 Y1b     4fa938c  clock fix       \-        \-          \-        \-        0      \-         Passes 6 to 9 of nine on Y1's
                  (trial)                                                                     pass 5: 0 clock nets off
+G2M     566a45d  global route    +10.3     0           +10.0     0         \-     \-         Head of main by make from X1's
+                 (trial)                                                                     placement: 1,173 register hold
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest released run (X1), written by ``signoff run --record``; the sign-off's record check compares later runs with it. Run Y1 also ran with ``--record``, but its figures were not committed, because it is not a release.

@@ -118,9 +118,21 @@ The hold cells fell because a scan link in tree order has almost no uncommon clo
 
 Three tree changes were judged for the insertion and power targets. Moving the trunk repeaters (T2) lengthened the register branch and was dropped at the tree stage. Clustering the gates alone (T4, T5) lowered the latest arrival by 8.5 ps but widened the spread, and sixteen gates a leaf broke the slew. Larger leaves with the gates by eight (T9) met both targets in run Y1 but broke sign-off's clock slew and port register limits, so the head of main returns to release 1.1's clustering and keeps the new scan order. On release 1.1's tree, G2 leaves the insertion where it was, so the insertion target is expected to be missed by that build, at about 509 ps, limited by the gate tree's depth. Its power is expected within a few tenths of a milliwatt of 71.9 mW, since the hold cells drew only 0.19 mW.
 
+The head of main was built by ``make grt NUM_THREADS=8`` in a clone of commit 566a45d whose build held copies of X1's databases through placement (trial G2M). Make redid only the clock tree and global route stages. The tree stage's summary equalled G2's, and the global route repaired setup from -30.7 ps to +10.3 ps with 74 hold buffers (X1: from -39.0 ps to +5.3 ps with 201), with no congested region. Its hold cells are given below.
+
+.. code-block:: text
+
+   setup WNS, func, SS aged            10.3 ps
+   hold WNS, func, SS and FF           10.0 ps
+   hold cells, port                      609
+   hold cells, sram                        3
+   hold cells, register                 1173
+
+X1 had 636, 8 and 5,012 at the same step.
+
 What was not run:
 
-- The head of main (release 1.1's clustering, the scan order, nine fix passes) has not been built past the tree stage (trial G2), so its hold cells, power and insertion after routing are not known.
+- The head of main has not been routed in detail or signed off, so its hold cells, power and insertion on the final database are not known.
 - Release 1.2 needs a clean build of one commit whose committed views equal those that the build writes. As with runs V2 and V3, that takes a build to write the views and a second clean build of the commit that carries them.
 - No change to the hold repair's cells or order was tried. The repair still uses RVT ``HB4xp67`` delay cells and ``BUFx2`` (1,229 and 252 of Y1's 1,482 hold cells).
 - Y1's slew and port register failures were not repaired on its routed database, because the head of main no longer builds that tree.

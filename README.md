@@ -10,7 +10,7 @@ The picture shows the final database of run X1: the digit buffer flush north wit
 
 The block is signed off as release 1.1, commit 8868ec4. Run X1 is one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty HOME. It ended `SIGNOFF PASS bsf: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`, every own check passed on the same build, and `make signoff` exited 0 after 236 minutes. Its routed databases, the seven views that V3 also built and its recorded sign-off figures are byte-identical to those of run V3, the clean run of commit 79fdaa2. The release bars on that build (`signoff run signoff/bsf.toml -D build=build/x1/bsf -j 8 --release`, from the project checkout at the same commit) ended `SIGNOFF PASS bsf: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock, rebuilt (9 of 9 views) and record (17 of 17 figures) checks passed. `signoff/pending` is empty. Every figure below is run X1's, from its sign-off or from the project's own checks on its build.
 
-Release 1.2, which cuts the scan chains again in clock tree order to remove most hold cells, is not released. Its build, run Y1 (commit f9982b9), also used larger tree clusters. It took the workload power to 68.4 mW and the cell area by 5.2%, but ended `SIGNOFF FAIL` on sign-off's clock checks (55.3 ps of clock slew at TT on 7 pins, one port register 52.6 ps from the mean at SS) and on rebuilt, and two own checks failed. The head of main keeps the new scan order on release 1.1's clustering and has not been built yet (runs/release_1_2.rst).
+Release 1.2, which cuts the scan chains again in clock tree order to remove most hold cells, is not released. Its build, run Y1 (commit f9982b9), also used larger tree clusters. It took the workload power to 68.4 mW and the cell area by 5.2%, but ended `SIGNOFF FAIL` on sign-off's clock checks (55.3 ps of clock slew at TT on 7 pins, one port register 52.6 ps from the mean at SS) and on rebuilt, and two own checks failed. The head of main keeps the new scan order on release 1.1's clustering. It has been built only through the global route, from X1's placement, where it had 1,173 register hold cells against X1's 5,012 and +10.3 ps of setup slack (runs/release_1_2.rst).
 
 | Target | Limit | Measured (run X1, commit 8868ec4) |
 |---|---|---|
@@ -46,7 +46,7 @@ Release 1.2, which cuts the scan chains again in clock tree order to remove most
 - Hold at SS is timed with the aged late derate on the capture clock. This is pessimistic for a new part and is kept on purpose, at a cost of about 33 ps at the input port registers (plan, section 8).
 - The routed ECO stage is in the chain, but on every clean run since it joined (T1, U1, V2, V3, X1) its own timing found no violation, so its repair path has not run in the chain. Earlier, on R5's and S1's routed databases, its repairs left 4 and 1 M2 shorts (Closure runs after R5, sections 6 and 8).
 - The early timing models, which carry the early clock-to-output for hold at the top, read up to 2.0 ps later than flat timing of the same database on the outputs compared (integration datasheet, section 6.2).
-- Release 1.1 has 5,656 hold cells, 4,469 of them on scan links (`make measure` on X1, runs/measure_x1). The head of main cuts the chains in tree order, which on X1's placement took the register hold cells at the tree stage from 4,831 to 1,111 (trial G2), and Y1's final netlist had 1,059 repeaters on its scan links against 4,883. No build of the head of main has been routed and signed off.
+- Release 1.1 has 5,656 hold cells, 4,469 of them on scan links (`make measure` on X1, runs/measure_x1). The head of main cuts the chains in tree order, which on X1's placement took the register hold cells at the tree stage from 4,831 to 1,111 (trial G2), and Y1's final netlist had 1,059 repeaters on its scan links against 4,883. No build of the head of main has been routed in detail and signed off.
 - Two mutants of the draw survive. The design review shows by the RTL that neither can change an output (Lunette-BSF design review, section 3), but the draw's own proof did not finish on them.
 
 ## Build, test and sign-off
