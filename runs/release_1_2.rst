@@ -30,7 +30,7 @@ The clock buffers took 13.1 mW of X1's 71.9 mW at TT on the workload, 8.7 mW of 
 2. Trials on X1's placement
 ===========================
 
-Each change was tried at the clock tree stage on a copy of X1's placed database (4 threads), and the figures below are the stage's own summary at the placement estimate (insertion to every register, gate and SRAM clock pin at SS, setup at SS aged, hold cells by cause). G1 and G2 cut the chains in tree order on X1's tree, and T2 to T9 add a tree change to that.
+Each change was tried at the clock tree stage on a copy of X1's placed database (4 threads), and the figures below are the stage's own summary at the placement estimate (insertion to every register, gate and SRAM clock pin at SS, setup at SS aged, hold cells by cause). G1 and G2 cut the chains in tree order on X1's tree, and T2 to T9 add a tree change to that. G1 is commit 8f11313 and G2 commit 261897e. T2 to T9 ran on copies of those scripts, with the trunk change (T2, T3) or the gate clustering flags (T3 to T9) edited in and the leaf clustering set through ``BSF_CTS_CLUSTER_SIZE`` and ``BSF_CTS_CLUSTER_DIAMETER``, and T9's settings were then committed as f9982b9.
 
 ========  ==========================================  =======  ==============  =======  =======  ========  ====  ====
 Trial     Change                                      Clock    Insertion (ps)  Slew     Setup    Register  Port  SRAM
