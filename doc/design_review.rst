@@ -128,7 +128,7 @@ The reasons for 20 and 93 were also checked by simulation outside the bench, whi
 4. Clock tree and scan order
 ============================
 
-The plan's clock and test sections were revised for the tree with larger clusters and for the scan chains cut in tree order. One reviewer, who had only the requirements and the revised sections, worked cases through them on the tree pins' slew at every corner, the port-register arrival, the clock-layer rule, the chain lengths and pins, shift-mode hold and the routing cost of the new order. The findings are listed below with the fix and the run or check that covers each. Run Y1 built the larger clusters in full, and two of the faults that the review raised (Q1 and Q3) appeared there, so those clusters were dropped and release 1.1's clustering stays with the new scan order.
+The plan's clock and test sections were revised for the tree with larger clusters and for the scan chains cut in tree order. A review that had only the requirements and the revised sections worked cases through them on the tree pins' slew at every corner, the port-register arrival, the clock-layer rule, the chain lengths and pins, shift-mode hold and the routing cost of the new order. The findings are listed below with the fix and the run or check that covers each. Run Y1 built the larger clusters in full, and two of the faults that the review raised (Q1 and Q3) appeared there, so those clusters were dropped and release 1.1's clustering stays with the new scan order.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ The plan's clock and test sections were revised for the tree with larger cluster
    * - Q7
      - Section 7.2 gives 60 mW and 86 mA, against 71.9 mW measured at TT in release 1.1.
      - Medium
-     - Section 7.2 gives the measured figure with its 27 mW of SRAM load. The reviewer's sum of 97 mW counted the SRAM load twice, since 71.9 mW already holds it.
+     - Section 7.2 gives the measured figure with its 27 mW of SRAM load. The review's sum of 97 mW counted the SRAM load twice, since 71.9 mW already holds it.
      - Sign-off's power and drop checks on run Y1 (68.4 mW, drop within limits)
    * - Q8
      - The aging derate stays in SS hold, which the requirements do not ask for, and it raises the hold cost of the port inputs and of every uncommon clock path.
