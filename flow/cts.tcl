@@ -4,6 +4,7 @@
 
 source flow/load.tcl
 source flow/settings_route.tcl
+source flow/cts_balance.tcl
 
 # The tree step builds the tree and repairs the func mode; the shift step
 # repairs hold on the scan paths in a session of its own, because a second
@@ -69,6 +70,8 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
+    -macro_clustering_size        $cts_gate_cluster_size \
+    -macro_clustering_max_diameter $cts_gate_cluster_diameter \
     -dont_use_dummy_load
 
 # ---- trunk -----------------------------------------------------------
@@ -100,6 +103,17 @@ while {$trunk_x + $step + 0.5 * $trunk_step_um * $dbu < $root_x} {
     incr trunk_count
 }
 repair_clock_nets -max_wire_length $cts_max_wire_um
+
+# ---- wide leaves -----------------------------------------------------
+
+# The builder's clusters can hold two groups of registers far apart: on
+# run Y1 one leaf of 20 held 13 registers beside its buffer and 7 more
+# 24 to 38 um away, whose routed slew reached 57.9 ps at SS against 29.9
+# ps at the estimate. Such leaves are cut by span before the SRAM drivers
+# are hung, so that each SRAM sees the final leaves.
+lassign [split_wide_leaves [$clock_pin getNet] $cts_leaf_span_um] span_nets span_buffers
+puts "leaves cut by span: $span_nets, with $span_buffers buffers"
+global_connect
 
 # ---- SRAM clock drivers ----------------------------------------------
 
@@ -157,20 +171,6 @@ foreach entry $srams {
 
 # ---- clock net types -------------------------------------------------
 
-proc clock_nets {net} {
-    set nets [list $net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend nets {*}[clock_nets [$output getNet]]
-            }
-        }
-    }
-    return $nets
-}
 
 # Nets that the resizer inserted come as signal nets. The global router
 # keeps only clock nets above the leaves on the clock layers.
@@ -201,7 +201,7 @@ proc worst_load_slew {net} {
 # build, whose loads saw 50.3 and 50.7 ps at SS when routed) moves to the
 # smallest tree size.
 proc upsize_clock_drivers {clock_net} {
-    global cts_sizes cts_slew_target_ps
+    global cts_sizes
     estimate_parasitics -placement
     set upsized 0
     for {set pass 0} {$pass < 3} {incr pass} {
@@ -213,7 +213,7 @@ proc upsize_clock_drivers {clock_net} {
             if {![string match BUF* $master]} continue
             set size [lsearch -exact $cts_sizes $master]
             if {$size == [llength $cts_sizes] - 1} continue
-            if {[worst_load_slew $net] > $cts_slew_target_ps} {
+            if {[worst_load_slew $net] > [slew_target $net]} {
                 replace_cell [get_cells [$driver getName]] [lindex $cts_sizes [expr {$size + 1}]]
                 incr changed
             }
@@ -223,6 +223,25 @@ proc upsize_clock_drivers {clock_net} {
         estimate_parasitics -placement
     }
     return $upsized
+}
+
+# The slew target at the placement estimate for a net: nets whose pins
+# span more than cts_long_net_um aim lower, since routing raised their
+# slew further above the estimate (settings_route.tcl)
+proc slew_target {net} {
+    global cts_slew_target_ps cts_slew_target_long_ps cts_long_net_um
+    set points {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend points [list $x $y]
+        }
+    }
+    set dbu [[ord::get_db_block] getDefUnits]
+    if {[llength $points] > 1 && [pin_span_of $points] > $cts_long_net_um * $dbu} {
+        return $cts_slew_target_long_ps
+    }
+    return $cts_slew_target_ps
 }
 
 # Loads split by position into groups of at most limit, halving along the
@@ -251,7 +270,7 @@ proc position_groups {loads limit} {
 # Twins of the driver on its own input net (trial on the release
 # placement) loaded the parents instead, and were not kept.
 proc add_clock_levels {clock_net} {
-    global cts_sizes cts_slew_target_ps cts_split_loads
+    global cts_sizes cts_split_loads
     set block [ord::get_db_block]
     set added 0
     set nets  0
@@ -270,7 +289,7 @@ proc add_clock_levels {clock_net} {
             lappend loads [list $iterm $x $y]
         }
         if {!$buffers || [llength $loads] <= $cts_split_loads} continue
-        if {[worst_load_slew $net] <= $cts_slew_target_ps} continue
+        if {[worst_load_slew $net] <= [slew_target $net]} continue
         incr nets
         set master [[ord::get_db] findMaster [lindex $cts_sizes 0]]
         foreach group [position_groups $loads $cts_split_loads] {
@@ -305,6 +324,43 @@ incr upsized [upsize_clock_drivers [$clock_pin getNet]]
 puts "clock drivers upsized: $upsized"
 
 legalize
+
+# ---- port registers and SRAM clocks ----------------------------------
+
+# Timed with the tree's own arrivals, at SS (the repair session's late
+# corner), before the scan chains follow the tree
+set ::clock_tree_built 1
+read_sdc $sdc_flow
+set_dont_use $timing_dont_use
+estimate_parasitics -placement
+set port_lines [balance_port_registers [$clock_pin getNet] $cts_port_window_ps $cts_port_reach_um \
+    $cts_leaf_span_um $cts_cluster_size]
+set sram_balance_lines [balance_sram_clocks [$clock_pin getNet] [lmap entry $srams {lindex $entry 0}] \
+    $cts_sram_window_ps $cts_sram_reach_um]
+foreach line [concat $port_lines $sram_balance_lines] {
+    puts $line
+}
+
+# The moved sinks load their new drivers, which are sized again
+set resized [upsize_clock_drivers [$clock_pin getNet]]
+incr upsized $resized
+puts "clock drivers upsized after the moves: $resized"
+legalize
+estimate_parasitics -placement
+
+# Each port register's clock arrival against their mean, SS at the estimate
+set port_clocks [lmap inst [port_registers] {$inst findITerm CLK}]
+lassign [arrival_summary $port_clocks] port_mean port_low port_high port_worst
+lappend port_lines [format "port registers sized, mean %6.1f ps, %6.1f to %6.1f ps, worst %5.1f ps from the mean" \
+    $port_mean $port_low $port_high $port_worst]
+set handle [open $reports/cts_port_registers.txt w]
+puts $handle [format "# port registers' clock arrival at SS, placement estimate, mean %.1f ps" $port_mean]
+foreach iterm [lsort -command {apply {{a b} {
+        expr {[late_arrival $a] < [late_arrival $b] ? 1 : -1}}}} $port_clocks] {
+    set arrival [late_arrival $iterm]
+    puts $handle [format "%7.1f ps  %+6.1f ps  %s" $arrival [expr {$arrival - $port_mean}] [[$iterm getInst] getName]]
+}
+close $handle
 
 # ---- scan order ------------------------------------------------------
 
@@ -373,6 +429,10 @@ write_report cts_summary.txt [concat [list \
     [format "setup WNS, func, SS aged      %10.1f ps" [sta::worst_slack -max]] \
     [format "setup TNS, func, SS aged      %10.1f ps" [sta::total_negative_slack -max]] \
     [format "hold WNS, func, SS and FF     %10.1f ps" [sta::worst_slack -min]]] \
+    [list [format "leaves cut by span, nets      %10d" $span_nets] \
+        [format "leaf span buffers             %10d" $span_buffers]] \
+    $port_lines \
     [lmap {cause count} [hold_cell_causes] {format "hold cells, %-18s %10d" $cause $count}] \
     [clock_level_lines [clock_level_slews [$clock_pin getNet]]] \
-    $sram_lines]
+    $sram_lines \
+    $sram_balance_lines]

@@ -12,18 +12,57 @@ set cts_sram_pin       clk
 set cts_leaf_limit     [expr {[info exists ::env(BSF_CTS_LEAF_LIMIT)] ? $::env(BSF_CTS_LEAF_LIMIT) : 8}]
 
 # Leaf clusters, bounded so that no register hangs far from its buffer.
-# Leaves of 20 registers with the clock gates clustered by eight within
-# 80 um took 314 buffers out of the tree, but the routed block of run Y1
-# broke the 50 ps clock slew at TT (55.3 ps on 7 pins) and the port
-# register window at SS (52.6 ps), so the clustering of release 1.1 stays.
-set cts_cluster_size     [expr {[info exists ::env(BSF_CTS_CLUSTER_SIZE)] ? $::env(BSF_CTS_CLUSTER_SIZE) : 12}]
+# Twenty registers a leaf took 17% of the clock buffers out of the tree on
+# X1's placement (trial T9, 1,531 against 1,845) with the worst tree slew
+# at 46.1 ps at the placement estimate.
+set cts_cluster_size     [expr {[info exists ::env(BSF_CTS_CLUSTER_SIZE)] ? $::env(BSF_CTS_CLUSTER_SIZE) : 20}]
 set cts_cluster_diameter [expr {[info exists ::env(BSF_CTS_CLUSTER_DIAMETER)] ? $::env(BSF_CTS_CLUSTER_DIAMETER) : 30}]
+
+# Clock gates, which the builder clusters as macros, in groups of eight
+# within 80 um. Its default of four within 333 um put the gates five
+# levels under the root; eight within 80 um took one level off and 17 ps
+# off the latest register (trial T9). Sixteen within 120 um broke the
+# 50 ps slew at the gates' leaf buffers (trial T5, 67.2 ps).
+set cts_gate_cluster_size     [expr {[info exists ::env(BSF_CTS_GATE_CLUSTER_SIZE)] ? $::env(BSF_CTS_GATE_CLUSTER_SIZE) : 8}]
+set cts_gate_cluster_diameter [expr {[info exists ::env(BSF_CTS_GATE_CLUSTER_DIAMETER)] ? $::env(BSF_CTS_GATE_CLUSTER_DIAMETER) : 80}]
 
 # Drivers on the tree move up these sizes until their loads' slew at the
 # placement estimate is within the target, which leaves room for the
-# routed wires under the 50 ps limit
+# routed wires under the 50 ps limit. The targets come from run Y1's tree
+# stage against its routed block at SS (1,188 leaves and 745 upper nets
+# matched by name; TT and FF were at most 0.954 of SS on every net, so SS
+# binds): the routed slew was up to 1.56 times the estimate on nets whose
+# pins span 40 um or less, and up to 1.78 times on longer ones. With 5 ps
+# kept under the 50 ps limit, the targets are 45 / 1.56 = 28.8 ps and
+# 45 / 1.78 = 25.3 ps, rounded down.
 set cts_sizes          {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set cts_slew_target_ps [expr {[info exists ::env(BSF_CTS_SLEW_TARGET)] ? $::env(BSF_CTS_SLEW_TARGET) : 30}]
+set cts_slew_target_ps      [expr {[info exists ::env(BSF_CTS_SLEW_TARGET)] ? $::env(BSF_CTS_SLEW_TARGET) : 28}]
+set cts_slew_target_long_ps [expr {[info exists ::env(BSF_CTS_SLEW_TARGET_LONG)] ? $::env(BSF_CTS_SLEW_TARGET_LONG) : 25}]
+set cts_long_net_um    40
+
+# Leaves whose loads span more than this (half perimeter) are cut in two
+# at their widest gap, and again until each part is within it. On run Y1
+# the one leaf over 50 ps held two groups 24 um apart within a span of
+# 50.7 um; leaves within 40 um routed at most 1.56 times their estimate.
+set cts_leaf_span_um   [expr {[info exists ::env(BSF_CTS_LEAF_SPAN)] ? $::env(BSF_CTS_LEAF_SPAN) : 40}]
+
+# Port registers are held within this window of their mean clock arrival
+# at SS at the estimate, by moving outliers to another leaf or gate output
+# of the same clock gate, in reach. Sign-off's window is 50 ps (5% of the
+# period). On run Y1 each port register's distance from the mean moved by
+# -9.7 to +5.8 ps from the tree-stage estimate to the routed block at SS,
+# the binding corner (Y1's worst: 53.1 ps at SS, 37.9 at TT, 31.3 at FF),
+# so 50 - 10 - 5 ps of margin gives 35 ps.
+set cts_port_window_ps [expr {[info exists ::env(BSF_CTS_PORT_WINDOW)] ? $::env(BSF_CTS_PORT_WINDOW) : 35}]
+set cts_port_reach_um  40
+
+# An SRAM's clock pin is held within this of the mean clock arrival of the
+# registers that launch into it, by moving its clock driver to another
+# upper net in reach. On run Y1 one SRAM hung one level deeper than its
+# launching registers, 23 to 28 ps after them at FF, and 18 of its inputs
+# took two hold cells each.
+set cts_sram_window_ps 10
+set cts_sram_reach_um  40
 
 # A net whose largest driver still misses the target gets one more level,
 # with at most this many loads on each new buffer
