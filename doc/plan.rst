@@ -272,11 +272,18 @@ The output pins sit in a gap of 20 to 25 um between the two index lists, beside 
 7.1 Clock
 ---------
 
-The clock enters at the west edge at mid-height. ``BUFx12`` trunk repeaters, the first 10 um from the pin and then one every 40 um until the next would fall within 20 um of the roots' mean position, carry it east along the middle band to the roots of the two trees that the tree builder makes. One tree feeds the 312 clock gates, which the builder clusters as macros by its own rule (four within 333 um). The other feeds the 5,491 registers that no gate drives, in leaf clusters of up to 12 registers within 30 um, and below each gate the same clustering builds a small tree for the gate's registers. The builder balances the register tree against the gates coarsely, with delay buffers on its root branch. Every clock net above the leaf level routes on M5 to M7, apart from pin access, which is the via stack and the wire within 1 um of a pin on any layer. The leaf nets, whose loads are only register and macro clock pins, may use any routing layer. The router is given M2 to M7 for every net, so M1 carries only cell pins and followpins.
+The clock enters at the west edge at mid-height. ``BUFx12`` trunk repeaters, the first 10 um from the pin and then one every 40 um until the next would fall within 20 um of the roots' mean position, carry it east along the middle band to the roots of the two trees that the tree builder makes. One tree feeds the 312 clock gates, which the builder clusters as macros in groups of up to eight within 80 um. The other feeds the 5,491 registers that no gate drives, in leaf clusters of up to 20 registers within 30 um, and below each gate the same clustering builds a small tree for the gate's registers. The builder balances the register tree against the gates coarsely, with delay buffers on some branches (in run Y1, on the gate tree's). Every clock net above the leaf level routes on M5 to M7, apart from pin access, which is the via stack and the wire within 1 um of a pin on any layer. The leaf nets, whose loads are only register and macro clock pins, may use any routing layer. The router is given M2 to M7 for every net, so M1 carries only cell pins and followpins.
 
-The tree is built to a 50 ps slew at SS, the slowest corner for slew. Its drivers are sized to a 30 ps load slew at the placement estimate, which leaves room for the routed wire, and a net whose loads are buffers and that misses this with a ``BUFx24`` driver gets one more level of buffers, with at most four loads each. A leaf net that misses it with a ``BUFx24`` driver is left as it is, so the routed slew at every tree pin is read by the project's clock slew check at SS, TT and FF in every mode, beside sign-off's own clock checks. Each SRAM clock pin (25 fF, as much as 54 flip-flop clock pins) has its own driver placed at the pin and balanced as a sink of the register tree, so that the 50 ps slew holds there too.
+The tree stage then works on the builder's tree in four steps, each judged at the placement estimate at SS, the slowest corner for slew and the late corner of the repair session.
 
-The clustering sets the tree's cost. With this clustering the gates sit five H-tree levels under their root, the register tree is delayed to match, and the registers' clock pins lie 14 to 19 buffer and gate levels below ``clk``. Release 1.1's tree had 1,845 buffers at the tree stage, 408.4 to 509.3 ps of register insertion at SS after routing, and the clock buffers took 13.1 of its 71.9 mW at TT on the workload. Larger clusters were built in full once (run Y1, from trial T9: leaves of 20 registers within 30 um and the gates by eight within 80 um). They took 314 buffers out of the tree, the mean register arrival at SS from 421.4 to 389.4 ps and the workload power to 68.4 mW, but the routed block broke two of sign-off's clock limits. The slew at seven register clock pins of one leaf reached 55.3 ps at TT (57.9 ps at SS in the project's check), and one port register arrived 52.6 ps after the port registers' mean at SS, against 50 ps. The clustering of release 1.1 therefore stays. At every corner sign-off holds the clock arrival at each register on a port path within 5% of the period (50 ps) of those registers' mean, and release 1.1's port registers lay within 32.6 ps at SS.
+1. **Leaves by span.** The builder's clusters can hold two groups of registers far apart. In run Y1 one leaf held 13 registers beside its buffer and 7 more 24 to 38 um away, and those seven broke the slew limit. A leaf whose loads span more than 40 um (half perimeter) is therefore cut at its widest gap along its longer side, again until every part is within 40 um. The first part keeps the buffer, moved to its centre, and each other part gets a buffer of the same size at its centre on the same parent net, so that no register changes depth.
+2. **Sizes and levels to a derived target.** Drivers move up through ``BUFx12``, ``BUFx16f`` and ``BUFx24`` until their loads' slew at the estimate is within the target. A net whose loads are buffers and which misses it with a ``BUFx24`` gets one more level, with at most four loads a buffer. The target comes from run Y1, whose tree-stage database and routed block were compared net by net (1,188 leaves and 745 upper nets): the routed slew at SS was at most 1.56 times the estimate on nets whose pins span 40 um or less, and at most 1.78 times on longer ones. TT and FF were at most 0.954 times SS on every net, so SS binds at every corner and in every mode, since the modes share the tree. With 5 ps kept under the 50 ps limit, the targets are 45 / 1.56 = 28.8 ps and 45 / 1.78 = 25.3 ps, rounded down to 28 and 25 ps. A net that still misses its target at a ``BUFx24`` whose loads are not all buffers is left as it is. The routed slew at every tree pin is read by the project's clock slew check at SS, TT and FF in every mode, beside sign-off's own clock checks.
+3. **Port registers as a group.** At every corner sign-off holds the clock arrival at each register on a port path within 5% of the period (50 ps) of those registers' mean. The tree stage finds the port registers (the endpoints of paths from input ports and the startpoints of paths to output ports, 373 in release 1.1) and moves each one further than 35 ps from their mean to the leaf or clock gate output of its own gate that brings it nearest the mean, within 40 um of it, on a net of fewer than 20 loads whose span stays within 40 um, for up to three rounds. The 35 ps come from run Y1: from the estimate to the routed block each port register's distance from the mean moved by -9.7 to +5.8 ps at SS, the binding corner (Y1's worst was 53.1 ps at SS, 37.9 ps at TT and 31.3 ps at FF), and 5 ps more are kept. The stage writes each port register's arrival against the mean at SS (``cts_port_registers.txt``). TT and FF are read on the routed block by ``flow/clock_trace.tcl`` and by sign-off.
+4. **SRAM clocks.** Each SRAM clock pin (25 fF, as much as 54 flip-flop clock pins) has its own driver, placed at the pin and hung on the parent net of the nearest register leaf, so that it is one level deep like the registers and the 50 ps slew holds there too. Where the pin then arrives more than 10 ps after the mean clock arrival of the registers that launch into the SRAM, its driver moves to the upper net of the register tree, within 40 um, that brings it nearest that mean, and back if no nearer. An SRAM clocked early is left, since its inputs' hold only gains. In run Y1 one bank hung below a net of an added level, 23 to 28 ps after its launching registers at FF, and 18 of its inputs took two hold cells each. The gate tree is no candidate: an SRAM moved there was balanced at SS but not at FF, where hold binds, and its driver slowed the gates' clock (trial Z2b).
+
+Moved and re-sized sinks are timed again and the drivers sized again before the scan chains follow the tree (section 7.3).
+
+The clustering sets the tree's cost. Release 1.1's clustering (leaves of 12, the gates by the builder's default of four within 333 um) put the gates five H-tree levels under their root, and the registers' clock pins 14 to 19 buffer and gate levels below ``clk``. It had 1,845 buffers at the tree stage, 408.4 to 509.3 ps of register insertion at SS after routing, and the clock buffers took 13.1 of its 71.9 mW at TT on the workload. The larger clusters were first built in full as run Y1. They took 314 buffers out of the tree, the mean register arrival at SS from 421.4 to 389.4 ps and the workload power to 68.4 mW, but the routed block broke two of sign-off's clock limits, at the leaf and the port register that steps 1 and 3 now treat. Release 1.1's port registers lay within 32.6 ps of their mean at SS.
 
 The threshold voltages are planned as follows. Flip-flops and the logic from synthesis are LVT, and placement repairs in LVT and RVT. The clock tree is built in SLVT (``BUFx12``, ``BUFx16f`` and ``BUFx24``), because its sharper edges and shorter insertion leave less of the tree under the clock derates. From the clock tree on, setup repair may also use SLVT cells. Hold delay cells are RVT. The tree holds about 1,900 of some 58,000 cells (3.3%), and setup repair is expected to add a few percent, so the expected share is under 10%, well inside the 35% that the SLVT share check holds.
 
@@ -294,15 +301,15 @@ The chains are stitched twice. At placement each chain takes a horizontal stripe
 
 The chains are therefore cut again in the clock tree stage, once the tree stands and before any hold repair. A walk from the ``clk`` pin takes the registers and the subtrees of each clock net nearest first, a subtree by its nearest register, so that the registers of one leaf follow each other and a step between leaves climbs as few levels as the tree allows. The walk's sequence is cut into eight pieces of the lengths above, each between the port buffers that placement gave its ``scan_in`` and ``scan_out`` pins. Buffers that served only the old links are removed, and the func repair then buffers the new links. Only chain 0 starts near the west edge. The other chains' first and last links run from the west pins to a register that can lie anywhere in the 387 x 99 um core, so up to about 490 um, and the func repair buffers them like any long net.
 
-The cost is scan wire. On release 1.1's placement the links' distances add up to 27.7 mm against 21.6 mm in the placement order, with 132 links over 20 um against 53, and the tree stage's electrical repair placed 1,359 buffers against 734. No budget is set on them beyond the flow's own bars: the global route must end without overflow, and the data slew and every sign-off check hold as before. The hold cells measured in trial G2 (this order on release 1.1's tree and placement) at the tree stage are given below beside release 1.1's build at the same step.
+The cost is scan wire. On release 1.1's placement the links' distances add up to 27.7 mm against 21.6 mm in the placement order, with 132 links over 20 um against 53, and the tree stage's electrical repair placed 1,359 buffers against 734. No budget is set on them beyond the flow's own bars: the global route must end without overflow, and the data slew and every sign-off check hold as before. The hold cells at the tree stage are given below for release 1.1's build and for trial Z2d, which is this order on the tree of section 7.1 with release 1.1's placement.
 
 =============================================  ===============  ===============
-Hold cells after the tree stage                Release 1.1      Trial G2
+Hold cells after the tree stage                Release 1.1      Trial Z2d
 =============================================  ===============  ===============
-Between registers, scan and functional         4,831            1,111
-Port inputs                                    537              528
-SRAM inputs                                    8                3
-Shift mode                                     79               69
+Between registers, scan and functional         4,831            859
+Port inputs                                    537              556
+SRAM inputs                                    8                16
+Shift mode                                     79               1
 =============================================  ===============  ===============
 
 Run Y1, which built this order on its larger clusters, ended with 1,059 repeaters on the scan links of the final netlist against 4,883 in release 1.1, as the scan shift simulation traces them.

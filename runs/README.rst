@@ -81,6 +81,15 @@ Y1b     4fa938c  clock fix       \-        \-          \-        \-        0    
                  (trial)                                                                     pass 5: 0 clock nets off
 G2M     566a45d  global route    +10.3     0           +10.0     0         \-     \-         Head of main by make from X1's
                  (trial)                                                                     placement: 1,173 register hold
+Z2a     9b1b40e  global route    -3.6      -4.4        +10.0     0         \-     \-         Leaves cut by span, port
+                 (trial)                                                                     registers moved, SRAM clocks
+                                                                                             moved either way: 68 SRAM hold
+Z2b     9b1b40e  global route    +1.7      0           +10.0     0         \-     \-         SRAMs moved only when late:
+                 (trial)                                                                     one on the gate tree, 48 hold
+Z2c     9b1b40e  global route    +1.9      0           +10.0     0         \-     \-         SRAMs on the register tree
+                 (trial)                                                                     only: 15 SRAM hold cells
+Z2d     9b1b40e  clock tree      +8.2      0           +8.2      \-        \-     \-         The committed flow: port
+                 (trial)                                                                     registers within 32.5 ps
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest released run (X1), written by ``signoff run --record``; the sign-off's record check compares later runs with it. Run Y1 also ran with ``--record``, but its figures were not committed, because it is not a release.

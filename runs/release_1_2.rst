@@ -6,7 +6,7 @@
 Release 1.2
 ==================================================
 
-Release 1.2 keeps the RTL, the outline, the pins and the port budgets of release 1.1 and changes only how the clock tree is clustered and how the scan chains are ordered. Its build is run Y1 in the runs table, one ``make signoff`` in a clean clone of commit f9982b9.
+Release 1.2 keeps the RTL, the outline, the pins and the port budgets of release 1.1 and changes only how the clock tree is clustered and how the scan chains are ordered. Its first build is run Y1 in the runs table, one ``make signoff`` in a clean clone of commit f9982b9, which failed on two clock limits. Sections 7 and 8 trace those failures and fix them at the tree stage (commit 9b1b40e).
 
 1. Release 1.1 measured
 =======================
@@ -136,3 +136,68 @@ What was not run:
 - Release 1.2 needs a clean build of one commit whose committed views equal those that the build writes. As with runs V2 and V3, that takes a build to write the views and a second clean build of the commit that carries them.
 - No change to the hold repair's cells or order was tried. The repair still uses RVT ``HB4xp67`` delay cells and ``BUFx2`` (1,229 and 252 of Y1's 1,482 hold cells).
 - Y1's slew and port register failures were not repaired on its routed database, because the head of main no longer builds that tree.
+
+7. Run Y1's failures traced
+===========================
+
+``flow/clock_trace.tcl`` (new, run by hand) writes the clock path from the ``clk`` port to chosen registers, net by net, with each net's driver, loads, pin span, routed wire by layer and worst load slew, then every port register's clock arrival against their mean, and the SRAM input pins behind hold cells with the launch register of each pin's worst hold path. It ran on Y1's tree-stage database at the placement estimate (SS) and on its final database with sign-off's SPEF at SS, TT and FF, one session each. ``flow/clock_trace_gap.py`` compares the two by net and by register. Its output and the traces are in runs/y1_clock_trace.
+
+**The leaf over the slew.** The seven pins over 50 ps at TT, and seven of the eight at SS, are loads of one leaf net, ``clknet_leaf_33_clk_regs``. Its driver is the tree builder's own ``BUFx16f`` (``clkbuf_leaf_33_clk_regs``), not a cell left by a repair step. The leaf holds 20 registers in two groups: 13 within 7 by 6 um around the buffer (x from 102 to 109 um), and 7 at x from 133 to 147 um, 24 to 38 um east of it. Its pins span 50.7 um (half perimeter). It routed 81.8 um, all on M2 to M4 (41.3 um on M2, 34.3 on M3, 6.2 on M4). The seven far registers saw 54.2 to 57.9 ps at SS, and the near ones 23.1 to 26.3 ps. The tree stage had estimated the net at 29.9 ps, under its 30 ps target, so no sizing step acted on it. The buffer's own input saw 12.9 ps, driven by ``clkbuf_level_6``, a ``BUFx16f`` of a level that the flow adds.
+
+.. code-block:: text
+
+   level 15 net clknet_leaf_33_clk_regs: driver clkbuf_leaf_33_clk_regs (BUFx16f_ASAP7_75t_SL), 20 loads, pins span 50.7 um,
+            routed 81.8 um (M2 41.3, M3 34.3, M4 6.2), worst load slew 57.9 ps at u_lane0.u_streamer.line_cursor[2][39]$_DFFE_PP_/CLK
+
+The eighth pin at SS, ``clkbuf_leaf_26_clk/A`` at 50.7 ps, is a load of ``delaynet_10_core_clk``. That net is driven by a ``BUFx12`` delay buffer that the builder placed to balance the gate tree, and it runs 82.8 um on M5 and M6 to two loads. The tree stage had estimated it at 28.5 ps.
+
+Over the whole tree, the routed slew at SS came to at most 1.25 times the estimate on nets whose pins span under 20 um. Leaves spanning 20 to 40 um reached 1.56 times the estimate, and upper nets of that span 1.43 times. Above 40 um the ratio reached 1.94 on the leaf above and 1.78 on ``delaynet_10_core_clk``. TT and FF were at most 0.954 times SS on every net, so SS binds the slew.
+
+**The late port register.** ``u_lane0.u_streamer.g_region[10].start[11]`` hangs below its region's clock gate (``u_lane0.u_streamer.g_region[10].u_gate.u_cell``, ``ICGx2``). The gate tree reaches that gate at level 14, through three delay buffers. Below the gate, the builder built two more buffer levels for the gate's 14 registers, so the register is 17 nets from the ``clk`` port. It arrived at 485.0 ps at SS, against a mean of 431.9 ps for the 373 port registers: +53.1 ps, where sign-off read +52.6. It is not a lone outlier. The port registers spread from 387.7 to 485.0 ps. The earliest are ``u_ingress.scalar`` registers 13 nets deep, on ``clkbuf_leaf_7_u_ingress.scalar_clock`` (-44.3 ps). Others of the same clock gate sit 16 nets deep behind a repeater that ``repair_clock_nets`` added (``wire25864``, +43.4 ps). The tree stage had estimated the late register at +55.0 ps. From the estimate to the routed block, each port register's distance from the mean moved by -9.7 to +5.8 ps at SS. The worst distance was 37.9 ps at TT and 31.3 ps at FF. No step of the tree stage looked at the port registers.
+
+**SRAM-input hold cells.** In Y1, hold cells drive 18 SRAM input pins, all on ``u_lane0.u_bank_odd`` (12 ``wd_in`` and 6 ``addr_in`` pins), with two cells each. In X1, 8 such pins were spread over four SRAMs. The bank's clock driver (``clkbuf_sram25870``) was hung on the parent net of its nearest leaf, the leaf above, and that parent was ``clknet_level_6``, a net of the added level. The bank was therefore one level deeper than the other SRAMs. At FF its clock pin arrived at 292.3 ps, against 252 to 276 ps at the other six, and its launching registers (``u_lane0.u_count.bank_write_data`` and ``bank_address``) at 264.6 to 269.4 ps. It was clocked 23 to 28 ps after them. In X1 the same bank was clocked at 298.7 ps, against 293.5 to 296.4 ps at its launching registers. These cells therefore come from the tree. The rest of Y1's 296 cells counted under SRAM input sit on nets that fan out to an SRAM pin and to logic: ``make measure`` counts a cell as SRAM input when its chain reaches an SRAM pin, and their worst endpoints are logic pins. Those were not traced further.
+
+8. The tree fixed at the causes
+===============================
+
+Commit 9b1b40e returns to T9's clustering (leaves of 20 registers within 30 um, the clock gates by eight within 80 um) and adds four steps to the tree stage, derived in plan section 7.1 from the traces above.
+
+- A leaf whose loads span over 40 um is cut at its widest gap, each part on a buffer of the leaf's size at the same depth.
+- The sizing targets at the estimate are 28 ps, and 25 ps on nets whose pins span over 40 um, from Y1's worst ratios of routed to estimated slew (1.56 and 1.78) with 5 ps kept under the limit.
+- Port registers further than 35 ps from their mean move to another leaf or gate output of their own clock gate, within 40 um, for up to three rounds. The 35 ps allow for Y1's -9.7 to +5.8 ps change from estimate to routed, with 5 ps kept.
+- An SRAM clocked more than 10 ps after the registers that launch into it has its driver moved to an upper net of the register tree within 40 um, and back if that comes no nearer.
+
+The trials ran the tree stage and, except Z2d, the global route on a copy of X1's placed database at 4 threads. Z2a to Z2c ran on earlier states of 9b1b40e's scripts, which differ as the table says. The figures below are the tree stage's own summary at the placement estimate, with the port registers' worst distance from their mean after the moves and sizing.
+
+========  ==========================================  =======  ==============  =======  =======  ========  ====  ====  ========
+Trial     Change                                      Clock    Insertion (ps)  Slew     Setup    Register  Port  SRAM  Port
+                                                      buffers                  (ps)     (ps)     hold      hold  hold  window
+========  ==========================================  =======  ==============  =======  =======  ========  ====  ====  ========
+G2        Release 1.1's tree, chains in tree order    1,845    419.2 - 521.9   41.2     +4.0     1,111     528   3     \-
+T9        Leaves of 20, gates by 8 (run Y1's tree)    1,531    390.0 - 504.8   46.1     +7.4     816       543   18    55.0
+Z2a       T9, leaves cut by span, targets 28 and      1,591    387.5 - 502.2   42.0     +6.3     945       546   66    31.0
+          25 ps, port registers and SRAMs moved
+          either way, no sizing after the moves
+Z2b       Z2a, SRAMs moved only when late, moved      1,591    391.1 - 516.6   42.0     +8.2     888       556   48    32.5
+          nets sized again, at most 20 loads a net
+Z2c       Z2b, SRAMs on the register tree only        1,591    391.1 - 510.2   42.0     +8.2     859       556   15    32.5
+Z2d       Z2c, an SRAM move undone when no nearer     1,591    391.1 - 510.2   42.0     +8.2     859       556   16    32.5
+          (commit 9b1b40e)
+========  ==========================================  =======  ==============  =======  =======  ========  ====  ====  ========
+
+T9's port window is the traced estimate of Y1's tree stage (section 7). The moves left every port register within 32.5 ps of the mean at the estimate, against 49.1 ps before them. In Z2a, one SRAM moved later (``u_lane1.u_bank_odd``) took 18 hold cells, and in Z2b an SRAM driver hung on the gate tree slowed the gates' clock by 14 ps and left its bank late at FF, so both rules were changed. The cut leaves (34 buffers) and the lower targets (23 nets given one more level, with 54 buffers, against 10 nets and 28 buffers in T9) added 60 buffers to T9's tree and 5.4 ps at the latest pin.
+
+The global routes of Z2c and Z2a are summarized below.
+
+.. code-block:: text
+
+                                      Z2a       Z2c
+   setup WNS before repair          -29.5     -32.9 ps
+   setup WNS, func, SS aged          -3.6      +1.9 ps
+   hold WNS, func, SS and FF        +10.0     +10.0 ps
+   hold cells, port                   604       562
+   hold cells, sram                    68        15
+   hold cells, register              1003       925
+   congested regions, repaired          0         0
+
+The worst setup path at Z2c's global route runs from a register clocked at 475.4 ps to ``u_lane0.u_prefix.threshold[12]`` at 389.7 ps, 86 ps of clock skew against it. Y1's global route ended at +5.6 ps with 917 register and 18 SRAM hold cells.
