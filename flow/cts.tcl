@@ -325,10 +325,24 @@ puts "clock drivers upsized: $upsized"
 
 legalize
 
+# ---- scan order ------------------------------------------------------
+
+# Stitched by placement, neighbours in a chain could hang from leaves whose
+# common clock path ends near the root, and the derated uncommon path then
+# took delay cells on the link. The chains are cut again in tree order.
+source flow/scan_order.tcl
+lassign [reorder_scan_chains $block [$clock_pin getNet] $scan_chains] order_lines order_summary
+write_report scan_order.txt $order_summary
+set handle [open $build_dir/scan_order.txt w]
+puts $handle [join $order_lines \n]
+close $handle
+
 # ---- port registers and SRAM clocks ----------------------------------
 
 # Timed with the tree's own arrivals, at SS (the repair session's late
-# corner), before the scan chains follow the tree
+# corner). The chains are cut first, because their new first and last
+# flops join the port registers (in run Y1 a chain's first flop was the
+# register 53 ps late).
 set ::clock_tree_built 1
 read_sdc $sdc_flow
 set_dont_use $timing_dont_use
@@ -348,11 +362,28 @@ puts "clock drivers upsized after the moves: $resized"
 legalize
 estimate_parasitics -placement
 
+# The sizing moves the mean (6 ps in trial Z2e), so the port registers are
+# held to the window once more. These moves add a load or two to nets
+# already sized, and no sizing follows.
+lappend port_lines {*}[balance_port_registers [$clock_pin getNet] $cts_port_window_ps $cts_port_reach_um \
+    $cts_leaf_span_um $cts_cluster_size ", sized"]
+estimate_parasitics -placement
+
+# Nets left over their sizing target, at a BUFx24 or behind loads that no
+# level can split, are counted for the summary
+set over_target 0
+set over_worst  0.0
+foreach net [clock_nets [$clock_pin getNet]] {
+    set slew [worst_load_slew $net]
+    if {$slew > [slew_target $net]} {
+        incr over_target
+        set over_worst [expr {max($over_worst, $slew)}]
+    }
+}
+
 # Each port register's clock arrival against their mean, SS at the estimate
 set port_clocks [lmap inst [port_registers] {$inst findITerm CLK}]
 lassign [arrival_summary $port_clocks] port_mean port_low port_high port_worst
-lappend port_lines [format "port registers sized, mean %6.1f ps, %6.1f to %6.1f ps, worst %5.1f ps from the mean" \
-    $port_mean $port_low $port_high $port_worst]
 set handle [open $reports/cts_port_registers.txt w]
 puts $handle [format "# port registers' clock arrival at SS, placement estimate, mean %.1f ps" $port_mean]
 foreach iterm [lsort -command {apply {{a b} {
@@ -360,18 +391,6 @@ foreach iterm [lsort -command {apply {{a b} {
     set arrival [late_arrival $iterm]
     puts $handle [format "%7.1f ps  %+6.1f ps  %s" $arrival [expr {$arrival - $port_mean}] [[$iterm getInst] getName]]
 }
-close $handle
-
-# ---- scan order ------------------------------------------------------
-
-# Stitched by placement, neighbours in a chain could hang from leaves whose
-# common clock path ends near the root, and the derated uncommon path then
-# took delay cells on the link. The chains are cut again in tree order.
-source flow/scan_order.tcl
-lassign [reorder_scan_chains $block [$clock_pin getNet] $scan_chains] order_lines order_summary
-write_report scan_order.txt $order_summary
-set handle [open $build_dir/scan_order.txt w]
-puts $handle [join $order_lines \n]
 close $handle
 
 # ---- func mode repair ------------------------------------------------
@@ -430,7 +449,8 @@ write_report cts_summary.txt [concat [list \
     [format "setup TNS, func, SS aged      %10.1f ps" [sta::total_negative_slack -max]] \
     [format "hold WNS, func, SS and FF     %10.1f ps" [sta::worst_slack -min]]] \
     [list [format "leaves cut by span, nets      %10d" $span_nets] \
-        [format "leaf span buffers             %10d" $span_buffers]] \
+        [format "leaf span buffers             %10d" $span_buffers] \
+        [format "clock nets over their target  %10d, worst %.1f ps" $over_target $over_worst]] \
     $port_lines \
     [lmap {cause count} [hold_cell_causes] {format "hold cells, %-18s %10d" $cause $count}] \
     [clock_level_lines [clock_level_slews [$clock_pin getNet]]] \

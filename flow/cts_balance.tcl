@@ -307,16 +307,16 @@ proc arrival_summary {iterms} {
 
 # Port registers within window_ps of their mean at the estimate: up to
 # three rounds of moves, each timed again. Returns report lines.
-proc balance_port_registers {clock_net window_ps reach_um span_um max_loads} {
+proc balance_port_registers {clock_net window_ps reach_um span_um max_loads {label ""}} {
     set registers [port_registers]
     if {[llength $registers] == 0} {
         error "balance_port_registers: no port registers found"
     }
     set clocks [lmap inst $registers {$inst findITerm CLK}]
     lassign [arrival_summary $clocks] mean low high worst
-    set lines [list [format "port registers                %10d" [llength $registers]] \
-        [format "port registers before, mean %6.1f ps, %6.1f to %6.1f ps, worst %5.1f ps from the mean" \
-            $mean $low $high $worst]]
+    set lines [list [format "port registers%-16s%10d" $label [llength $registers]] \
+        [format "port registers%s before, mean %6.1f ps, %6.1f to %6.1f ps, worst %5.1f ps from the mean" \
+            $label $mean $low $high $worst]]
     set total 0
     for {set round 0} {$round < 3} {incr round} {
         set candidates [register_candidates $clock_net]
@@ -326,9 +326,9 @@ proc balance_port_registers {clock_net window_ps reach_um span_um max_loads} {
         lassign [arrival_summary $clocks] mean low high worst
         if {$moved == 0} break
     }
-    lappend lines [format "port registers moved          %10d" $total] \
-        [format "port registers after, mean %6.1f ps, %6.1f to %6.1f ps, worst %5.1f ps from the mean" \
-            $mean $low $high $worst]
+    lappend lines [format "port registers%s moved%-10s%10d" $label "" $total] \
+        [format "port registers%s after, mean %6.1f ps, %6.1f to %6.1f ps, worst %5.1f ps from the mean" \
+            $label $mean $low $high $worst]
     return $lines
 }
 
