@@ -184,3 +184,98 @@ The plan's clock and test sections were revised for the tree with larger cluster
      - Low
      - The text names the final database for 5,656, separates the two insertion figures, and the tables are headed with trial T9.
      - This document
+
+5. The tree fixed at the causes
+===============================
+
+Plan sections 7.1 to 7.3 were revised for the tree as built in commit 9b1b40e, with Y1's clusters and the four steps of section 7.1. A second review had only the requirements and the revised sections, and worked cases through the clock slew at every tree pin, corner and mode, the port register window, the SRAM clock pins and the clock-layer rule. Its findings are listed below with the fix and the run or check that covers each. N7 was a fault in the flow as committed: the port registers were found before the scan chains were cut, and on trial Z2d's tree the first flip-flop of chain 0 (Y1's late register) was left 49.4 ps from the mean at the estimate. The fix moved the cut ahead of the port step, before the build of run Z3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A net that misses its target at a ``BUFx24`` with loads that are not all buffers is kept. On Y1's worst ratio, a 28 ps net estimated at 33 ps would route to 51.5 ps, and Y1's own leaf might fall under the 40 um cut.
+     - High
+     - Y1's leaf is cut (its loads spanned 45.0 by 5.7 um). The stage now counts the nets left over their target (50 in trial Z2f, worst 42.0 ps). In Y1 the 19 nets that were estimated over 30 ps at a ``BUFx24`` routed at most 42.6 ps (a leaf estimated at 31.3 ps), since the load more than the wire set their slew. The stage does not stop on them.
+     - ``check_clock_slew`` (SS, TT and FF in func, shift and capture) and sign-off's clock slew, on run Z3
+   * - N2
+     - Nets that drive clock gates cannot be given a level, since their loads are not buffers.
+     - Medium
+     - No change. They are sized like any other net and read by the routed checks.
+     - ``check_clock_slew`` and sign-off on run Z3
+   * - N3
+     - Clock gates, trunk repeaters and delay buffers have no sizing rule, and a leaf driven by a gate cannot be cut.
+     - Medium
+     - The trunk repeaters and the builder's delay buffers are buffers of the tree's sizes, and step 2 sizes every buffer-driven clock net. A gate drives the builder's buffer below it, and the cut applies only to buffer-driven leaves. Gate sizes are not changed.
+     - ``check_clock_slew`` and sign-off on run Z3
+   * - N4
+     - The 28 and 25 ps targets rest on one run, and the modes could give ``clk`` different input transitions.
+     - Low
+     - No change. The three modes read the same interface constraints for ``clk``. The targets will be checked against the routed ratios of run Z3.
+     - ``check_clock_slew`` in every mode
+   * - N5
+     - A port register can stay over 35 ps after three rounds, if no net of its gate is nearer the mean, and the stage goes on.
+     - High
+     - The stage reports the window after its last round (33.0 ps in trial Z2f). It does not stop, since sign-off holds the 50 ps limit at every corner.
+     - Sign-off's port skew on run Z3
+   * - N6
+     - Sizing after the moves, or an added level, can undo the port and SRAM steps.
+     - High
+     - Levels are added before the moves, and the sizing after them adds none. The port step now runs once more after that sizing, and the summary gives the window at the end.
+     - Tree-stage summary, sign-off's port skew on run Z3
+   * - N7
+     - The chains are cut after the port step, and their new first and last flip-flops join the port registers.
+     - High
+     - The chains are now cut before the port step. On trial Z2f the 373 port registers after the cut lay within 33.0 ps of their mean at the estimate.
+     - Tree-stage summary, sign-off's port skew on run Z3
+   * - N8
+     - In shift mode every scan flip-flop is a port register, and the plan gives no window for that mode.
+     - Medium
+     - Sign-off's window is 5% of the clock period in each mode, so 250 ps at the 5 ns shift clock, over 10,185 registers. Y1's worst in shift was 56.5 ps.
+     - Sign-off's port skew in shift
+   * - N9
+     - The port step works at SS alone, and Z2b showed a pin balanced at SS but not at FF.
+     - Low
+     - No change. In Y1 the worst port register was 53.1 ps from the mean at SS, 37.9 ps at TT and 31.3 ps at FF. Z2b's case was an SRAM on the gate tree, which step 4 no longer allows.
+     - Sign-off's port skew at SS, TT and FF, ``flow/clock_trace.tcl`` on the routed block
+   * - N10
+     - The SRAM step compares against the launching registers' mean at SS and bounds only the late side, while hold binds at FF against the earliest register.
+     - Medium
+     - No change in release 1.2. The SRAM-input hold cells are counted at each stage (16 in trial Z2f against 18 in T9).
+     - Sign-off's hold checks, ``make measure`` on the release build
+   * - N11
+     - The SRAM driver's first parent could lie below a clock gate or on the gate tree.
+     - Medium
+     - The flow takes the nearest leaf by walking buffers from the clock root, so gates stop the walk and the leaf is on the ungated register tree. Section 7.1 now says so.
+     - Tree-stage summary (the SRAM lines)
+   * - N12
+     - The sections give no way of holding upper nets to M5 to M7, and a cut or a move can change which nets count as leaves.
+     - High
+     - The cut applies only to buffer-driven leaves and keeps every part a leaf. A port register moved to a gate output that also drives a buffer makes that net an upper net by the clock-layer rule's own test (any load other than a register or macro pin), and the clock route step and its nine fix passes route it like every other upper net.
+     - ``check_clock_layers`` on run Z3
+   * - N13
+     - The aging derate stays in SS hold.
+     - Low
+     - No change (as Q8).
+     - Sign-off's hold checks
+   * - N14
+     - Section 7.2 could count the SRAM load twice.
+     - Low
+     - No change (as Q7). Sign-off adds the SRAM load once.
+     - Sign-off's power and drop checks
+   * - N15
+     - The repair after the tree stage can move clock cells after the checks of steps 2 to 4.
+     - Low
+     - No change. Legalization moves cells by at most the placement stage's displacement, and the routed checks read the result.
+     - ``check_clock_slew``, sign-off's clock checks on run Z3
+   * - N16
+     - The 387 x 99 um core in section 7.3 is not 4:1.
+     - Low
+     - Open. The core was sized at 4:1 and equal margins of 1.35 um were added, so the die is 389.934 x 99.630 um, 3.91:1 against the requirements' 4:1. A 4:1 die of the same area would be 394.2 x 98.6 um. The outline was fixed at RTL freeze and published with release 1.1, and release 1.2 keeps it. No check holds the aspect ratio.
+     - Not covered

@@ -278,10 +278,10 @@ The tree stage then works on the builder's tree in four steps, each judged at th
 
 1. **Leaves by span.** The builder's clusters can hold two groups of registers far apart. In run Y1 one leaf held 13 registers beside its buffer and 7 more 24 to 38 um away, and those seven broke the slew limit. A leaf whose loads span more than 40 um (half perimeter) is therefore cut at its widest gap along its longer side, again until every part is within 40 um. The first part keeps the buffer, moved to its centre, and each other part gets a buffer of the same size at its centre on the same parent net, so that no register changes depth.
 2. **Sizes and levels to a derived target.** Drivers move up through ``BUFx12``, ``BUFx16f`` and ``BUFx24`` until their loads' slew at the estimate is within the target. A net whose loads are buffers and which misses it with a ``BUFx24`` gets one more level, with at most four loads a buffer. The target comes from run Y1, whose tree-stage database and routed block were compared net by net (1,188 leaves and 745 upper nets): the routed slew at SS was at most 1.56 times the estimate on nets whose pins span 40 um or less, and at most 1.78 times on longer ones. TT and FF were at most 0.954 times SS on every net, so SS binds at every corner and in every mode, since the modes share the tree. With 5 ps kept under the 50 ps limit, the targets are 45 / 1.56 = 28.8 ps and 45 / 1.78 = 25.3 ps, rounded down to 28 and 25 ps. A net that still misses its target at a ``BUFx24`` whose loads are not all buffers is left as it is. The routed slew at every tree pin is read by the project's clock slew check at SS, TT and FF in every mode, beside sign-off's own clock checks.
-3. **Port registers as a group.** At every corner sign-off holds the clock arrival at each register on a port path within 5% of the period (50 ps) of those registers' mean. The tree stage finds the port registers (the endpoints of paths from input ports and the startpoints of paths to output ports, 373 in release 1.1) and moves each one further than 35 ps from their mean to the leaf or clock gate output of its own gate that brings it nearest the mean, within 40 um of it, on a net of fewer than 20 loads whose span stays within 40 um, for up to three rounds. The 35 ps come from run Y1: from the estimate to the routed block each port register's distance from the mean moved by -9.7 to +5.8 ps at SS, the binding corner (Y1's worst was 53.1 ps at SS, 37.9 ps at TT and 31.3 ps at FF), and 5 ps more are kept. The stage writes each port register's arrival against the mean at SS (``cts_port_registers.txt``). TT and FF are read on the routed block by ``flow/clock_trace.tcl`` and by sign-off.
-4. **SRAM clocks.** Each SRAM clock pin (25 fF, as much as 54 flip-flop clock pins) has its own driver, placed at the pin and hung on the parent net of the nearest register leaf, so that it is one level deep like the registers and the 50 ps slew holds there too. Where the pin then arrives more than 10 ps after the mean clock arrival of the registers that launch into the SRAM, its driver moves to the upper net of the register tree, within 40 um, that brings it nearest that mean, and back if no nearer. An SRAM clocked early is left, since its inputs' hold only gains. In run Y1 one bank hung below a net of an added level, 23 to 28 ps after its launching registers at FF, and 18 of its inputs took two hold cells each. The gate tree is no candidate: an SRAM moved there was balanced at SS but not at FF, where hold binds, and its driver slowed the gates' clock (trial Z2b).
+3. **Port registers as a group.** At every corner sign-off holds the clock arrival at each register on a port path within 5% of the period (50 ps) of those registers' mean. The port registers are the endpoints of paths from input ports and the startpoints of paths to output ports in the func mode, 373 of them. Each chain's first and last flip-flops are among them, on the ``scan_in`` and ``scan_out`` paths, so the tree stage finds them only after the scan chains have been cut in tree order (section 7.3). In run Y1 the late register was the first flip-flop of chain 0 after that cut. The stage moves each one further than 35 ps from their mean to the leaf or clock gate output of its own gate that brings it nearest the mean, within 40 um of it, on a net of fewer than 20 loads whose span stays within 40 um, for up to three rounds. The 35 ps come from run Y1: from the estimate to the routed block each port register's distance from the mean moved by -9.7 to +5.8 ps at SS, the binding corner (Y1's worst was 53.1 ps at SS, 37.9 ps at TT and 31.3 ps at FF), and 5 ps more are kept. The stage writes each port register's arrival against the mean at SS (``cts_port_registers.txt``). TT and FF are read on the routed block by ``flow/clock_trace.tcl`` and by sign-off.
+4. **SRAM clocks.** Each SRAM clock pin (25 fF, as much as 54 flip-flop clock pins) has its own driver, placed at the pin and hung on the parent net of the nearest leaf of the ungated register tree, so that it is one level deep like the registers and the 50 ps slew holds there too. Where the pin then arrives more than 10 ps after the mean clock arrival of the registers that launch into the SRAM, its driver moves to the upper net of the register tree, within 40 um, that brings it nearest that mean, and back if no nearer. An SRAM clocked early is left, since its inputs' hold only gains. In run Y1 one bank hung below a net of an added level, 23 to 28 ps after its launching registers at FF, and 18 of its inputs took two hold cells each. The gate tree is no candidate: an SRAM moved there was balanced at SS but not at FF, where hold binds, and its driver slowed the gates' clock (trial Z2b).
 
-Moved and re-sized sinks are timed again and the drivers sized again before the scan chains follow the tree (section 7.3).
+The steps run in the order given, with the scan chains cut between steps 2 and 3. After step 4 the drivers are sized once more, which may change a size but adds no level, and the stage reports the port registers' window and the number of clock nets still over their sizing target after that last sizing.
 
 The clustering sets the tree's cost. Release 1.1's clustering (leaves of 12, the gates by the builder's default of four within 333 um) put the gates five H-tree levels under their root, and the registers' clock pins 14 to 19 buffer and gate levels below ``clk``. It had 1,845 buffers at the tree stage, 408.4 to 509.3 ps of register insertion at SS after routing, and the clock buffers took 13.1 of its 71.9 mW at TT on the workload. The larger clusters were first built in full as run Y1. They took 314 buffers out of the tree, the mean register arrival at SS from 421.4 to 389.4 ps and the workload power to 68.4 mW, but the routed block broke two of sign-off's clock limits, at the leaf and the port register that steps 1 and 3 now treat. Release 1.1's port registers lay within 32.6 ps of their mean at SS.
 
