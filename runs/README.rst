@@ -88,8 +88,10 @@ Z2b     9b1b40e  global route    +1.7      0           +10.0     0         \-   
                  (trial)                                                                     one on the gate tree, 48 hold
 Z2c     9b1b40e  global route    +1.9      0           +10.0     0         \-     \-         SRAMs on the register tree
                  (trial)                                                                     only: 15 SRAM hold cells
-Z2d     9b1b40e  clock tree      +8.2      0           +8.2      \-        \-     \-         The committed flow: port
-                 (trial)                                                                     registers within 32.5 ps
+Z2d     9b1b40e  clock tree      +8.2      0           +8.2      \-        \-     \-         Port registers taken before
+                 (trial)                                                                     the chain cut: one at 49.4 ps
+Z2f     01c19f6  clock tree      +8.2      0           +8.2      \-        \-     \-         Chains cut first, port step
+                 (trial)                                                                     again after sizing: 33.0 ps
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest released run (X1), written by ``signoff run --record``; the sign-off's record check compares later runs with it. Run Y1 also ran with ``--record``, but its figures were not committed, because it is not a release.

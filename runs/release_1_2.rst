@@ -183,9 +183,14 @@ Z2b       Z2a, SRAMs moved only when late, moved      1,591    391.1 - 516.6   4
 Z2c       Z2b, SRAMs on the register tree only        1,591    391.1 - 510.2   42.0     +8.2     859       556   15    32.5
 Z2d       Z2c, an SRAM move undone when no nearer     1,591    391.1 - 510.2   42.0     +8.2     859       556   16    32.5
           (commit 9b1b40e)
+Z2e       Z2d, chains cut before the port step        1,591    391.1 - 504.5   42.0     +8.2     861       555   16    35.3
+Z2f       Z2e, port step again after the last         1,591    391.1 - 504.5   42.0     +8.2     861       555   16    33.0
+          sizing (commit 01c19f6)
 ========  ==========================================  =======  ==============  =======  =======  ========  ====  ====  ========
 
 T9's port window is the traced estimate of Y1's tree stage (section 7). The moves left every port register within 32.5 ps of the mean at the estimate, against 49.1 ps before them. In Z2a, one SRAM moved later (``u_lane1.u_bank_odd``) took 18 hold cells, and in Z2b an SRAM driver hung on the gate tree slowed the gates' clock by 14 ps and left its bank late at FF, so both rules were changed. The cut leaves (34 buffers) and the lower targets (23 nets given one more level, with 54 buffers, against 10 nets and 28 buffers in T9) added 60 buffers to T9's tree and 5.4 ps at the latest pin.
+
+Z2a to Z2d took the port registers before the scan chains were cut in tree order. The cut makes each chain's new first and last flip-flops port registers, on the ``scan_in`` and ``scan_out`` paths, and a review of plan section 7.1 found the fault (design review section 5, N7). Y1's late register, ``u_lane0.u_streamer.g_region[10].start[11]``, is the first flip-flop of chain 0 after the cut, and on Z2d's final tree-stage database it was still 49.4 ps from the mean of the 373 port registers at the estimate. Z2e cuts the chains first and took the port registers from 48.4 to 31.9 ps with 21 moves, but the sizing after the moves shifted the mean. Z2f holds them once more after that sizing, with no sizing after it, and ended within 33.0 ps. Z2e's 35.3 ps was read right after the sizing without a full timing update, and Z2f's step read the same state at 33.0 ps. A first start of run Z3 on commit 9b1b40e was stopped in its global route stage for this fix.
 
 The global routes of Z2c and Z2a are summarized below.
 
