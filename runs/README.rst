@@ -90,7 +90,7 @@ Z2c     9b1b40e  global route    +1.9      0           +10.0     0         \-   
                  (trial)                                                                     only: 15 SRAM hold cells
 Z2d     9b1b40e  clock tree      +8.2      0           +8.2      \-        \-     \-         Port registers taken before
                  (trial)                                                                     the chain cut: one at 49.4 ps
-Z2f     01c19f6  clock tree      +8.2      0           +8.2      \-        \-     \-         Chains cut first, port step
+Z2f     01c19f6  global route    -2.7      -2.7        +10.0     0         \-     \-         Chains cut first, port step
                  (trial)                                                                     again after sizing: 33.0 ps
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 

@@ -192,17 +192,17 @@ T9's port window is the traced estimate of Y1's tree stage (section 7). The move
 
 Z2a to Z2d took the port registers before the scan chains were cut in tree order. The cut makes each chain's new first and last flip-flops port registers, on the ``scan_in`` and ``scan_out`` paths, and a review of plan section 7.1 found the fault (design review section 5, N7). Y1's late register, ``u_lane0.u_streamer.g_region[10].start[11]``, is the first flip-flop of chain 0 after the cut, and on Z2d's final tree-stage database it was still 49.4 ps from the mean of the 373 port registers at the estimate. Z2e cuts the chains first and took the port registers from 48.4 to 31.9 ps with 21 moves, but the sizing after the moves shifted the mean. Z2f holds them once more after that sizing, with no sizing after it, and ended within 33.0 ps. Z2e's 35.3 ps was read right after the sizing without a full timing update, and Z2f's step read the same state at 33.0 ps. A first start of run Z3 on commit 9b1b40e was stopped in its global route stage for this fix.
 
-The global routes of Z2c and Z2a are summarized below.
+The global routes of Z2a, Z2c and Z2f are summarized below.
 
 .. code-block:: text
 
-                                      Z2a       Z2c
-   setup WNS before repair          -29.5     -32.9 ps
-   setup WNS, func, SS aged          -3.6      +1.9 ps
-   hold WNS, func, SS and FF        +10.0     +10.0 ps
-   hold cells, port                   604       562
-   hold cells, sram                    68        15
-   hold cells, register              1003       925
-   congested regions, repaired          0         0
+                                      Z2a       Z2c       Z2f
+   setup WNS before repair          -29.5     -32.9     -26.3 ps
+   setup WNS, func, SS aged          -3.6      +1.9      -2.7 ps
+   hold WNS, func, SS and FF        +10.0     +10.0     +10.0 ps
+   hold cells, port                   604       562       561
+   hold cells, sram                    68        15        16
+   hold cells, register              1003       925       929
+   congested regions, repaired          0         0         0
 
-The worst setup path at Z2c's global route runs from a register clocked at 475.4 ps to ``u_lane0.u_prefix.threshold[12]`` at 389.7 ps, 86 ps of clock skew against it. Y1's global route ended at +5.6 ps with 917 register and 18 SRAM hold cells.
+The worst setup path at each of these global routes runs from ``_48975_``, clocked at about 475 ps, to ``u_lane0.u_prefix.threshold[12]``, clocked at about 389 ps, with 86 ps of clock skew against it. Z2f left it at -2.7 ps, the only failing endpoint, for the ECO stage's setup repair on the routed database. Y1's global route ended at +5.6 ps with 917 register and 18 SRAM hold cells.
