@@ -115,7 +115,13 @@ if {$setup_repair && $setup_before < 0} {
 if {$hold_before < 0} {
     set hold_added [repair_hold func]
 }
+# The repairs change nets whose global routes the incremental router
+# updates only at its end, and repair_design, reading those routes, then
+# stopped on such a net (RSZ-0074, run Z1). It estimates from placement.
 if {$setup_before < 0 || $hold_before < 0} {
+    estimate_parasitics -placement
+    read_spef -corner ss $build_dir/5_3_eco_before.spef
+    read_spef -corner ff $build_dir/5_3_eco_before.spef
     repair_design
 }
 
