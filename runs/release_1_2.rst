@@ -206,3 +206,16 @@ The global routes of Z2a, Z2c and Z2f are summarized below.
    congested regions, repaired          0         0         0
 
 The worst setup path at each of these global routes runs from ``_48975_``, clocked at about 475 ps, to ``u_lane0.u_prefix.threshold[12]``, clocked at about 389 ps, with 86 ps of clock skew against it. Z2f left it at -2.7 ps, the only failing endpoint, for the ECO stage's setup repair on the routed database. Y1's global route ended at +5.6 ps with 917 register and 18 SRAM hold cells.
+
+9. Builds of the fixed tree and of the fallback
+===============================================
+
+Two clean builds ran side by side at 8 threads, each ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` with an empty HOME in a clone of its own. Run Z1 built commit 13fb955, release 1.1's clustering with the new scan order, as the fallback. Run Z3 built commit f6e9f24, the fixed tree of section 8. The machine's 47 GB hold one routing stage of each build at a time but not two (the clock fix passes reach 30 GB, the detailed route 24 GB), so a watcher script held Z3's process group (SIGSTOP) at the start of its clock route until Z1 had left its fix passes, from 00:51 to 01:47. Stage times of Z3 include that wait.
+
+Z1 stopped in its ECO stage after 188 minutes. Its routed database had 2 hold misses at the extraction (-0.8 ps at worst), the first of the recent builds with any (U1, V3, X1 and Y1 had none), so the stage ran ``repair_design`` after the hold repair, and the resizer stopped reading a global route that the hold repair had changed.
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_46836_/Y' and net '_09183_' at grid (43605, 36765): found route to 1 pins, expected 2
+
+Commit 0c6e2b8 has ``repair_design`` estimate from placement again before it runs, and on a copy of Z1's last fix pass the stage then passed ``repair_design`` and went on to its router. Z1's clone took that change as a local commit on top of 13fb955 (not on main) and ran the same command again, which redid only the ECO stage and what follows. Z3's clone was brought to 0c6e2b8 during its clock route, before its ECO stage, so Z3 is the build of commit 0c6e2b8's flow.
