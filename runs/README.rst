@@ -92,6 +92,8 @@ Z2d     9b1b40e  clock tree      +8.2      0           +8.2      \-        \-   
                  (trial)                                                                     the chain cut: one at 49.4 ps
 Z2f     01c19f6  global route    -2.7      -2.7        +10.0     0         \-     \-         Chains cut first, port step
                  (trial)                                                                     again after sizing: 33.0 ps
+Z1      13fb955  sign-off        +20.0     0           +10.5     0         0      58,857     Fallback, with the ECO fix:
+                 + ECO fix                                                                   rebuilt fails, 856 hold cells
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest released run (X1), written by ``signoff run --record``; the sign-off's record check compares later runs with it. Run Y1 also ran with ``--record``, but its figures were not committed, because it is not a release.

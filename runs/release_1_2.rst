@@ -219,3 +219,31 @@ Z1 stopped in its ECO stage after 188 minutes. Its routed database had 2 hold mi
    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_46836_/Y' and net '_09183_' at grid (43605, 36765): found route to 1 pins, expected 2
 
 Commit 0c6e2b8 has ``repair_design`` estimate from placement again before it runs, and on a copy of Z1's last fix pass the stage then passed ``repair_design`` and went on to its router. Z1's clone took that change as a local commit on top of 13fb955 (not on main) and ran the same command again, which redid only the ECO stage and what follows. Z3's clone was brought to 0c6e2b8 during its clock route, before its ECO stage, so Z3 is the build of commit 0c6e2b8's flow.
+
+Run Z1 then ended as below, 89 minutes after the new start and 277 minutes after the first. Every own check passed, and ``views_compare`` passed on its views.
+
+.. code-block:: text
+
+   SIGNOFF FAIL bsf (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+   FAIL  rebuilt      2 of 9 items passed, 1 s
+   make signoff exit 2 after 89 min
+
+Rebuilt failed because the committed views are X1's (the four Liberty models and three SDC files differ, the LEF and pin tables match). Z1's ECO stage found 2 hold misses and 15 data slew misses, added 2 hold buffers and routed 17 nets again (23.3 minutes in the router, 25.2 GB). ``make measure`` on Z1 is in runs/measure_z1. Its figures against X1 are given below.
+
+=============================================  =================  =================  ==========================
+Figure                                         X1 (release 1.1)   Z1                 Target
+=============================================  =================  =================  ==========================
+Hold cells between registers (scan and         4,844              856                at most 2,422, met
+functional)
+Hold cells at port and SRAM inputs             636 and 176        609 and 321
+Register clock insertion at SS, late           408.4 to 509.3     410.2 to 511.7     below 509.3 ps, missed
+Power at TT on the workload (sign-off)         71.91 mW           71.93 mW           below 71.9 mW, missed
+Clock tree power at TT                         13.19 mW           13.20 mW
+Standard-cell area (sign-off)                  9,267 um2          8,916 um2
+Wire length (sign-off)                         418,696 um         422,594 um
+Setup WNS, SS aged / hold WNS, FF              +5.5 / +9.6 ps     +20.0 / +10.5 ps
+Clock slew, sign-off at TT                     37.5 ps            40.0 ps            at most 50 ps
+Port registers against their mean, SS          32.6 ps            32.2 ps            within 50 ps
+=============================================  =================  =================  ==========================
+
+The scan order alone took the hold cells between registers from 4,844 to 856, as G2 had shown at the tree stage. With release 1.1's tree the insertion and the power stayed where they were, as section 6 had expected. Z1's cells counted under SRAM input rose from 176 to 321 on release 1.1's tree, as Y1's had to 296, so most of that rise does not come from the clustering. Only Y1's 18 cells that drive SRAM pins directly were traced to its tree (section 7). Z1 is the fallback: its tree passes every check, and it meets the hold cell target but not the insertion and power targets. Its views were not committed.
