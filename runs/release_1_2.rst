@@ -247,3 +247,35 @@ Port registers against their mean, SS          32.6 ps            32.2 ps       
 =============================================  =================  =================  ==========================
 
 The scan order alone took the hold cells between registers from 4,844 to 856, as G2 had shown at the tree stage. With release 1.1's tree the insertion and the power stayed where they were, as section 6 had expected. Z1's cells counted under SRAM input rose from 176 to 321 on release 1.1's tree, as Y1's had to 296, so most of that rise does not come from the clustering. Only Y1's 18 cells that drive SRAM pins directly were traced to its tree (section 7). Z1 is the fallback: its tree passes every check, and it meets the hold cell target but not the insertion and power targets. Its views were not committed.
+
+Run Z3 ended as below, 279 minutes after its start, of which 56 were the watcher's hold. Every own check passed, ``views_compare`` passed (early arcs within 2.1 ps of flat timing at SS and 2.7 ps at FF), and the ECO stage found nothing to repair (setup +28.1 ps, hold +3.9 ps on entry). The clock fix passes left no upper net off M5 to M7 after pass 7 of 9.
+
+.. code-block:: text
+
+   SIGNOFF FAIL bsf (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+   PASS  clocks       15 of 15 items passed, 814 s
+   port_skew/func/SS/core_clk 0.035859 ns (at most 0.05), u_ingress.scalar[14]$_DFF_P_/CLK at 0.4313, mean 0.3954; 0 of 373 port registers over
+   slew/func/TT 35.971 ps (at most 50), u_lane1.u_streamer.entries[11]$_DFF_P_/CLK; 0 of 10185 pins over
+   make signoff exit 2 after 279 min
+
+Rebuilt failed only because the committed views were X1's, and Z3's views are committed on their own in commit 1d2af2f. The figures of the release 1.2 targets on Z3 are given below beside X1 and Y1. Insertion is the project's cell report at SS, and the other figures are sign-off's.
+
+=============================================  =================  =================  =================  ===================
+Figure                                         X1 (release 1.1)   Y1                 Z3                 Target
+=============================================  =================  =================  =================  ===================
+Register clock insertion at SS, late           408.4 to 509.3     375.4 to 489.5     381.0 to 497.3     below 509.3 ps, met
+Register skew at SS                            100.9              114.1              116.3
+Power at TT on the workload (sign-off)         71.91 mW           68.4 mW            69.14 mW           below 71.9 mW, met
+Clock tree power at TT                         13.19 mW           9.68 mW            10.44 mW
+Leakage at TT                                  1.087 mW           1.073 mW           1.077 mW
+Placed cells (sign-off)                        62,233             58,225             58,250
+Standard-cell area (sign-off)                  9,267 um2          8,788 um2          8,810 um2
+Wire length (sign-off)                         418,696 um         418,632 um         418,039 um
+Setup WNS, SS aged / hold WNS, FF              +5.5 / +9.6 ps     +11.8 / +8.7 ps    +28.1 / +8.7 ps
+Clock slew, sign-off at TT                     37.5 ps            55.3 ps            36.0 ps            at most 50 ps, met
+Clock slew, own check at SS / TT / FF          40.2 ps            57.9 ps            48.6 / 47.0 /      at most 50 ps, met
+                                                                                     48.1 ps
+Port registers against their mean, SS          32.6 ps            52.6 ps            35.9 ps            within 50 ps, met
+=============================================  =================  =================  =================  ===================
+
+The own clock slew check's worst pins are no longer register pins but the inputs of three gate-tree buffers (``clkbuf_leaf_9_clk/A`` at 48.6 ps at SS, ``clkbuf_leaf_8_clk/A`` at 48.5 ps and ``clkbuf_leaf_7_clk/A`` at 46.0 ps), within 1.4 ps of the limit. The net that drives them was among the 50 nets that the tree stage left over their sizing target (design review N1), so the margin that the targets were meant to keep is not there on these pins. Z3 is not a release build: it started from commit f6e9f24 and its clone was brought to 0c6e2b8 before the ECO stage, and it was held for 56 minutes. Release 1.2 needs the clean build of the commit that carries its views (build B).
