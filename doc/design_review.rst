@@ -279,3 +279,8 @@ Plan sections 7.1 to 7.3 were revised for the tree as built in commit 9b1b40e, w
      - Low
      - Open. The core was sized at 4:1 and equal margins of 1.35 um were added, so the die is 389.934 x 99.630 um, 3.91:1 against the requirements' 4:1. A 4:1 die of the same area would be 394.2 x 98.6 um. The outline was fixed at RTL freeze and published with release 1.1, and release 1.2 keeps it. No check holds the aspect ratio.
      - Not covered
+   * - N17
+     - Found on run Z3, not by the review. The port step can move every register off a leaf, and the leaf's buffer then drives nothing. In Z3 the early leaf ``clknet_leaf_7_u_ingress.scalar_clock`` lost all its registers, and its ``BUFx16f`` stayed in the tree with no load and no wire.
+     - Low
+     - Open. The buffer still switches and takes its area, and no check failed on it. The tree stage should remove a buffer that it leaves without loads. That changes the netlist and the views, so it was left out of the flow whose views are committed from Z3.
+     - ``make measure`` lists such nets (one on Z3)

@@ -42,12 +42,14 @@ def need(path):
     return path
 
 
-def table(path, columns):
+def table(path, columns, allow_empty=False):
     with open(need(path), newline="") as handle:
-        rows = list(csv.DictReader(handle, delimiter="\t"))
-    if not rows:
+        reader = csv.DictReader(handle, delimiter="\t")
+        rows = list(reader)
+        header = reader.fieldnames or []
+    if not rows and not allow_empty:
         fail(f"{path} has no rows")
-    missing = set(columns) - set(rows[0])
+    missing = set(columns) - set(header)
     if missing:
         fail(f"{path} lacks the columns {', '.join(sorted(missing))}")
     return rows
@@ -324,6 +326,12 @@ def tree_report(work, out, origin):
     report.table("Routed clock wire is given below by layer (um).", ["Layer", "Upper nets", "Leaf nets", "Total"], rows)
     rows = [[layer, f"{lengths[('upper', layer)]:.1f}", f"{lengths[('leaf', layer)]:.1f}"] for layer in layers]
     report.table("The same wire is given below for each layer (um).", ["Layer", "Upper nets", "Leaf nets"], rows)
+    unloaded = table(work / "clock_unloaded.tsv", ("net", "driver", "master"), allow_empty=True)
+    if unloaded:
+        report.text(f"{len(unloaded)} clock nets of the tree drive no load and have no wire, so they are left out above: "
+                    + ", ".join(f"{row['net']} (driven by {row['driver']}, {row['master']})" for row in unloaded) + ".")
+    else:
+        report.text("Every clock net of the tree drives a load.")
     report.write()
 
 

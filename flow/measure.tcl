@@ -268,9 +268,25 @@ write_table $work/tree.tsv {cell master kind level parent arrival_max_ps} $tree_
 
 # Lengths by layer of every routed segment, from the wire paths
 set wire_rows {}
+set unloaded_rows {}
 foreach entry $tree_nets {
     lassign $entry net parent
     set wire [$net getWire]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+
+    # A net whose loads the tree stage moved away has nothing to route
+    if {$wire eq "NULL" && $loads == 0} {
+        set driver [$net getFirstDriverInst]
+        lappend unloaded_rows [list [plain_name [$net getName]] \
+            [expr {$driver eq "NULL" ? "-" : [plain_name [$driver getName]]}] \
+            [expr {$driver eq "NULL" ? "-" : [[$driver getMaster] getName]}]]
+        continue
+    }
     if {$wire eq "NULL"} {
         error "measure: clock net [$net getName] has no routed wire"
     }
@@ -305,6 +321,7 @@ foreach entry $tree_nets {
     }
 }
 write_table $work/clock_wires.tsv {net kind layer length_um} $wire_rows
+write_table $work/clock_unloaded.tsv {net driver master} $unloaded_rows
 
 # ---- instances -------------------------------------------------------
 

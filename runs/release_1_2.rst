@@ -258,11 +258,15 @@ Run Z3 ended as below, 279 minutes after its start, of which 56 were the watcher
    slew/func/TT 35.971 ps (at most 50), u_lane1.u_streamer.entries[11]$_DFF_P_/CLK; 0 of 10185 pins over
    make signoff exit 2 after 279 min
 
-Rebuilt failed only because the committed views were X1's, and Z3's views are committed on their own in commit 1d2af2f. The figures of the release 1.2 targets on Z3 are given below beside X1 and Y1. Insertion is the project's cell report at SS, and the other figures are sign-off's.
+Rebuilt failed only because the committed views were X1's, and Z3's views are committed on their own in commit 1d2af2f. The figures of the release 1.2 targets on Z3 are given below beside X1 and Y1. The hold cells and clock buffers are from ``make measure`` on each build (runs/measure_x1, runs/measure_y1 and runs/measure_z3), insertion is the project's cell report at SS, and the other figures are sign-off's.
 
 =============================================  =================  =================  =================  ===================
 Figure                                         X1 (release 1.1)   Y1                 Z3                 Target
 =============================================  =================  =================  =================  ===================
+Hold cells between registers (scan and         4,844              639                660                at most 2,422, met
+functional)
+Hold cells at port and SRAM inputs             636 and 176        547 and 296        561 and 285
+Clock buffers and gates                        1,963 and 312      1,620 and 312      1,680 and 312
 Register clock insertion at SS, late           408.4 to 509.3     375.4 to 489.5     381.0 to 497.3     below 509.3 ps, met
 Register skew at SS                            100.9              114.1              116.3
 Power at TT on the workload (sign-off)         71.91 mW           68.4 mW            69.14 mW           below 71.9 mW, met
@@ -279,3 +283,7 @@ Port registers against their mean, SS          32.6 ps            52.6 ps       
 =============================================  =================  =================  =================  ===================
 
 The own clock slew check's worst pins are no longer register pins but the inputs of three gate-tree buffers (``clkbuf_leaf_9_clk/A`` at 48.6 ps at SS, ``clkbuf_leaf_8_clk/A`` at 48.5 ps and ``clkbuf_leaf_7_clk/A`` at 46.0 ps), within 1.4 ps of the limit. The net that drives them was among the 50 nets that the tree stage left over their sizing target (design review N1), so the margin that the targets were meant to keep is not there on these pins. Z3 is not a release build: it started from commit f6e9f24 and its clone was brought to 0c6e2b8 before the ECO stage, and it was held for 56 minutes. Release 1.2 needs the clean build of the commit that carries its views (build B).
+
+``make measure`` stopped on Z3's first try, because one clock net of the tree had no wire. The port step had moved all 20 registers off the early leaf ``clknet_leaf_7_u_ingress.scalar_clock``, and its ``BUFx16f`` was left with no load (design review N17). ``flow/measure.tcl`` now lists such nets and leaves them out of the wire table, and runs/measure_z3 names the one net.
+
+``flow/clock_trace.tcl`` on Z3's final database wrote its port register tables at SS, TT and FF and then crashed in every corner (signal 11 in OpenSTA's path property lookup) in its SRAM section, before it wrote the clock net table. Z3's routed slew has therefore not been compared net by net with its tree-stage estimate, as design review N4 planned. That comparison is still to be done.
