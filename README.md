@@ -10,7 +10,7 @@ The picture shows the final database of run X1: the digit buffer flush north wit
 
 The block is signed off as release 1.1, commit 8868ec4. Run X1 is one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty HOME. It ended `SIGNOFF PASS bsf: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`, every own check passed on the same build, and `make signoff` exited 0 after 236 minutes. Its routed databases, the seven views that V3 also built and its recorded sign-off figures are byte-identical to those of run V3, the clean run of commit 79fdaa2. The release bars on that build (`signoff run signoff/bsf.toml -D build=build/x1/bsf -j 8 --release`, from the project checkout at the same commit) ended `SIGNOFF PASS bsf: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock, rebuilt (9 of 9 views) and record (17 of 17 figures) checks passed. `signoff/pending` is empty. Every figure below is run X1's, from its sign-off or from the project's own checks on its build.
 
-Release 1.2, which cuts the scan chains again in clock tree order to remove most hold cells, is not released. Its first build, run Y1 (commit f9982b9), also used larger tree clusters. It took the workload power to 68.4 mW and the cell area by 5.2%, but ended `SIGNOFF FAIL` on sign-off's clock checks (55.3 ps of clock slew at TT on 7 pins, one port register 52.6 ps from the mean at SS) and on rebuilt, and two own checks failed. The traces of its tree found one leaf holding two groups of registers 24 um apart, port registers spread over 97 ps, and one SRAM clocked a level deeper than its launching registers. The head of main builds Y1's clusters again with those three fixed at the tree stage (commits 9b1b40e and 01c19f6). On X1's placement its tree stage left the 373 port registers within 33.0 ps of their mean at the estimate, with 861 register and 16 SRAM hold cells (trial Z2f, runs/release_1_2.rst). Its first full build, run Z3 (the flow of commit 0c6e2b8), failed only sign-off's rebuilt check, whose committed views were X1's, and passed every own check. It had 36.0 ps of clock slew at TT, the port registers within 35.9 ps of their mean, register insertion up to 497.3 ps at SS and 69.14 mW at TT. Its views are committed (commit 1d2af2f). Release 1.2 waits for a clean build of the commit that carries them, and for the release bars on it. The fallback build of release 1.1's clustering with the new scan order (run Z1, commit 13fb955 with the ECO fix of commit 0c6e2b8) failed only sign-off's rebuilt check, whose committed views are X1's, and passed every own check. It met the hold cell target (856 cells between registers against 4,844) but not the insertion target (511.7 ps against 509.3 ps at SS) or the power target (71.93 mW against 71.91 mW), and its views were not committed.
+Release 1.2, which cuts the scan chains again in clock tree order to remove most hold cells, is not released. Its first build, run Y1 (commit f9982b9), also used larger tree clusters. It took the workload power to 68.4 mW and the cell area by 5.2%, but ended `SIGNOFF FAIL` on sign-off's clock checks (55.3 ps of clock slew at TT on 7 pins, one port register 52.6 ps from the mean at SS) and on rebuilt, and two own checks failed. The traces of its tree found one leaf holding two groups of registers 24 um apart, port registers spread over 97 ps, and one SRAM clocked a level deeper than its launching registers. The head of main builds Y1's clusters again with those three fixed at the tree stage (commits 9b1b40e and 01c19f6). On X1's placement its tree stage left the 373 port registers within 33.0 ps of their mean at the estimate, with 861 register and 16 SRAM hold cells (trial Z2f, runs/release_1_2.rst). Its first full build, run Z3 (the flow of commit 0c6e2b8), failed only sign-off's rebuilt check, whose committed views were X1's, and passed every own check. It had 36.0 ps of clock slew at TT, the port registers within 35.9 ps of their mean, 660 hold cells between registers against X1's 4,844, register insertion up to 497.3 ps at SS and 69.14 mW at TT (runs/measure_z3), which meets the three release 1.2 targets. Its views are committed (commit 1d2af2f). Release 1.2 waits for a clean build of the commit that carries them, and for the release bars on it. The fallback build of release 1.1's clustering with the new scan order (run Z1, commit 13fb955 with the ECO fix of commit 0c6e2b8) failed only sign-off's rebuilt check, whose committed views are X1's, and passed every own check. It met the hold cell target (856 cells between registers against 4,844) but not the insertion target (511.7 ps against 509.3 ps at SS) or the power target (71.93 mW against 71.91 mW), and its views were not committed.
 
 | Target | Limit | Measured (run X1, commit 8868ec4) |
 |---|---|---|
