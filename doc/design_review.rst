@@ -202,7 +202,7 @@ Plan sections 7.1 to 7.3 were revised for the tree as built in commit 9b1b40e, w
    * - N1
      - A net that misses its target at a ``BUFx24`` with loads that are not all buffers is kept. On Y1's worst ratio, a 28 ps net estimated at 33 ps would route to 51.5 ps, and Y1's own leaf might fall under the 40 um cut.
      - High
-     - Y1's leaf is cut (its loads spanned 45.0 by 5.7 um). The stage now counts the nets left over their target (50 in trial Z2f, worst 42.0 ps). In Y1 the 19 nets that were estimated over 30 ps at a ``BUFx24`` routed at most 42.6 ps (a leaf estimated at 31.3 ps), since the load more than the wire set their slew. The stage does not stop on them.
+     - Y1's leaf is cut (its loads spanned 45.0 by 5.7 um). The stage now counts the nets left over their target (50 in trial Z2f, worst 42.0 ps). In Y1 the 19 nets that were estimated over 30 ps at a ``BUFx24`` routed at most 42.6 ps (a leaf estimated at 31.3 ps), since the load more than the wire set their slew. The stage does not stop on them. In run Z3 the 50 nets over their targets routed at most 48.6 ps at SS. The worst is the trunk net ``net25845``, whose ``BUFx24`` drives four gate-tree leaf buffers over 59.2 um. It was estimated at 42.0 ps, and its loads are the own check's worst pins. Open: the stage has no remedy for a net that is over its target at ``BUFx24``, such as splitting it or adding a level, and the own check's margin on Z3 is 1.4 ps.
      - ``check_clock_slew`` (SS, TT and FF in func, shift and capture) and sign-off's clock slew, on run Z3
    * - N2
      - Nets that drive clock gates cannot be given a level, since their loads are not buffers.
@@ -217,8 +217,8 @@ Plan sections 7.1 to 7.3 were revised for the tree as built in commit 9b1b40e, w
    * - N4
      - The 28 and 25 ps targets rest on one run, and the modes could give ``clk`` different input transitions.
      - Low
-     - No change. The three modes read the same interface constraints for ``clk``. The targets will be checked against the routed ratios of run Z3.
-     - ``check_clock_slew`` in every mode
+     - No change to the flow. The three modes read the same interface constraints for ``clk``. On run Z3's routed block (release 1.2 record, section 9), the 1,942 loaded nets that met their targets at the estimate routed at most 39.2 ps at SS, TT and FF. One short leaf had a ratio of 1.80, but at 15.7 ps; on the 77 short nets estimated at 23 to 28 ps the ratio was at most 1.40. The 50 nets over their targets routed at most 48.6 ps, so the margin rests on them (N1).
+     - ``check_clock_slew`` in every mode, ``flow/clock_trace.tcl`` and ``flow/clock_trace_gap.py`` on run Z3
    * - N5
      - A port register can stay over 35 ps after three rounds, if no net of its gate is nearer the mean, and the stage goes on.
      - High

@@ -298,8 +298,11 @@ if {$stage eq "final"} {
                 lappend sram_rows [list [plain_name [get_full_name $pin]] - - [format %.1f $sram_clock] $behind -]
                 continue
             }
+            # Every property of the path end is read before the launch
+            # register's arrival, whose timing update frees the path end
             set path  [lindex $paths 0]
             set start [get_property $path startpoint]
+            set slack [get_property $path slack]
             set holds 0
             foreach point [get_property $path points] {
                 set through [get_property $point pin]
@@ -320,8 +323,7 @@ if {$stage eq "final"} {
                 }
             }
             lappend sram_rows [list [plain_name [get_full_name $pin]] [plain_name [get_full_name $start]] \
-                $launch_clock [format %.1f $sram_clock] $holds \
-                [format %.1f [get_property $path slack]]]
+                $launch_clock [format %.1f $sram_clock] $holds [format %.1f $slack]]
         }
     }
     set handle [open $out/sram_hold_$session.tsv w]

@@ -39,10 +39,17 @@ def main():
     missing = [net for net in estimate if net not in routed["SS"]]
     if missing:
         sys.exit(f"clock_trace_gap: {len(missing)} tree-stage nets are not in the routed block, such as {missing[0]}")
+    # A net that drives no load at the tree stage has no slew to compare;
+    # it is named and must drive none on the routed block either
+    unloaded = sorted(net for net, row in estimate.items() if int(row["loads"]) == 0)
+    for net in unloaded:
+        if any(int(routed[corner][net]["loads"]) != 0 for corner in routed):
+            sys.exit(f"clock_trace_gap: {net} has no load at the tree stage but loads on the routed block")
+    print(f"  nets with no load, left out: {len(unloaded)}{' (' + ', '.join(unloaded) + ')' if unloaded else ''}")
     for kind in ("leaf", "upper"):
         rows = []
         for net, row in estimate.items():
-            if row["kind"] != kind:
+            if row["kind"] != kind or net in unloaded:
                 continue
             est = float(row["worst_load_slew_ps"])
             ss = float(routed["SS"][net]["worst_load_slew_ps"])

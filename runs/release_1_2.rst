@@ -286,4 +286,21 @@ The own clock slew check's worst pins are no longer register pins but the inputs
 
 ``make measure`` stopped on Z3's first try, because one clock net of the tree had no wire. The port step had moved all 20 registers off the early leaf ``clknet_leaf_7_u_ingress.scalar_clock``, and its ``BUFx16f`` was left with no load (design review N17). ``flow/measure.tcl`` now lists such nets and leaves them out of the wire table, and runs/measure_z3 names the one net.
 
-``flow/clock_trace.tcl`` on Z3's final database wrote its port register tables at SS, TT and FF and then crashed in every corner (signal 11 in OpenSTA's path property lookup) in its SRAM section, before it wrote the clock net table. Z3's routed slew has therefore not been compared net by net with its tree-stage estimate, as design review N4 planned. That comparison is still to be done.
+``flow/clock_trace.tcl`` on Z3's final database first wrote its port register tables at SS, TT and FF and then crashed in every corner (signal 11 in OpenSTA's path property lookup) in its SRAM section, before it wrote the clock net table. The cause was in the script: it read the worst hold path's slack after asking for the launch register's clock arrival, and the timing update behind that arrival frees the path that OpenSTA had returned. The script now reads every property of the path first. It then ran in full on Z3's final database, one session a corner (2 threads), and ``flow/clock_trace_gap.py`` compared its tables with the tree-stage tables of the same build. ``clock_trace_gap.py`` now names a net that drives no load at the tree stage and leaves it out of the ratios, where it had stopped on Z3's unloaded leaf (N17); it stops if such a net has loads on the routed block, as it did on a copy of Z3's TT table edited to give the net three loads. The outputs are in runs/z3_clock_trace, and the ratios are given below.
+
+.. code-block:: text
+
+   nets with no load, left out: 1 (clknet_leaf_7_u_ingress.scalar_clock)
+   leaf: 1220 nets, TT/SS at most 0.926, FF/SS at most 0.921
+     span        0-20 um:  1102 nets, ratio at most 1.23, routed at most 21.7 ps
+     span       20-40 um:   102 nets, ratio at most 1.80 (15.7 ps estimated, 28.3 ps routed), routed at most 39.0 ps
+     span       40-60 um:    15 nets, ratio at most 1.11, routed at most 37.0 ps
+     span       60-80 um:     1 nets, ratio at most 0.60, routed at most 24.6 ps
+   upper: 772 nets, TT/SS at most 0.968, FF/SS at most 0.991
+     span        0-20 um:   570 nets, ratio at most 1.09, routed at most 25.6 ps
+     span       20-40 um:   125 nets, ratio at most 1.47, routed at most 35.4 ps
+     span       40-60 um:    59 nets, ratio at most 1.46, routed at most 48.6 ps
+     span       60-80 um:    17 nets, ratio at most 1.58 (delaynet_10_core_clk: 24.9 ps estimated, 39.2 ps routed)
+     span 80 um and over:     1 nets, ratio at most 0.83, routed at most 24.8 ps
+
+The 1,942 loaded nets that the tree stage left at or under their targets (28 ps, or 25 ps above a 40 um span) routed at most 39.2 ps at any of the three corners (``delaynet_10_core_clk``, a ``BUFx16f`` with two loads 61.5 um apart). The 50 nets left over their targets, all at ``BUFx24``, routed at most 48.6 ps. The worst of them is ``net25845``, a trunk net whose ``BUFx24`` drives the four gate-tree leaf buffers of the own check's worst pins over a span of 59.2 um. It was estimated at 42.0 ps and routed to 48.6 ps at SS (ratio 1.16). So the targets held with 10.8 ps of margin where they were met. Z3's thin margin comes from the nets that the stage could not bring to their target with its largest buffer (design review N1 and N4). The ratio of 1.80 on a short leaf is larger than Y1's 1.56, but on a net estimated at 15.7 ps. At 28 ps the same ratio would give 50.4 ps, so the 28 ps target rests on Y1's ratio, which the spread of Z3's short leaves does not support in general. On the 77 nets of 40 um or less that were estimated at 23 to 28 ps, the ratio was at most 1.40 (``clknet_level_29``, 23.0 ps estimated, 32.2 ps routed). Port registers moved by -8.7 to +7.8 ps from the estimate at SS, and the worst was 34.5 ps from the mean at SS, 26.3 ps at TT and 23.0 ps at FF. At FF, 16 SRAM input pins are driven directly by hold cells (18 in Y1). Each SRAM is clocked 10.6 to 28.3 ps after the launch register of its pin's worst hold path: ``u_lane0.u_bank_odd`` at 300.0 ps against launches at 271.7 to 288.3 ps, ``u_lane0.u_bank_even`` at 280.8 ps against 266.3 to 270.2 ps, and ``u_lane1.u_index_list`` at 278.3 ps against 261.9 ps. At SS the same pins are 14.4 to 44.5 ps late. The SRAM step compares each SRAM with the mean of all its launching registers at the estimate and moves its driver when the SRAM is more than 10 ps late, so a late SRAM against a few early launch registers stays (design review N10). The trace does not give that mean, so it does not show whether the step left these SRAMs over its own threshold.
