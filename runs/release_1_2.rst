@@ -248,7 +248,7 @@ Port registers against their mean, SS          32.6 ps            32.2 ps       
 
 The scan order alone took the hold cells between registers from 4,844 to 856, as G2 had shown at the tree stage. With release 1.1's tree the insertion and the power stayed where they were, as section 6 had expected. Z1's cells counted under SRAM input rose from 176 to 321 on release 1.1's tree, as Y1's had to 296, so most of that rise does not come from the clustering. Only Y1's 18 cells that drive SRAM pins directly were traced to its tree (section 7). Z1 is the fallback: its tree passes every check, and it meets the hold cell target but not the insertion and power targets. Its views were not committed.
 
-Run Z3 ended as below, 279 minutes after its start, of which 56 were the watcher's hold. Every own check passed, ``views_compare`` passed (early arcs within 2.1 ps of flat timing at SS and 2.7 ps at FF), and the ECO stage found nothing to repair (setup +28.1 ps, hold +3.9 ps on entry). The clock fix passes left no upper net off M5 to M7 after pass 7 of 9.
+Run Z3 ended as below, 279 minutes after its start, of which 56 were the watcher's hold. Every own check passed, ``views_compare`` passed (early clock-to-output arcs within 2.1 ps of flat timing at SS and 1.3 ps at FF), and the ECO stage found nothing to repair (setup +28.1 ps, hold +3.9 ps on entry). The clock fix passes left no upper net off M5 to M7 after pass 7 of 9.
 
 .. code-block:: text
 
