@@ -143,7 +143,7 @@ The plan's clock and test sections were revised for the tree with larger cluster
      - Trial T9's worst tree slew at the placement estimate is 46.1 ps, so a leaf of 20 registers on a ``BUFx24`` misses the 30 ps sizing target by 16 ps and leaves 3.9 ps against the 50 ps limit.
      - High
      - Run Y1 broke the limit on one leaf (55.3 ps at TT in sign-off, 57.9 ps at SS in the project's check), whose registers lay in two groups 24 um apart. The tree stage now cuts a leaf whose loads span more than 40 um at its widest gap, and sizes every buffer-driven clock net to 28 ps at the estimate, or 25 ps above a 40 um span, from Y1's ratios of routed to estimated slew (plan, section 7.1). Run Z3 met the limit, with 36.0 ps at TT in sign-off and 48.6 ps at SS in the project's check, on a gate-tree buffer input below a trunk net that stayed over its target (N1).
-     - ``check_clock_slew`` (SS, TT and FF in func, shift and capture) and sign-off's clock checks. Failed on run Y1, passed on run Z3.
+     - ``check_clock_slew`` (SS, TT and FF in func, shift and capture) and sign-off's clock checks. Failed on run Y1, passed on run Z3 and on the release build, run Z4.
    * - Q2
      - The revised sections build and repair the tree at SS only and name no reading of the slew at TT and FF or in the shift and capture modes.
      - Medium
@@ -153,7 +153,7 @@ The plan's clock and test sections were revised for the tree with larger cluster
      - The arrivals spread over 115 ps at the estimate, more than twice the 50 ps window that the ports allow, and the plan gives no way to meet the window or a fallback.
      - High
      - The window is defined in section 7.1 as sign-off holds it (registers on port paths within 5% of the period of their mean, at every corner). Run Y1 put one port register 52.6 ps after the mean at SS, the first flip-flop of chain 0, 17 nets deep below its clock gate. The tree stage now moves each port register that lies more than 35 ps from the mean to the leaf or gate output of its own clock gate that brings it nearest the mean, after the scan chains are cut and again after the last sizing (plan, section 7.1). Run Z3 held the 373 port registers within 35.9 ps of their mean at SS, 27.8 ps at TT and 24.2 ps at FF.
-     - Sign-off's clock checks (port skew). Failed on run Y1, passed on run Z3.
+     - Sign-off's clock checks (port skew). Failed on run Y1, passed on run Z3 and on the release build, run Z4.
    * - Q4
      - The obstructions of the routing stage close only M2 to M4, so an upper clock net could be routed on M1, and the new tree adds upper nets where a leaf gets one more level.
      - Medium
@@ -277,7 +277,7 @@ Plan sections 7.1 to 7.3 were revised for the tree as built in commit 9b1b40e, w
    * - N16
      - The 387 x 99 um core in section 7.3 is not 4:1.
      - Low
-     - Open. The core was sized at 4:1 and equal margins of 1.35 um were added, so the die is 389.934 x 99.630 um, 3.91:1 against the requirements' 4:1. A 4:1 die of the same area would be 394.2 x 98.6 um. The outline was fixed at RTL freeze and published with release 1.1, and release 1.2 keeps it. No check holds the aspect ratio.
+     - Open. The core was sized at 4:1 and equal margins of 1.35 um were added, so the die is 389.934 x 99.630 um, 3.91:1 against the requirements' 4:1. A 4:1 die of the same area would be 394.2 x 98.6 um. The outline was fixed at RTL freeze and published with release 1.1, and release 1.2 keeps it. No check holds the aspect ratio, and ``signoff/pending`` lists it.
      - Not covered
    * - N17
      - Found on run Z3, not by the review. The port step can move every register off a leaf, and the leaf's buffer then drives nothing. In Z3 the early leaf ``clknet_leaf_7_u_ingress.scalar_clock`` lost all its registers, and its ``BUFx16f`` stayed in the tree with no load and no wire.

@@ -8,7 +8,7 @@ Lunette-BSF integration
 
 Lunette-BSF is one flat hard macro on ASAP7, clocked at 1.0 GHz and placed eight times on the die between the scalar fetch unit (north) and the bucket adder array (south). It takes 256-bit scalar beats on its north edge and sends sorted bucket entries south on two 40-bit lanes. This datasheet gives what the top level needs to place, route, power, clock and time the block. The port behaviour is specified in the Lunette-BSF interface document, and the design behind it in the Lunette-BSF plan.
 
-Every figure below comes from the release build of release 1.1 (run X1, commit 8868ec4), its sign-off and the project's own checks on it, unless the figure names another source. A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
+Every figure below comes from the release build of release 1.2 (run Z4, commit 94df43f), its sign-off and the project's own checks on it, unless the figure names another source. A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
 
 1. Outline and placement
 ========================
@@ -92,10 +92,10 @@ The static drop budget is 3% of the supply per rail at the typical corner, share
 ======================================  ===============================================
 Item                                    Value
 ======================================  ===============================================
-Worst static drop inside the block, TT  ``VDD`` 7.04 mV, 1.01% of 0.7 V (estimate)
-                                        ``VSS`` 6.51 mV, 0.93% of 0.7 V (estimate)
-Share of the 3% budget                  About 34% on ``VDD``, leaving 1.99% to the top
-Power, workload, TT                     71.9 mW, of which 46.9 mW in the SRAMs
+Worst static drop inside the block, TT  ``VDD`` 6.85 mV, 0.98% of 0.7 V (estimate)
+                                        ``VSS`` 7.18 mV, 1.03% of 0.7 V (estimate)
+Share of the 3% budget                  About 34% on ``VSS``, leaving 1.97% to the top
+Power, workload, TT                     69.1 mW, of which 46.9 mW in the SRAMs
                                         (estimate)
 ======================================  ===============================================
 
@@ -109,14 +109,14 @@ The drop and the power are estimates because the SRAMs' share comes from their t
 =====================  ============  ============  =========
 Corner                 Minimum (ps)  Maximum (ps)  Mean (ps)
 =====================  ============  ============  =========
-SS 0.63 V 100 C, aged  327.7         494.2         421.4
-TT 0.70 V 25 C         \-            \-            319.3
-FF 0.77 V 0 C          222.3         307.9         271.3
+SS 0.63 V 100 C, aged  304.2         481.7         395.4
+TT 0.70 V 25 C         \-            \-            302.6
+FF 0.77 V 0 C          205.7         305.2         259.5
 =====================  ============  ============  =========
 
-The spread between minimum and maximum is the block's own skew (91.8 ps at SS between registers, in sign-off) plus the derates. Against flat timing of the same database the models' clock tree paths differ by at most 2.6 ps. The project's cell report, which times the tree at SS with the late derates of the functional SDC, places the register clock pins at 408.4 to 509.3 ps and the seven SRAM clock pins at 456.0 to 500.0 ps. The SRAM clock pins' part of the tree is an estimate, because their 25 fF pin load comes from the typical-only view. Each timing model carries the clock tree path, so a top that reads the models balances against them directly.
+The spread between minimum and maximum is the block's own skew (105.8 ps at SS between registers, in sign-off) plus the derates. Against flat timing of the same database the models' clock tree paths differ by at most 2.2 ps. The project's cell report, which times the tree at SS with the late derates of the functional SDC, places the register clock pins at 381.0 to 497.3 ps and the seven SRAM clock pins at 414.2 to 463.7 ps. The SRAM clock pins' part of the tree is an estimate, because their 25 fF pin load comes from the typical-only view. Each timing model carries the clock tree path, so a top that reads the models balances against them directly.
 
-The tree meets the 50 ps clock slew limit at every corner. The project's clock-slew check, which covers every pin of the tree, finds 40.2 ps at worst at SS, 37.9 ps at TT and 37.8 ps at FF, and sign-off finds 37.5 ps at TT at the register clock pins.
+The tree meets the 50 ps clock slew limit at every corner. The project's clock-slew check, which covers every pin of the tree, finds 48.6 ps at worst at SS, 47.0 ps at TT and 48.1 ps at FF, and sign-off finds 36.0 ps at TT at the register clock pins. The check's worst pins are the inputs of buffers in the clock gates' part of the tree (``clkbuf_leaf_9_clk/A`` at SS), and no register clock pin sees more than 39.0 ps at SS.
 
 6. Port timing
 ==============
@@ -137,7 +137,7 @@ Ports                                                      Edge    Direction  Ma
 ``scan_out``                                               west    out        400           0
 =========================================================  ======  =========  ============  ============
 
-An input budget of 400 ps means that the top delivers the input at most 400 ps after the mean arrival, and an output budget of 450 ps that the top needs 450 ps of the cycle after the block's output. The committed SDC names the clock pin of ``u_ingress.base[10]$_DFFE_PP_`` as the reference, the register whose arrival at SS lies nearest the mean. The 375 port registers lie within 32.6 ps of the mean at SS, against sign-off's limit of 50 ps.
+An input budget of 400 ps means that the top delivers the input at most 400 ps after the mean arrival, and an output budget of 450 ps that the top needs 450 ps of the cycle after the block's output. The committed SDC names the clock pin of ``u_lane1.u_prefix.low[17]$_DFFE_PP_`` as the reference, the register whose arrival at SS lies nearest the mean. The 373 port registers lie within 35.9 ps of the mean at SS, against sign-off's limit of 50 ps.
 
 6.2 Hold assumption
 -------------------
@@ -147,19 +147,19 @@ The block's hold repair assumes a minimum input delay of 0 ps. No input may chan
 =======================  ==================  ==================  ===================  ===================
 Group                    Setup, SS aged      Hold, SS aged       Setup, FF            Hold, FF
 =======================  ==================  ==================  ===================  ===================
-``s_axis_tdata[254:0]``  -201.6 to -11.3     204.6 to 320.5      -163.3 to -99.0      163.6 to 213.9
-``s_axis_tvalid``        106.1               198.0               -45.7                161.3
-``s_axis_tuser``         56.3                223.8               -65.4                170.0
-``m_axis0_tready``       48.2                263.8               -51.2                185.0
-``m_axis1_tready``       50.2                248.7               -40.0                179.9
-``rst_n``                -25.3               304.0               -86.7                210.6
-``scan_in``              -87.7 to -18.1      241.0 to 263.6      -123.1 to -99.7      177.0 to 191.7
-``scan_en``              759.2               153.2               334.2                128.7
+``s_axis_tdata[254:0]``  -185.3 to 62.8      168.9 to 303.1      -163.8 to -74.5      154.5 to 215.6
+``s_axis_tvalid``        21.4                229.3               -80.4                180.1
+``s_axis_tuser``         -13.2               246.9               -98.2                188.1
+``m_axis0_tready``       12.9                277.6               -65.4                197.7
+``m_axis1_tready``       20.2                270.8               -55.6                197.8
+``rst_n``                7.4                 254.0               -65.1                188.3
+``scan_in``              -149.0 to -16.4     152.1 to 275.8      -138.8 to -55.9      116.5 to 196.7
+``scan_en``              785.9               149.6               341.2                130.8
 =======================  ==================  ==================  ===================  ===================
 
-A positive hold figure is the time after the clock edge at ``clk`` for which the input must stay stable. ``s_axis_tdata[255]`` is not read (Lunette-BSF interface, section 2.3) and has no arc. ``scan_en`` reaches every scan flip-flop and clock gate through 10 to 23 levels of repeaters and needs 759.2 ps of setup at SS, well within the 5,000 ps shift period. In functional operation it is held at 0.
+A positive hold figure is the time after the clock edge at ``clk`` for which the input must stay stable. ``s_axis_tdata[255]`` is not read (Lunette-BSF interface, section 2.3) and has no arc. ``scan_en`` reaches every scan flip-flop and clock gate through 10 to 23 levels of repeaters and needs 785.9 ps of setup at SS, well within the 5,000 ps shift period. In functional operation it is held at 0.
 
-Each corner has two models. The late model (``bsf_ss_aged.lib``, ``bsf_ff.lib``) gives every output its late clock-to-output table, and the early model (``bsf_ss_aged_early.lib``, ``bsf_ff_early.lib``) is the same model with every clock-to-output table moved to the early arrival, taken with the early cell and net derates. The moves are 96.7 to 129.0 ps at SS and 37.9 to 49.2 ps at FF. The input arcs and clock tree paths of the two models are the same. The top must read the early model as the min library of the corner and the late model as the max library, so that its hold checks against the block's outputs use the early arrivals. In OpenSTA the four models are read as shown below, and other tools have an equivalent.
+Each corner has two models. The late model (``bsf_ss_aged.lib``, ``bsf_ff.lib``) gives every output its late clock-to-output table, and the early model (``bsf_ss_aged_early.lib``, ``bsf_ff_early.lib``) is the same model with every clock-to-output table moved to the early arrival, taken with the early cell and net derates. The moves are 97.0 to 164.1 ps at SS and 39.1 to 61.8 ps at FF. The input arcs and clock tree paths of the two models are the same. The top must read the early model as the min library of the corner and the late model as the max library, so that its hold checks against the block's outputs use the early arrivals. In OpenSTA the four models are read as shown below, and other tools have an equivalent.
 
 .. code-block:: tcl
 
@@ -173,24 +173,24 @@ The early models were compared with flat timing of the same database and parasit
 =====================  ==========  =======  ==========  ==========  =======  ==========
 Output                 SS model    SS flat  Difference  FF model    FF flat  Difference
 =====================  ==========  =======  ==========  ==========  =======  ==========
-``s_axis_tready``      531.0       531.6    -0.6        328.9       330.1    -1.2
-``m_axis0_tdata[0]``   537.2       535.9    1.3         334.6       334.6    0.0
-``m_axis0_tvalid``     579.2       577.9    1.2         355.5       355.6    0.0
-``m_axis1_tdata[39]``  505.1       503.6    1.5         318.0       318.0    0.1
-``m_axis1_tlast``      545.3       544.5    0.9         339.1       339.4    -0.3
-``scan_out[0]``        583.0       581.0    2.0         364.0       363.8    0.1
-``scan_out[7]``        562.0       560.0    2.0         347.7       347.6    0.1
+``s_axis_tready``      492.4       493.4    -1.0        311.3       312.5    -1.3
+``m_axis0_tdata[0]``   504.8       503.3    1.5         320.2       320.2    0.1
+``m_axis0_tvalid``     539.5       538.1    1.4         336.1       336.1    0.0
+``m_axis1_tdata[39]``  479.4       477.7    1.7         307.4       307.2    0.1
+``m_axis1_tlast``      584.1       582.8    1.2         358.4       358.5    -0.1
+``scan_out[0]``        630.3       628.2    2.1         388.8       388.6    0.2
+``scan_out[7]``        522.1       520.0    2.1         327.4       327.2    0.2
 =====================  ==========  =======  ==========  ==========  =======  ==========
 
-The models leave out the net derates of the functional SDC (0.95 early, 1.05 late) on the input arcs and on the late clock-to-output arcs. In the same comparison, which also covers eleven inputs of every group, the input arcs lie up to 2.9 ps (3.5 ps on ``scan_en``) on the optimistic side at FF and up to 2.0 ps at SS, and the late clock-to-output arcs up to 3.6 ps at FF and 3.7 ps at SS. Ports outside the comparison were not checked against flat timing. The margins that the top should keep against the differences of both comparisons are given below.
+The models leave out the net derates of the functional SDC (0.95 early, 1.05 late) on the input arcs and on the late clock-to-output arcs. In the same comparison, which also covers eleven inputs of every group, the input arcs lie up to 2.9 ps (3.4 ps on ``scan_en``) on the optimistic side at FF and up to 2.1 ps (2.4 ps on ``scan_en``) at SS, and the late clock-to-output arcs up to 3.9 ps at FF and 4.7 ps at SS. Ports outside the comparison were not checked against flat timing. The margins that the top should keep against the differences of both comparisons are given below.
 
 ==============================  =========================================  ===========
 Check at the top                Largest optimistic difference              Margin (ps)
 ==============================  =========================================  ===========
-Hold, block output to the top   2.0 ps at SS, ``scan_out[0]`` and ``[7]``  3
-Hold, top to block input        2.8 ps at FF, ``scan_in[0]``               3
-Setup, top to block input       3.5 ps at FF, ``scan_en``                  4
-Setup, block output to the top  3.7 ps at SS, ``s_axis_tready``            4
+Hold, block output to the top   2.1 ps at SS, ``scan_out[0]`` and ``[7]``  3
+Hold, top to block input        3.3 ps at FF, ``scan_en``                  4
+Setup, top to block input       3.4 ps at FF, ``scan_en``                  4
+Setup, block output to the top  4.7 ps at SS, ``s_axis_tready``            5
 ==============================  =========================================  ===========
 
 7. Reset
@@ -211,7 +211,11 @@ Chain    Input            Output            Flip-flops   Inverts
 Total                                       10,185
 =======  ===============  ================  ===========  ===========
 
-A full load or unload therefore takes 1,274 shift cycles, 6.4 us at 200 MHz. The chains are stitched by placement, so the lengths and the order belong to this layout. The project's scan shift simulation runs on the final netlist (``6_final.v``), with the clock tree, the hold cells on the scan links and the ECO stage's changes, and shifts every chain.
+A full load or unload therefore takes 1,274 shift cycles, 6.4 us at 200 MHz.
+
+The chains are stitched twice. Placement stitches each chain along a horizontal stripe of the core, and the clock tree stage cuts them again in clock tree order once the tree stands, before any hold repair. A walk from ``clk`` takes the registers and subtrees of each clock net nearest first, so that the registers of one leaf follow each other and a step between leaves climbs as few levels of the tree as it can. The walk's sequence is cut into eight pieces of the lengths above, each between the port buffers of its ``scan_in`` and ``scan_out`` pins. Consecutive flip-flops thus share most of their clock path, and few scan links need hold cells. Only chain 0 starts near the west edge, and the first and last links of the other chains run from the west pins to registers that can lie anywhere in the core, buffered like any long net. The order of the flip-flops belongs to this layout and its clock tree, so test patterns must take it from the final netlist.
+
+The project's scan shift simulation runs on the final netlist (``6_final.v``), with the clock tree, the hold cells on the scan links and the ECO stage's changes, and shifts every chain. The project's scan rule check holds the chains of the routed database to the lengths above and to their pins.
 
 9. Contract with the adder array
 ================================

@@ -96,6 +96,8 @@ Z1      13fb955  sign-off        +20.0     0           +10.5     0         0    
                  + ECO fix                                                                   rebuilt fails, 856 hold cells
 Z3      0c6e2b8  sign-off        +28.1     0           +8.7      0         0      58,250     Fixed tree: only rebuilt
                                                                                              fails; 69.1 mW, 497.3 ps
+Z4      94df43f  sign-off        +28.1     0           +8.7      0         0      58,250     Release 1.2: SIGNOFF PASS,
+                                                                                             release bars pass
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
-The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest released run (X1), written by ``signoff run --record``; the sign-off's record check compares later runs with it. Run Y1 also ran with ``--record``, but its figures were not committed, because it is not a release.
+The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest released run (Z4, release 1.2), written by ``signoff run --record``, and the sign-off's record check compares later runs with it. Runs Y1, Z1 and Z3 also ran with ``--record``, but their figures were not committed, because none of them is a release.

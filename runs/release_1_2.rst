@@ -6,7 +6,7 @@
 Release 1.2
 ==================================================
 
-Release 1.2 keeps the RTL, the outline, the pins and the port budgets of release 1.1 and changes only how the clock tree is clustered and how the scan chains are ordered. Its first build is run Y1 in the runs table, one ``make signoff`` in a clean clone of commit f9982b9, which failed on two clock limits. Sections 7 and 8 trace those failures and fix them at the tree stage (commit 9b1b40e).
+Release 1.2 keeps the RTL, the outline, the pins and the port budgets of release 1.1 and changes only how the clock tree is clustered and how the scan chains are ordered. Its first build is run Y1 in the runs table, one ``make signoff`` in a clean clone of commit f9982b9, which failed on two clock limits. Sections 7 and 8 trace those failures and fix them at the tree stage (commits 9b1b40e and 01c19f6). Section 9 gives the first full build of the fixed tree (run Z3), and section 10 the release build (run Z4, commit 94df43f).
 
 1. Release 1.1 measured
 =======================
@@ -304,3 +304,61 @@ The own clock slew check's worst pins are no longer register pins but the inputs
      span 80 um and over:     1 nets, ratio at most 0.83, routed at most 24.8 ps
 
 The 1,942 loaded nets that the tree stage left at or under their targets (28 ps, or 25 ps above a 40 um span) routed at most 39.2 ps at any of the three corners (``delaynet_10_core_clk``, a ``BUFx16f`` with two loads 61.5 um apart). The 50 nets left over their targets, all at ``BUFx24``, routed at most 48.6 ps. The worst of them is ``net25845``, a trunk net whose ``BUFx24`` drives the four gate-tree leaf buffers of the own check's worst pins over a span of 59.2 um. It was estimated at 42.0 ps and routed to 48.6 ps at SS (ratio 1.16). So the targets held with 10.8 ps of margin where they were met. Z3's thin margin comes from the nets that the stage could not bring to their target with its largest buffer (design review N1 and N4). The ratio of 1.80 on a short leaf is larger than Y1's 1.56, but on a net estimated at 15.7 ps. At 28 ps the same ratio would give 50.4 ps, so the 28 ps target rests on Y1's ratio, which the spread of Z3's short leaves does not support in general. On the 77 nets of 40 um or less that were estimated at 23 to 28 ps, the ratio was at most 1.40 (``clknet_level_29``, 23.0 ps estimated, 32.2 ps routed). Port registers moved by -8.7 to +7.8 ps from the estimate at SS, and the worst was 34.5 ps from the mean at SS, 26.3 ps at TT and 23.0 ps at FF. At FF, 16 SRAM input pins are driven directly by hold cells (18 in Y1). Each SRAM is clocked 10.6 to 28.3 ps after the launch register of its pin's worst hold path: ``u_lane0.u_bank_odd`` at 300.0 ps against launches at 271.7 to 288.3 ps, ``u_lane0.u_bank_even`` at 280.8 ps against 266.3 to 270.2 ps, and ``u_lane1.u_index_list`` at 278.3 ps against 261.9 ps. At SS the same pins are 14.4 to 44.5 ps late. The SRAM step compares each SRAM with the mean of all its launching registers at the estimate and moves its driver when the SRAM is more than 10 ps late, so a late SRAM against a few early launch registers stays (design review N10). The trace does not give that mean, so it does not show whether the step left these SRAMs over its own threshold.
+
+10. Release build, run Z4
+=========================
+
+Run Z4 is the release build. A clean clone of commit 94df43f, which carries Z3's views, was made into a folder of its own with its build link pointing to an empty folder, and ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` ran there with an empty HOME in one invocation. Beside it ran only the traces of section 9 (2 threads, one corner at a time). It ended as below.
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 0 s
+   PASS  clocks       15 of 15 items passed, 743 s
+   SIGNOFF PASS bsf: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   make signoff exit 0 after 173 min
+
+Every own check passed: the reset simulations on RTL and netlist, the scan shift simulation of all eight chains on the final netlist, the scan rule on the routed database, the SLVT share (3.40%), the cell report, the clock slew check at SS, TT and FF in each mode and the clock-layer check (0 of 766 upper nets off). ``views_compare`` passed with the same figures as Z3. Z4's final database is byte-identical to Z3's, and so are the nine views that sign-off compares, its layout picture (now runs/layout.png, which replaces Z3's copy) and every figure of its sign-off report. Its global-route and clock-route databases differ from Z3's in a few bytes with the same logs, as X1's did from V3's. ``make measure`` on Z4 (runs/measure_z4) equals runs/measure_z3 apart from the run's name. Z4 took 173 minutes against Z3's 279, of which 56 were the watcher's hold.
+
+runs/signoff.csv is the file that Z4 wrote with ``--record``. The release bars then ran from the project checkout on Z4's build (``signoff run signoff/bsf.toml -D build=<Z4's build>/bsf -j 8 --release``), and ended as below.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bsf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release 1.2 figures against release 1.1 and run Y1 are given below. Hold cells, cells, cell area and clock wire are from ``make measure`` on each build (runs/measure_x1, runs/measure_y1 and runs/measure_z4), insertion is the project's cell report at SS, and the other figures are sign-off's.
+
+=============================================  =================  =================  =================  ===================
+Figure                                         X1 (release 1.1)   Y1                 Z4 (release 1.2)   Target
+=============================================  =================  =================  =================  ===================
+Hold cells between registers (scan and         4,844              639                660                at most 2,422, met
+functional)
+Hold cells on scan inputs                      4,469              177                179
+Hold cells at port and SRAM inputs             636 and 176        547 and 296        561 and 285
+Register clock insertion at SS, late           408.4 to 509.3     375.4 to 489.5     381.0 to 497.3     below 509.3 ps, met
+Register skew at SS                            100.9              114.1              116.3
+Power at TT on the workload (sign-off)         71.91 mW           68.4 mW            69.14 mW           below 71.9 mW, met
+Clock tree power at TT                         13.19 mW           9.68 mW            10.44 mW
+Leakage at TT                                  1.087 mW           1.073 mW           1.077 mW
+Cells without taps and fill                    62,240             58,232             58,257
+Cell area without taps and fill                22,238 um2         21,758 um2         21,780 um2
+Standard-cell area (sign-off)                  9,267 um2          8,788 um2          8,810 um2
+Clock buffers and gates                        1,963 and 312      1,620 and 312      1,680 and 312
+Clock wire, M5 to M7 and below                 13,654 and 17,362  12,087 and 16,828  12,413 and 16,403
+Wire length (sign-off)                         418,696 um         418,632 um         418,039 um
+Setup WNS, SS aged / hold WNS, FF              +5.5 / +9.6 ps     +11.8 / +8.7 ps    +28.1 / +8.7 ps
+Clock slew, sign-off at TT                     37.5 ps            55.3 ps            36.0 ps            at most 50 ps, met
+Clock slew, own check at SS / TT / FF          40.2 ps            57.9 ps            48.6 / 47.0 /      at most 50 ps, met
+                                                                                     48.1 ps
+Port registers against their mean, SS          32.6 ps            52.6 ps            35.9 ps            within 50 ps, met
+=============================================  =================  =================  =================  ===================
+
+Every target of the release is met, and every target of release 1.1 is met as before. What the release leaves open, and what was not checked:
+
+- The own clock slew check has 1.4 ps of margin, at three gate-tree buffer inputs below the trunk net ``net25845``, which the tree stage left 17 ps over its target at ``BUFx24`` (section 9, design review N1 and N4).
+- One leaf buffer drives no load (design review N17), and three SRAMs are clocked 10.6 to 28.3 ps after their pins' launch registers at FF, with 16 SRAM input pins behind hold cells (section 9, design review N10).
+- The die is 3.91:1 against the requirements' 4:1 outline (design review N16). No own check holds the ratio. It stands in ``signoff/pending`` as a row of the project's own, added after the release bars above, which ran with the list empty. The release bars ran once more on Z4's build from a clone with the row, and ended ``SIGNOFF PASS bsf: 29 passed`` (lock not applicable, since the clone had no locked files beside it), so the row does not change sign-off's verdict.
+- The tree stage's port step reads the port registers at SS only, and TT and FF were read on the routed blocks of Z3 and Z4 by sign-off and ``flow/clock_trace.tcl``.
+- DRC ran on 78 of the die's 390 windows, as sign-off draws them, and the deck saw the SRAMs only as their abstract.
