@@ -48,7 +48,7 @@ Release 1.2 keeps release 1.1's RTL, outline, pins and port budgets. It cuts the
 - Hold at SS is timed with the aged late derate on the capture clock. This is pessimistic for a new part and is kept on purpose, at a cost of about 33 ps at the input port registers (plan, section 8).
 - The routed ECO stage is in the chain. Its repair path has run in the chain on one build, run Z1, whose hold misses it repaired once `repair_design` estimated from placement (commit 0c6e2b8). On the other clean runs since it joined (T1, U1, V2, V3, X1, Z3, Z4) its own timing found no violation. Earlier, on R5's and S1's routed databases, its repairs left 4 and 1 M2 shorts (Closure runs after R5, sections 6 and 8).
 - The early timing models, which carry the early clock-to-output for hold at the top, read up to 2.1 ps later than flat timing of the same database on the outputs compared (integration datasheet, section 6.2).
-- Release 1.2 has 1,506 hold cells, 561 of them at port inputs and 285 at SRAM inputs (`make measure` on Z4, runs/measure_z4). Sixteen SRAM input pins are driven directly by hold cells, because three SRAMs are clocked 10.6 to 28.3 ps after the launch registers of those pins at FF, and the tree stage moves an SRAM's driver only when it is more than 10 ps late against the mean of all its launching registers (Lunette-BSF design review, section 5, N10).
+- Release 1.2 has 1,506 hold cells, 561 of them at port inputs and 285 at SRAM inputs (`make measure` on Z4, runs/measure_z4). Sixteen SRAM input pins are driven directly by hold cells, because three SRAMs are clocked 10.6 to 28.3 ps after the launch registers of those pins at FF, and the tree stage moves an SRAM's driver only when it is more than 10 ps late against the mean of all its launching registers (Lunette-BSF design review, section 5, N10). This and the next item come from `flow/clock_trace.tcl` on Z3's final database (runs/z3_clock_trace), which Z4's repeats byte for byte.
 - The own clock-slew check passes with 1.4 ps of margin. Its worst pins are the inputs of three gate-tree leaf buffers, driven by a trunk net (`net25845`, a `BUFx24` with four loads over 59.2 um) that the tree stage estimated at 42.0 ps against its 25 ps target and could not size further. The tree stage leaves 50 nets over their targets, and it has no remedy for a net already at `BUFx24` (design review N1 and N4).
 - One leaf buffer (`clknet_leaf_7_u_ingress.scalar_clock`) drives no load, because the tree stage's port step moved all its registers. It still switches and takes its area, and the tree stage does not remove it (design review N17).
 - The die is 389.934 x 99.630 um, 3.91:1, against the requirements' 4:1 outline. The core was sized at 4:1 and the 1.35 um margins were added around it. The outline was fixed at RTL freeze and published with release 1.1, and release 1.2 keeps it. No own check holds the aspect ratio, and `signoff/pending` lists it (design review N16).
