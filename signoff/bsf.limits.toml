@@ -63,8 +63,20 @@ macro_mw.fakeram_256x64   = 3.0
 figure = "bench_pass_cycles"
 max    = 6200
 
-# Outline fixed at RTL freeze: die 389.934 x 99.630 um, from 53% starting
-# utilization at 4:1
+# Outline fixed at RTL freeze from 53% starting utilization: a 4:1
+# rectangle with its long edges north and south, 394.2 x 98.55 um, the
+# largest 4:1 die on the 0.054 um site and 0.27 um row grid within the
+# frozen area
 [[goal]]
 figure = "die_area_um2"
 max    = 38850
+
+[[goal]]
+figure = "die_width_um"
+min    = 394.19
+max    = 394.21
+
+[[goal]]
+figure = "die_height_um"
+min    = 98.54
+max    = 98.56
