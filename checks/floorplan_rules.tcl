@@ -110,6 +110,20 @@ rule utilization {
         [format "%.3f of the core (limits %.2f to %.2f)" $util $rule_util_min $rule_util_max]
 }
 
+# ---- outline ---------------------------------------------------------
+
+rule outline {
+    set width  [um [$die dx]]
+    set height [um [$die dy]]
+    set ratio  [expr {$width / $height}]
+    set area   [expr {$width * $height}]
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    list [expr {abs($ratio - $rule_aspect) <= $rule_aspect_tol && $area <= $rule_die_area_max &&
+               $core_area <= $rule_core_area_max}] \
+        [format "die %.3f x %.3f um, %.3f:1 (%.1f:1 within %.3f), %.0f um2 (at most %.0f), core %.0f um2 (at most %.0f)" \
+            $width $height $ratio $rule_aspect $rule_aspect_tol $area $rule_die_area_max $core_area $rule_core_area_max]
+}
+
 # ---- keep-outs -------------------------------------------------------
 
 rule halos {

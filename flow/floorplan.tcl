@@ -190,6 +190,32 @@ foreach pattern [concat [list $digit_buffer] $index_lists] {
     align_pins [find_macro $pattern] M5
 }
 
+# Each strip pin must also cross an M4 track, or the router finds it on no
+# grid (DRT-0418). On the 4:1 outline the digit buffer's pins sat 10 to 34
+# nm above the nearest track, so a strip whose pins miss the tracks moves
+# into the core until their centres sit on one.
+proc align_pins_across {inst layer_name} {
+    set tracks [[$::block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]] getGridY]
+    set pitch  [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set box    [[$inst findITerm {rd_out[1]}] getBBox]
+    set below  [expr {([$box yMin] - [lindex $tracks 0]) % $pitch}]
+    if {$below == 0 || $pitch - $below <= [$box dy]} {
+        return
+    }
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set offset [expr {($centre - [lindex $tracks 0]) % $pitch}]
+    set shift  [expr {[side_of [$inst getBBox] [pins_centre $inst]] eq "S" ? -$offset : $pitch - $offset}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-40s moved %d nm north onto %s tracks" [$inst getName] $shift $layer_name]
+}
+
+foreach pattern [concat [list $digit_buffer] $index_lists] {
+    align_pins_across [find_macro $pattern] M4
+}
+
 # Banks centred in the middle band, clear of the strips' halos; they may cut
 # into a pin channel where the band is lower than bank, halos and channels.
 # The bank's pins lie on the M4 tracks, and so get planar access, only when

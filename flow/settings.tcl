@@ -67,8 +67,11 @@ set synth_dont_use  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* IC
 set fp_utilization  0.53
 
 # Core outline fixed at RTL freeze (commit a644877), where the scan-inserted
-# cells (6,924 um2) and the macros (12,970 um2) filled 53% of it
-set fp_frozen_core  {387.234 96.930}
+# cells (6,924 um2) and the macros (12,970 um2) fill 53% of it. The die is
+# the largest 4:1 rectangle on the site and row grid within the frozen area
+# (394.2 x 98.55 um); the core is that less the five-row margins: 355 rows
+# of 7,250 sites (design review N16)
+set fp_frozen_core  {391.5 95.85}
 set fp_aspect       4.0
 set fp_site         asap7sc7p5t
 set fp_grid         0.054
@@ -123,9 +126,16 @@ set timing_dont_use $synth_dont_use
 
 # ---- floorplan and scan rules ----------------------------------------
 
+# The outline's ratio is held to the site and row grid's step; the area
+# bounds are the frozen core (387.234 x 96.930 um) and the specification's die
+set rule_aspect        4.0
+set rule_aspect_tol    0.002
+set rule_core_area_max 37534.6
+set rule_die_area_max  38850.0
 set rule_util_min   0.50
 set rule_util_max   0.70
-set rule_flush_tol  0.01
+# Half an M4 pitch, since a strip may move onto the M4 tracks
+set rule_flush_tol  0.024
 set rule_centre_tol 0.5
 set rule_pin_layers {N {M5 M7} S {M5 M7} W {M4 M6}}
 set rule_top_signal M7
