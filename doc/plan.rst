@@ -191,21 +191,30 @@ The minimum reset length follows from this. The first edge that samples ``rst_n`
 6.1 Outline
 -----------
 
-The outline is a rectangle with a 4:1 aspect ratio and its long edges north and south. It is fixed at RTL freeze from 53% starting utilization: the scan-inserted cell area plus the macro area fills 53% of the core. Until then it is about 400 x 100 um. The macro area is 3 x (20.33 x 166.6) + 4 x (16.72 x 42.0) = 12,970 um2. With a cell area A, the core area is (A + 12,970) / 0.53 and the core height is the square root of a quarter of that. For example, 8,000 um2 of cells give a core of 39,570 um2, 397.8 x 99.5 um.
+The outline is a rectangle with a 4:1 aspect ratio and its long edges north and south. It is fixed at RTL freeze from 53% starting utilization: the scan-inserted cell area plus the macro area fills 53% of the core. The macro area is 3 x (20.33 x 166.6) + 4 x (16.72 x 42.0) = 12,970 um2. With a cell area A, the core area is (A + 12,970) / 0.53.
 
-The RTL was frozen at commit a644877. Its scan-inserted cells take 6,924 um2, so the core is (6,924 + 12,970) / 0.53 = 37,535 um2, and the outline figures below follow.
+The RTL was frozen at commit a644877. Its scan-inserted cells take 6,924 um2, so the frozen core area is (6,924 + 12,970) / 0.53 = 37,535 um2. Releases 1.1 and 1.2 drew that core at 4:1 (387.234 x 96.930 um) and added the margins around it, which left the die at 389.934 x 99.630 um, 3.91:1 (design review N16). From release 1.3 the die itself is 4:1. The core keeps five rows (1.35 um) of margin on each side, so a die of N + 10 rows is 0.27 (N + 10) um tall and 1.08 (N + 10) um wide, which lies on the 0.054 um site grid for every N. The largest such die within the frozen die area of 38,849 um2 has 355 core rows. One row more gives 39,061 um2.
 
-================================  ==========================
+The outline figures are given in the following table. The middle band is the core height less both strips (20.33 um each) and their halos (2 um each), and it holds the banks (42.0 um) with their halos. The south row is both index lists with the output gap and halos.
+
+================================  ==========================================
 Item                              Value
-================================  ==========================
-Core                              387.234 x 96.930 um
-Die (5 rows of margin each side)  389.934 x 99.630 um
-Die area                          38,849 um2
-Middle band                       52.27 um
-South row with halos              359.17 um, against 387.23 um
-================================  ==========================
+================================  ==========================================
+Die                               394.2 x 98.55 um, 4.000:1
+Die area                          38,848 um2
+Core (5 rows of margin each side) 391.5 x 95.85 um, 355 rows of 7,250 sites
+Core area                         37,525 um2
+Starting utilization              (6,924 + 12,970) / 37,525 = 53.0%
+Middle band                       95.85 - 2 x 20.33 - 2 x 2 = 51.19 um
+Banks with halos                  42.0 + 2 x 2 = 46.0 um, 5.19 um under the band
+South row with halos              2 x 166.6 + 22 + 2 x 2 = 359.2 um, against 391.5 um
+================================  ==========================================
 
-After the freeze an RTL change needs a reason from a report, a review or a failing test, and the outline stays fixed. The changes made since are listed below.
+The strips, their halos and the 5 um pin channels along their pin edges (section 6.2) take 2 x (20.33 + 2 + 5) = 54.66 um of the core height. The 41.19 um left between the channels is 4.81 um less than the banks with their halos, so these reach 2.41 um into each channel over the banks' own 16.7 um width. The channels keep their full depth elsewhere along the strips. On the old outline the overlap was 1.87 um each.
+
+The floorplan and scan rule check holds the die to 4:1 within 0.002, the die area to at most 38,850 um2 and the core area to at most the frozen 37,535 um2.
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test. The outline changed once after the freeze, to correct its ratio to 4:1 within the frozen area, and the locked sign-off limits hold the new die as goals. The RTL changes made since the freeze are listed below.
 
 ================================  ==================================================================
 Change                            Reason
@@ -264,7 +273,7 @@ The strips lie rotated, so M4 runs along their pin edge and a pin can be reached
 6.3 South row
 -------------
 
-The output pins sit in a gap of 20 to 25 um between the two index lists, beside the output registers. The 86 output pins need about 17 um at the pin pitch. The south row is therefore 2 x 166.6 + 25 um plus halos, about 362 um, which fits inside any core width that the 53% outline gives (378 to 394 um for 35,000 to 50,000 instances). The floorplan rule check holds the core width against this row.
+The output pins sit in a gap of 22 um between the two index lists, beside the output registers, and the floorplan rule check accepts 20 to 25 um. The 86 output pins take 18 um between the halos, 0.209 um apart on alternating M5 and M7 tracks. The south row is 2 x 166.6 + 22 + 2 x 2 = 359.2 um with the inner halos, against a core width of 391.5 um, and the floorplan rule check holds the core width against it.
 
 7. Clock, power and test
 ========================
@@ -277,11 +286,11 @@ The clock enters at the west edge at mid-height. ``BUFx12`` trunk repeaters, the
 The tree stage then works on the builder's tree in four steps, each judged at the placement estimate at SS, the slowest corner for slew and the late corner of the repair session.
 
 1. **Leaves by span.** The builder's clusters can hold two groups of registers far apart. In run Y1 one leaf held 13 registers beside its buffer and 7 more 24 to 38 um away, and those seven broke the slew limit. A leaf whose loads span more than 40 um (half perimeter) is therefore cut at its widest gap along its longer side, again until every part is within 40 um. The first part keeps the buffer, moved to its centre, and each other part gets a buffer of the same size at its centre on the same parent net, so that no register changes depth.
-2. **Sizes and levels to a derived target.** Drivers move up through ``BUFx12``, ``BUFx16f`` and ``BUFx24`` until their loads' slew at the estimate is within the target. A net whose loads are buffers and which misses it with a ``BUFx24`` gets one more level, with at most four loads a buffer. The target comes from run Y1, whose tree-stage database and routed block were compared net by net (1,188 leaves and 745 upper nets): the routed slew at SS was at most 1.56 times the estimate on nets whose pins span 40 um or less, and at most 1.78 times on longer ones. TT and FF were at most 0.954 times SS on every net, so SS binds at every corner and in every mode, since the modes share the tree. With 5 ps kept under the 50 ps limit, the targets are 45 / 1.56 = 28.8 ps and 45 / 1.78 = 25.3 ps, rounded down to 28 and 25 ps. A net that still misses its target at a ``BUFx24`` whose loads are not all buffers is left as it is. The routed slew at every tree pin is read by the project's clock slew check at SS, TT and FF in every mode, beside sign-off's own clock checks.
+2. **Sizes and levels to a derived target.** Drivers move up through ``BUFx12``, ``BUFx16f`` and ``BUFx24`` until their loads' slew at the estimate is within the target. A net whose loads are buffers and which misses it with a ``BUFx24`` gets one more level, with at most four loads a buffer. The target comes from run Y1, whose tree-stage database and routed block were compared net by net (1,188 leaves and 745 upper nets): the routed slew at SS was at most 1.56 times the estimate on nets whose pins span 40 um or less, and at most 1.78 times on longer ones. TT and FF were at most 0.954 times SS on every net, so SS binds at every corner and in every mode, since the modes share the tree. With 5 ps kept under the 50 ps limit, the targets are 45 / 1.56 = 28.8 ps and 45 / 1.78 = 25.3 ps, rounded down to 28 and 25 ps. A net at ``BUFx24`` whose loads are all buffers or clock gates and which still misses its target, with too few loads for a level, is relieved in two moves. Its driver first moves to the centre of its loads. If the net still misses, its loads are halved by position along the longer side of their box, a second ``BUFx24`` on the parent net takes one half, and each driver sits at its own half's centre. The relief applies at any load count, so it also covers a net that drives clock gates, which no level splits. Each move is kept only if the worse of the net and its parent net, each taken against its own target, improves. The case comes from run Z3, whose worst tree pin (48.6 ps at SS, routed) sat below ``net25845``: a ``BUFx24`` repeater that ``repair_clock_nets`` had placed 23 to 46 um east of its four leaf buffers, 42.0 ps at the estimate against 25 ps. A leaf that misses its target at ``BUFx24`` is left as it is, since cutting it would change its registers' depth. The routed slew at every tree pin is read by the project's clock slew check at SS, TT and FF in every mode, beside sign-off's own clock checks.
 3. **Port registers as a group.** At every corner sign-off holds the clock arrival at each register on a port path within 5% of the period (50 ps) of those registers' mean. The port registers are the endpoints of paths from input ports and the startpoints of paths to output ports in the func mode, 373 of them. Each chain's first and last flip-flops are among them, on the ``scan_in`` and ``scan_out`` paths, so the tree stage finds them only after the scan chains have been cut in tree order (section 7.3). In run Y1 the late register was the first flip-flop of chain 0 after that cut. The stage moves each one further than 35 ps from their mean to the leaf or clock gate output of its own gate that brings it nearest the mean, within 40 um of it, on a net of fewer than 20 loads whose span stays within 40 um, for up to three rounds. The 35 ps come from run Y1: from the estimate to the routed block each port register's distance from the mean moved by -9.7 to +5.8 ps at SS, the binding corner (Y1's worst was 53.1 ps at SS, 37.9 ps at TT and 31.3 ps at FF), and 5 ps more are kept. The stage writes each port register's arrival against the mean at SS (``cts_port_registers.txt``). TT and FF are read on the routed block by ``flow/clock_trace.tcl`` and by sign-off.
 4. **SRAM clocks.** Each SRAM clock pin (25 fF, as much as 54 flip-flop clock pins) has its own driver, placed at the pin and hung on the parent net of the nearest leaf of the ungated register tree, so that it is one level deep like the registers and the 50 ps slew holds there too. Where the pin then arrives more than 10 ps after the mean clock arrival of the registers that launch into the SRAM, its driver moves to the upper net of the register tree, within 40 um, that brings it nearest that mean, and back if no nearer. An SRAM clocked early is left, since its inputs' hold only gains. In run Y1 one bank hung below a net of an added level, 23 to 28 ps after its launching registers at FF, and 18 of its inputs took two hold cells each. The gate tree is no candidate: an SRAM moved there was balanced at SS but not at FF, where hold binds, and its driver slowed the gates' clock (trial Z2b).
 
-The steps run in the order given, with the scan chains cut between steps 2 and 3. After step 4 the drivers are sized once more, which may change a size but adds no level, and the stage reports the port registers' window and the number of clock nets still over their sizing target after that last sizing.
+The steps run in the order given, with the scan chains cut between steps 2 and 3. After step 4 the drivers are sized once more, which may change a size but adds no level. A buffer that the moves of steps 3 and 4 leave without a load is removed, and then any parent that this empties, since in run Z3 one leaf buffer of the ingress lost all its registers to the port moves and stayed in the block. The stage lists every clock net still over its sizing target after the last moves with the reason (``cts_over_target.txt``): a leaf at ``BUFx24``, a net driven by a clock gate, which the stage does not size, a net whose loads the port moves added after the last sizing, or a net of clock cells that stayed over after both relief moves.
 
 The clustering sets the tree's cost. Release 1.1's clustering (leaves of 12, the gates by the builder's default of four within 333 um) put the gates five H-tree levels under their root, and the registers' clock pins 14 to 19 buffer and gate levels below ``clk``. It had 1,845 buffers at the tree stage, 408.4 to 509.3 ps of register insertion at SS after routing, and the clock buffers took 13.1 of its 71.9 mW at TT on the workload. The larger clusters were first built in full as run Y1. They took 314 buffers out of the tree, the mean register arrival at SS from 421.4 to 389.4 ps and the workload power to 68.4 mW, but the routed block broke two of sign-off's clock limits, at the leaf and the port register that steps 1 and 3 now treat. Release 1.1's port registers lay within 32.6 ps of their mean at SS.
 
@@ -299,7 +308,7 @@ There are eight scan chains, of 1,274 flip-flops (chain 0) and 1,273 (chains 1 t
 
 The chains are stitched twice. At placement each chain takes a horizontal stripe, east along its lower half and back west along its upper half, so that the placer sees short scan nets. A scan link has no logic, so its hold margin is the launch flip-flop's clock-to-output against the clock paths that the two ends do not share, and with the late derate on the capture clock (section 8) an uncommon path of 400 ps costs about 70 ps. On release 1.1's final database, 4,469 of the 5,656 hold cells sat on scan links.
 
-The chains are therefore cut again in the clock tree stage, once the tree stands and before any hold repair. A walk from the ``clk`` pin takes the registers and the subtrees of each clock net nearest first, a subtree by its nearest register, so that the registers of one leaf follow each other and a step between leaves climbs as few levels as the tree allows. The walk's sequence is cut into eight pieces of the lengths above, each between the port buffers that placement gave its ``scan_in`` and ``scan_out`` pins. Buffers that served only the old links are removed, and the func repair then buffers the new links. Only chain 0 starts near the west edge. The other chains' first and last links run from the west pins to a register that can lie anywhere in the 387 x 99 um core, so up to about 490 um, and the func repair buffers them like any long net.
+The chains are therefore cut again in the clock tree stage, once the tree stands and before any hold repair. A walk from the ``clk`` pin takes the registers and the subtrees of each clock net nearest first, a subtree by its nearest register, so that the registers of one leaf follow each other and a step between leaves climbs as few levels as the tree allows. The walk's sequence is cut into eight pieces of the lengths above, each between the port buffers that placement gave its ``scan_in`` and ``scan_out`` pins. Buffers that served only the old links are removed, and the func repair then buffers the new links. Only chain 0 starts near the west edge. The other chains' first and last links run from the west pins to a register that can lie anywhere in the 391.5 x 95.85 um core, so up to about 490 um, and the func repair buffers them like any long net.
 
 The cost is scan wire. On release 1.1's placement the links' distances add up to 27.7 mm against 21.6 mm in the placement order, with 132 links over 20 um against 53, and the tree stage's electrical repair placed 1,359 buffers against 734. No budget is set on them beyond the flow's own bars: the global route must end without overflow, and the data slew and every sign-off check hold as before. The hold cells at the tree stage are given below for release 1.1's build and for trial Z2d, which is this order on the tree of section 7.1 with release 1.1's placement.
 

@@ -316,9 +316,129 @@ proc add_clock_levels {clock_net} {
     return [list $nets $added]
 }
 
+# Worst load slew on a net and on the net that feeds its driver
+proc local_slew {net} {
+    set driver [$net getFirstDriverInst]
+    set parent [[$driver findITerm A] getNet]
+    return [expr {max([worst_load_slew $net] / [slew_target $net], \
+        [worst_load_slew $parent] / [slew_target $parent])}]
+}
+
+proc load_centre {loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+# A net at the largest size whose loads are all clock cells and that
+# still misses its target has no level left to add. In run Z3 the worst
+# (net25845, a repeater from repair_clock_nets 23 to 46 um east of its
+# four leaf buffers) routed at 48.6 ps. Its driver first moves to the
+# loads' centre; if the net is still over, a twin on the parent net takes
+# the half of the loads farther from the driver. Each step is kept only if
+# the worse of the net and its parent, each against its own target, drops.
+proc relieve_clock_nets {clock_net} {
+    global cts_sizes twin_serial
+    if {![info exists twin_serial]} {
+        set twin_serial 0
+    }
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster [lindex $cts_sizes end]]
+    set centred 0
+    set twins   0
+    set lines   {}
+    estimate_parasitics -placement
+    foreach net [clock_nets $clock_net] {
+        set driver [$net getFirstDriverInst]
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ne [lindex $cts_sizes end]} continue
+        if {[worst_load_slew $net] <= [slew_target $net]} continue
+        set loads {}
+        set clock_cells 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                set clock_cells 0
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+        if {!$clock_cells || [llength $loads] == 0} continue
+        set before [worst_load_slew $net]
+        set ratio  [local_slew $net]
+        set home   [$driver getLocation]
+
+        # Driver to the loads' centre
+        $driver setLocation {*}[load_centre $loads]
+        estimate_parasitics -placement
+        set moved [local_slew $net]
+        if {$moved < $ratio} {
+            set ratio $moved
+            incr centred
+            set step centred
+        } else {
+            $driver setLocation {*}$home
+            estimate_parasitics -placement
+            set step kept
+        }
+
+        # Twin for the farther half
+        if {[worst_load_slew $net] > [slew_target $net] && [llength $loads] > 1} {
+            set home   [$driver getLocation]
+            set parent [[$driver findITerm A] getNet]
+            set groups [position_groups $loads [expr {([llength $loads] + 1) / 2}]]
+            set name   "clkbuf_twin_$twin_serial"
+            set twin   [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block "clknet_twin_$twin_serial"]
+            $output setSigType CLOCK
+            [$twin findITerm A] connect $parent
+            [$twin findITerm Y] connect $output
+            foreach load [lindex $groups 1] {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $output
+            }
+            $driver setLocation {*}[load_centre [lindex $groups 0]]
+            $twin setLocation {*}[load_centre [lindex $groups 1]]
+            $twin setPlacementStatus PLACED
+            estimate_parasitics -placement
+            set split [expr {max([local_slew $net], [local_slew $output])}]
+            if {$split < $ratio} {
+                set ratio $split
+                incr twins
+                incr twin_serial
+                append step ", twin $name"
+            } else {
+                foreach load [lindex $groups 1] {
+                    [lindex $load 0] disconnect
+                    [lindex $load 0] connect $net
+                }
+                [$twin findITerm A] disconnect
+                odb::dbInst_destroy $twin
+                odb::dbNet_destroy $output
+                $driver setLocation {*}$home
+                estimate_parasitics -placement
+            }
+        }
+        lappend lines [format "relieved %-56s %d loads  %5.1f -> %5.1f ps  %s" \
+            [$net getName] [llength $loads] $before [worst_load_slew $net] $step]
+    }
+    return [list $centred $twins $lines]
+}
+
 set upsized [upsize_clock_drivers [$clock_pin getNet]]
 lassign [add_clock_levels [$clock_pin getNet]] level_nets level_buffers
 puts "clock nets given one more level: $level_nets, with $level_buffers buffers"
+global_connect
+incr upsized [upsize_clock_drivers [$clock_pin getNet]]
+lassign [relieve_clock_nets [$clock_pin getNet]] centred_nets twin_buffers relieve_lines
+puts "clock drivers centred on their loads: $centred_nets, twins added: $twin_buffers"
+foreach line $relieve_lines {
+    puts $line
+}
 global_connect
 incr upsized [upsize_clock_drivers [$clock_pin getNet]]
 puts "clock drivers upsized: $upsized"
@@ -355,8 +475,16 @@ foreach line [concat $port_lines $sram_balance_lines] {
     puts $line
 }
 
-# The moved sinks load their new drivers, which are sized again
+# The moved sinks load their new drivers, which are sized and relieved again
 set resized [upsize_clock_drivers [$clock_pin getNet]]
+lassign [relieve_clock_nets [$clock_pin getNet]] centred_again twins_again relieve_lines
+incr centred_nets $centred_again
+incr twin_buffers $twins_again
+foreach line $relieve_lines {
+    puts $line
+}
+global_connect
+incr resized [upsize_clock_drivers [$clock_pin getNet]]
 incr upsized $resized
 puts "clock drivers upsized after the moves: $resized"
 legalize
@@ -369,17 +497,75 @@ lappend port_lines {*}[balance_port_registers [$clock_pin getNet] $cts_port_wind
     $cts_leaf_span_um $cts_cluster_size ", sized"]
 estimate_parasitics -placement
 
-# Nets left over their sizing target, at a BUFx24 or behind loads that no
-# level can split, are counted for the summary
+# ---- unloaded clock buffers ------------------------------------------
+
+# The port moves can take every register off a leaf (run Z3 kept
+# clknet_leaf_7_u_ingress.scalar_clock with no load), so buffers left
+# without a load go, and then any parent that this leaves empty
+set unloaded {}
+for {set removed 1} {$removed} {} {
+    set removed 0
+    foreach net [clock_nets [$clock_pin getNet]] {
+        set driver [$net getFirstDriverInst]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+        lappend unloaded [$driver getName]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set removed 1
+        break
+    }
+}
+puts "clock buffers without a load removed: [llength $unloaded] ([join $unloaded {, }])"
+estimate_parasitics -placement
+
+# ---- nets over their target ------------------------------------------
+
+# Every net left over its sizing target is listed with its reason
+proc over_target_reason {net} {
+    global cts_sizes cts_split_loads
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} {
+        return "driven by the clk port"
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master]} {
+        return "driven by clock gate $master, which the stage does not size"
+    }
+    if {$master ne [lindex $cts_sizes end]} {
+        return "driver $master; loads were added by the port moves after the last sizing"
+    }
+    set registers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$registers > 0} {
+        return "leaf at [lindex $cts_sizes end] with $registers register or SRAM loads of $loads, which no level may split without changing their depth"
+    }
+    return "[lindex $cts_sizes end] with $loads clock-cell loads, still over after the relief moves"
+}
+
 set over_target 0
 set over_worst  0.0
+set over_lines  {}
 foreach net [clock_nets [$clock_pin getNet]] {
     set slew [worst_load_slew $net]
     if {$slew > [slew_target $net]} {
         incr over_target
         set over_worst [expr {max($over_worst, $slew)}]
+        lappend over_lines [format "%-60s %5.1f ps  target %2d ps  %s" [$net getName] $slew \
+            [slew_target $net] [over_target_reason $net]]
     }
 }
+set handle [open $reports/cts_over_target.txt w]
+puts $handle "# clock nets over their sizing target at SS, placement estimate, after the tree stage's moves"
+puts $handle [join $over_lines \n]
+close $handle
 
 # Each port register's clock arrival against their mean, SS at the estimate
 set port_clocks [lmap inst [port_registers] {$inst findITerm CLK}]
@@ -450,6 +636,9 @@ write_report cts_summary.txt [concat [list \
     [format "hold WNS, func, SS and FF     %10.1f ps" [sta::worst_slack -min]]] \
     [list [format "leaves cut by span, nets      %10d" $span_nets] \
         [format "leaf span buffers             %10d" $span_buffers] \
+        [format "clock drivers centred         %10d" $centred_nets] \
+        [format "clock driver twins            %10d" $twin_buffers] \
+        [format "unloaded buffers removed      %10d" [llength $unloaded]] \
         [format "clock nets over their target  %10d, worst %.1f ps" $over_target $over_worst]] \
     $port_lines \
     [lmap {cause count} [hold_cell_causes] {format "hold cells, %-18s %10d" $cause $count}] \

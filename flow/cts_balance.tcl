@@ -74,6 +74,51 @@ proc split_wide_leaves {clock_net limit_um} {
     set limit [expr {round($limit_um * $dbu)}]
     set nets  0
     set added 0
+
+    # repair_clock_nets reaches a far register of a leaf through a repeater,
+    # which clocks it one level deeper than the rest (in trial O2 the latest
+    # register, 30 ps after the next, sat 54 um from its leaf behind one).
+    # Such repeaters go, and their registers rejoin the leaf before the cut.
+    set repeaters {}
+    foreach net [clock_nets $clock_net] {
+        set driver [$net getFirstDriverInst]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set registers 0
+        set buffers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register_master [[$inst getMaster] getName]]} {
+                incr registers
+            } elseif {[string match wire* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+            }
+        }
+        if {$registers == 0} continue
+        foreach buffer $buffers {
+            set only_registers 1
+            foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal] && ![is_register_master [[[$iterm getInst] getMaster] getName]]} {
+                    set only_registers 0
+                }
+            }
+            if {$only_registers} {
+                lappend repeaters [list $buffer $net]
+            }
+        }
+    }
+    foreach entry $repeaters {
+        lassign $entry buffer net
+        set output [[$buffer findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm disconnect
+            $iterm connect $net
+        }
+        puts "leaf repeater [$buffer getName] removed from [$net getName]"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
     foreach net [clock_nets $clock_net] {
         set driver [$net getFirstDriverInst]
         if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
@@ -351,12 +396,12 @@ proc sram_launch_clocks {inst} {
     return [lsort -unique $clocks]
 }
 
-# Each SRAM whose clock pin arrives more than window_ps after the mean
-# clock arrival of the registers that launch into it has its clock driver
-# moved to the upper net of the register tree, in reach, whose arrival
-# brings the pin nearest that mean. An SRAM clocked early is left: its
-# inputs' hold only gains, and moving one later took hold cells (trial
-# Z2a). The gate tree is no candidate: an SRAM hung there was balanced at
+# Each SRAM whose clock pin arrives more than window_ps after its target,
+# cts_sram_lead_ps before the earliest register that launches into it, has
+# its clock driver moved to the upper net of the register tree, in reach,
+# whose arrival brings the pin nearest that target. An SRAM clocked early
+# is left: its inputs' hold only gains, and moving one later took hold
+# cells (trial Z2a). The gate tree is no candidate: an SRAM hung there was balanced at
 # SS but not at FF, where hold binds, and its driver slowed the gates'
 # clock (trial Z2b). Returns report lines.
 proc balance_sram_clocks {clock_net srams window_ps reach_um} {
@@ -385,7 +430,8 @@ proc balance_sram_clocks {clock_net srams window_ps reach_um} {
             lappend lines [format "%-32s no launching register" [$inst getName]]
             continue
         }
-        lassign [arrival_summary $launches] target
+        lassign [arrival_summary $launches] mean earliest
+        set target [expr {$earliest - $::cts_sram_lead_ps}]
         set before [late_arrival $pin]
         set moved  -
         if {$before - $target > $window_ps} {
@@ -422,8 +468,8 @@ proc balance_sram_clocks {clock_net srams window_ps reach_um} {
                 }
             }
         }
-        lappend lines [format "%-32s clock %6.1f ps, launching registers' mean %6.1f ps (%d), after %6.1f ps, moved to %s" \
-            [$inst getName] $before $target [llength $launches] [late_arrival $pin] $moved]
+        lappend lines [format "%-32s clock %6.1f ps, launching registers' mean %6.1f ps, earliest %6.1f ps (%d), target %6.1f ps, after %6.1f ps, moved to %s" \
+            [$inst getName] $before $mean $earliest [llength $launches] $target [late_arrival $pin] $moved]
     }
     return $lines
 }

@@ -38,6 +38,11 @@ proc slew_violators {} {
     return [lsort -unique $pins]
 }
 
+# Drivers are swapped from 95% of the limit: in run Z4 a BUFx2 that
+# global placement had inserted (71.7 ps at the placement estimate) routed
+# at 89.8 ps, and no stage after routing kept any headroom
+set_max_transition [expr {0.95 * $tight_slew_data}] [current_design]
+
 set swapped  0
 set undone   0
 set tried    {}
@@ -69,6 +74,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     incr swapped $changed
     if {$changed == 0} break
 }
+set_max_transition $tight_slew_data [current_design]
 set left [llength [slew_violators]]
 write_report final_slew_swaps.txt [list \
     [format "drivers moved to SLVT          %10d" $swapped] \

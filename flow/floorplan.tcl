@@ -209,7 +209,8 @@ proc align_pins_across {inst layer_name} {
     $inst setPlacementStatus PLACED
     $inst setLocation $x [expr {$y + $shift}]
     $inst setPlacementStatus FIRM
-    puts [format "macro %-40s moved %d nm north onto %s tracks" [$inst getName] $shift $layer_name]
+    puts [format "macro %-40s moved %d nm %s onto %s tracks" [$inst getName] [expr {abs($shift)}] \
+        [expr {$shift < 0 ? "south" : "north"}] $layer_name]
 }
 
 foreach pattern [concat [list $digit_buffer] $index_lists] {

@@ -56,13 +56,15 @@ set cts_leaf_span_um   [expr {[info exists ::env(BSF_CTS_LEAF_SPAN)] ? $::env(BS
 set cts_port_window_ps [expr {[info exists ::env(BSF_CTS_PORT_WINDOW)] ? $::env(BSF_CTS_PORT_WINDOW) : 35}]
 set cts_port_reach_um  40
 
-# An SRAM's clock pin is held within this of the mean clock arrival of the
-# registers that launch into it, by moving its clock driver to another
-# upper net in reach. On run Y1 one SRAM hung one level deeper than its
-# launching registers, 23 to 28 ps after them at FF, and 18 of its inputs
-# took two hold cells each.
+# An SRAM's clock pin is held within this of a target lead_ps before the
+# earliest register that launches into it, by moving its clock driver to
+# another upper net in reach. Each input's hold is set by its own launch
+# register, and on run Z4 a bank 6 ps after its launch registers' mean
+# still had all 74 inputs behind hold cells. In trial O2 an index list
+# 63 ps late had no candidate within 40 um, so the reach is 60 um.
 set cts_sram_window_ps 10
-set cts_sram_reach_um  40
+set cts_sram_lead_ps   5
+set cts_sram_reach_um  60
 
 # A net whose largest driver still misses the target gets one more level,
 # with at most this many loads on each new buffer
