@@ -277,10 +277,103 @@ Plan sections 7.1 to 7.3 were revised for the tree as built in commit 9b1b40e, w
    * - N16
      - The 387 x 99 um core in section 7.3 is not 4:1.
      - Low
-     - Open. The core was sized at 4:1 and equal margins of 1.35 um were added, so the die is 389.934 x 99.630 um, 3.91:1 against the requirements' 4:1. A 4:1 die of the same area would be 394.2 x 98.6 um. The outline was fixed at RTL freeze and published with release 1.1, and release 1.2 keeps it. No check holds the aspect ratio, and ``signoff/pending`` lists it.
-     - Not covered
+     - Fixed for release 1.3. The core was sized at 4:1 and equal margins of 1.35 um were added, so releases 1.1 and 1.2 have a die of 389.934 x 99.630 um, 3.91:1. From release 1.3 the die is 394.2 x 98.55 um, exactly 4:1 within the frozen area (plan section 6.1, section 6 below).
+     - The floorplan rule ``outline`` in CI, with its 3.91:1 failing case, and sign-off's die goals
    * - N17
      - Found on run Z3, not by the review. The port step can move every register off a leaf, and the leaf's buffer then drives nothing. In Z3 the early leaf ``clknet_leaf_7_u_ingress.scalar_clock`` lost all its registers, and its ``BUFx16f`` stayed in the tree with no load and no wire.
      - Low
-     - Open. The buffer still switches and takes its area, and no check failed on it. The tree stage should remove a buffer that it leaves without loads. That changes the netlist and the views, so it was left out of the flow whose views are committed from Z3.
-     - ``make measure`` lists such nets (one on Z3)
+     - Fixed for release 1.3. The tree stage removes a buffer that it leaves without a load, and then any parent that this empties.
+     - ``make measure`` lists such nets (one on Z3), and the tree stage's summary counts the removed buffers
+
+6. The 4:1 outline
+==================
+
+Plan sections 6.1 to 6.3 and 7.1 were revised for the 4:1 die of 394.2 x 98.55 um and for the tree stage's new steps. A third review had only the requirements and the revised plan. It worked the pin counts along each edge, the middle band against the banks, halos and channels, the north-to-south buses, the clock entry and trunk, the static drop and the tree stage's relief step. Its findings are listed below with the fix and the run or check that covers each. Where a fix is "no change", the reason is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The band table leaves out the 5 um pin channels. With both channels the banks with their halos (46.0 um) have 41.19 um between the channels.
+     - High
+     - Plan corrected. The banks reach 2.41 um into each channel over their own 16.7 um width, against 1.87 um on the old outline, and the channels keep their depth elsewhere. The flow has placed the banks so since release 1.1, and no channel or halo is cut for it.
+     - Floorplan rules ``pin_channels`` and ``halos`` in CI, and the SRAM hold cells of ``make measure`` on build A
+   * - O2
+     - Trunk repeaters every 40 um at mid-height could land inside a lane 0 bank.
+     - Medium
+     - No change. The trunk stops once the next repeater would fall within 20 um of the roots' mean, and in trials O2 and O3 it had three repeaters at x = 10.2, 50.2 and 92.9 um, none in a macro or halo. Legalization moves any cell out of a macro.
+     - Trials O2 and O3, sign-off's clock checks on build A
+   * - O3
+     - The relief's twin was described as taking the loads farther from the driver, which can leave the twin's net as wide as before, and its net was not said to be judged.
+     - Medium
+     - Plan corrected to what the stage does. The loads are halved by position along the longer side of their box, and the move is judged on the net, the twin's net and the parent. Positions are not legalized before the judgement.
+     - ``cts_over_target.txt`` and the relief lines of the tree stage's log (trial O3)
+   * - O4
+     - A relief can take the parent net over its own target while the child improves more.
+     - Medium
+     - No change. A move is kept when the worse of the nets it touches, each against its own target, improves, and the sizing that follows upsizes a parent below ``BUFx24``. A parent left over target is listed with its reason. Depth does not change, since the twin sits beside the driver.
+     - ``cts_over_target.txt`` (trial O3: 24 nets, worst 38.0 ps at the estimate)
+   * - O5
+     - A buffer driving many clock gates at ``BUFx24`` gets neither a level nor a relief.
+     - Medium
+     - The relief applies at any load count to nets of buffers and gates, and the plan now says so.
+     - Tree stage log (trial O3)
+   * - O6
+     - The SRAM and port moves can take a relieved net over its target again.
+     - Low
+     - The relief runs again after the sizing that follows the moves.
+     - ``cts_over_target.txt``
+   * - O7
+     - The south row was given as 359.17 um, and section 6.3 still quoted a 25 um gap and the old core widths.
+     - Low
+     - Plan corrected to 359.2 um for the 22 um gap and to the 391.5 um core.
+     - Floorplan rule ``south_row`` in CI
+   * - O8
+     - Section 6.1 calls the outline fixed after the freeze, beside its change.
+     - Low
+     - Plan corrected. The outline changed once, to 4:1 within the frozen area, and the locked limits hold it as goals.
+     - Sign-off's die goals
+   * - O9
+     - The registered reset and the scalar register's enable cross the block in one cycle against the 100 um pipelining rule.
+     - Low
+     - No change, since the RTL is frozen. Both are timed by sign-off at SS with the aged derate in every release.
+     - Sign-off's setup checks
+   * - O10
+     - The throughput figures of plan section 3.7 do not reconcile: (10 x 5,138 + 15,509) / 11 is 6,081, not 6,006.
+     - Low
+     - Open. The figures were not traced again for this release. The 6,200-cycle bound is met by the bench's ``pass_cycles`` in either reading.
+     - ``workload`` (``FIGURE pass_cycles``)
+
+The trials found three more faults, which were fixed before build A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O11
+     - On the new height the digit buffer's pins lay 10 to 34 nm above the nearest M4 track, and the router found 79 of them on no grid (DRT-0418, trial O1).
+     - High
+     - The floorplan moves a strip whose pins miss the M4 tracks into the core until their centres sit on one (22 nm for the digit buffer). The flush tolerance is half an M4 pitch.
+     - ``make pin_access`` in CI, which fails on any DRT-0073 or DRT-0418 (it failed on O1's placement)
+   * - O12
+     - ``repair_clock_nets`` reaches a leaf's far register through a repeater, one level deeper than the rest. In trial O2 the latest register sat 54 um from its leaf behind a ``BUFx6f``, 529.4 ps at the estimate.
+     - Medium
+     - The tree stage takes such repeaters out before the span cut, and their registers rejoin the leaf.
+     - Tree stage log (trial O3: three removed)
+   * - O13
+     - The SRAM rule aimed at the launch registers' mean, while each input's hold is set by its own launch register. On Z4 a bank 6 ps after that mean had all 74 inputs behind hold cells, and in trial O2 an index list 63 ps late had no candidate within 40 um.
+     - Medium
+     - Each SRAM is aimed 5 ps before its earliest launch register, within 60 um.
+     - Tree stage summary (trial O3: 1 SRAM hold cell against 34 in O2) and ``make measure`` on build A
+

@@ -98,6 +98,13 @@ Z3      0c6e2b8  sign-off        +28.1     0           +8.7      0         0    
                                                                                              fails; 69.1 mW, 497.3 ps
 Z4      94df43f  sign-off        +28.1     0           +8.7      0         0      58,250     Release 1.2: SIGNOFF PASS,
                                                                                              release bars pass
+O1      3116898  placement       +115.4    0           +21.4     \-        \-     52,796     4:1 outline; 79 digit buffer
+                                                                                             pins off the M4 grid
+O3      94a5d65  global route    +12.2     0           +10.0     0         \-     \-         Tree relief, SRAM rule;
+                                                                                             1 SRAM hold cell, insertion
+                                                                                             529.8 ps at the estimate
+O4      94a5d65  clock tree      +5.5      0           \-        \-        \-     \-         Small clock repeaters
+                                                                                             upsized: no gain, dropped
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest released run (Z4, release 1.2), written by ``signoff run --record``, and the sign-off's record check compares later runs with it. Runs Y1, Z1 and Z3 also ran with ``--record``, but their figures were not committed, because none of them is a release.

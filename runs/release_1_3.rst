@@ -1,0 +1,64 @@
+.. ----------------------------------------------------------------------
+.. release_1_3.rst: release 1.3 on the 4:1 outline
+.. ----------------------------------------------------------------------
+
+==================================================
+Release 1.3: the 4:1 outline
+==================================================
+
+Releases 1.1 and 1.2 were built on a die of 389.934 x 99.630 um, 3.91:1, because the core was drawn at 4:1 and the margins were added around it (design review N16). Release 1.3 draws the die itself at 4:1, 394.2 x 98.55 um, the largest such die on the site and row grid within the frozen area (plan section 6.1). The RTL is unchanged. The tree stage also takes the fixes for the causes that runs Z3 and Z4 left open (N1, N4, N10 and N17), and the finish stage keeps a margin on the data slew.
+
+1. Outline and pin access
+=========================
+
+Trial O1 placed the block on the new outline with ``make place_report floorplan_check`` at 8 threads, on commit 3116898 with the new core size. The floorplan report gave the following figures.
+
+.. code-block:: text
+
+   core                           391.500 x 95.850 um
+   die                            394.200 x 98.550 um
+   utilization, scan cells          0.535
+   middle band                     51.190 um
+   south row with halos           359.200 um (core width 391.500 um)
+
+Every floorplan rule passed, and the new ``outline`` rule read the die as 4.000:1, 38,848 um2. Its failing case, release 1.2's die drawn around the same core, failed it as ``3.914:1``.
+
+The pin-access trial of plan section 6.2 was repeated on O1's placement with the router's ``pin_access``. No pin was left without an access point (no DRT-0073), but 79 pins of the digit buffer lay on no routing grid (DRT-0418), which release 1.2 did not show. The buffer sits flush north, and on the new core height its pins lay 10 nm above one M4 track and 38 nm below the next. The floorplan now moves a strip whose pins miss the M4 tracks into the core until their centres sit on one, 22 nm for the digit buffer, and the flush tolerance of the rule check is half an M4 pitch. On trial O3's placement ``make pin_access`` passed, with no DRT-0073 or DRT-0418. The 154 DRT-0419 warnings left (pin centres off the M4 tracks, on the two index lists) were also present on Z4, which had 233 with the digit buffer's.
+
+The power grid's straps and M9 supply pins are built by pitch from the core's edge, so they follow the new width and height. ``pdn`` passed its grid and supply checks on O1 and O3, and the tap cells were placed by ``tapcell`` on the new rows.
+
+2. Tree stage trials
+====================
+
+The tree stage and global route ran on O1's placement as trial O2, and on the placement of trial O3 (with the M4 alignment) as trial O3, both at 8 threads. O3 ran the flow of commit 94a5d65 from synthesis. Z4's tree stage is given for comparison. The figures are the tree stage's own, at SS on the placement estimate, and the global route's after its repair.
+
+==========================================  ===============  ===============  ===============
+Figure                                      Z4               O2               O3
+==========================================  ===============  ===============  ===============
+Clock buffers                               1,591            1,579            1,587
+Register insertion, min and max             391.1, 504.5 ps  418.9, 529.4 ps  421.6, 529.8 ps
+Worst clock slew at the estimate            42.0 ps          38.2 ps          38.0 ps
+Clock nets over their sizing target         50               21               24
+Drivers centred, twins                      \-               12, 5            32, 7
+Port registers, worst from the mean         33.0 ps          31.8 ps          40.9 ps
+Hold cells, port, SRAM and register         555, 16, 861     470, 34, 1,188   459, 1, 1,154
+Global route overflow                       0                0                0
+Global route wire                           528,052 um       482,904 um       479,480 um
+Setup WNS after the global route repair     -2.7 ps          +10.7 ps         +12.2 ps
+Hold WNS at global route                    +10.0 ps         +9.4 ps          +10.0 ps
+==========================================  ===============  ===============  ===============
+
+The relief of clock nets at ``BUFx24`` (plan section 7.1, step 2) took the worst tree pin at the estimate from 42.0 to 38.0 ps and the nets over target from 50 to 24. Every net left over target is listed in ``cts_over_target.txt`` with its reason. On O3 all 24 are nets of clock cells at ``BUFx24`` that stayed over after the relief moves, and the worst (``net25010``, 38.0 ps) drives one buffer, so centring its driver on that load only moved the wire to the parent net and was undone.
+
+The SRAM rule now aims each SRAM 5 ps before its earliest launch register. On O2, with the old rule, lane 1's index list was clocked 63 ps after its launch registers' mean and had no candidate net within 40 um, and 34 hold cells sat on SRAM inputs. On O3 six of the seven SRAMs moved, and one SRAM input hold cell was left.
+
+Register insertion rose by about 25 ps against Z4 on both trials. On O3 the latest registers hang from the register tree, whose root ``clk_regs`` is reached at 244.9 ps through the tree builder's delay buffers and two small repeaters from ``repair_clock_nets`` (``BUFx6f`` and ``BUFx3``), which it added to balance the registers against the gates' tree. On Z4 the latest registers were on the gates' tree. The trunk stops at x = 92.9 um, 38.6 um west of Z4's last repeater. Trial O4 (commit 94a5d65 with one uncommitted change) tested whether those small repeaters set the insertion: on O3's placement at 4 threads, every clock driver outside the tree's sizes was moved to ``BUFx12`` whatever its slew. The latest register came at 530.9 ps against 529.8 ps, the register hold cells rose from 1,154 to 1,310, and the change was not kept. The insertion is set by the builder's balance of the register tree against the gates' tree, which the tree stage does not change. It was left as it is for release 1.3, and the insertion target is expected to be missed by about 13 ps on the routed block, since Z4 routed 7 ps below its estimate.
+
+On O3 the port registers spread to 40.9 ps from their mean at the estimate, against the step's 35 ps, and none was moved: the late ones are lane 0's output registers, and no leaf of their own gate lay within reach. Z4's port registers moved by +2.9 ps from the estimate to sign-off, and Y1's by up to +5.8 ps, so about 47 ps is expected against the 50 ps limit.
+
+3. Causes traced on Z4
+======================
+
+The SRAM clocks of N10 were traced on Z4's databases and sign-off parasitics. Each input's hold is set by its own launch register, often one of the earliest, while the rule held each SRAM near the mean of its launch registers. Lane 0's even bank passed the rule, 6.0 ps after that mean at the SS estimate, and still had all 74 inputs behind hold cells. The 16 SRAM input pins of N10 each sat behind two hold cells, one at the flip-flop output and one at the SRAM pin, and the tree stage's tally counted only the second. Judging at FF would have moved fewer SRAMs, since the FF lateness was 0.61 to 0.66 of the SS lateness, and the estimate-to-routed change was small. The cause is the rule's target, which now is the earliest launch register less 5 ps. The worst setup slack into any SRAM input at SS on Z4 was 293.9 ps, so clocking an SRAM earlier costs no setup.
+
+Z4's worst data slew, 89.8 ps at SS, was on ``_67970_/C``, driven by ``place19486``, a ``BUFx2`` that timing-driven global placement inserted, over 46.2 um of routed wire. It was 71.7 ps at the placement estimate, inside the 72 ps that the 20% margin allows. No stage after routing resized it. The routed ECO stage runs ``repair_design`` only when setup or hold failed before it, which on Z4 they had not, and the finish stage swapped drivers to SLVT only above 90 ps. The finish stage now swaps from 95% of the limit (85.5 ps). On Z4's final database at SS, swapping the 9 drivers of the 11 pins over 85.5 ps took them to 61.7 to 76.9 ps. Hold at FF after such swaps is checked by the stage, which undoes a swap that takes hold below zero.
