@@ -249,8 +249,12 @@ foreach pair $bank_pairs list_x [list $list_west_x $list_east_x] lane {0 1} {
 
 # ---- keep-outs -------------------------------------------------------
 
-# Rows stop at the halo; short row pieces beside a macro could get no tap
-cut_rows -halo_width_x $fp_macro_halo -halo_width_y $fp_macro_halo -row_min_width 14
+# Rows stop at the halo; short row pieces beside a macro could get no tap.
+# Above and below a macro they stop half a row short of it, since a rail
+# within about 60 nm of the halo gets no via from the straps, which end
+# at the halo (build A: VSS under the digit buffer, 178 um without a via).
+cut_rows -halo_width_x $fp_macro_halo -halo_width_y [expr {$fp_macro_halo + $fp_row_height / 2}] \
+    -row_min_width 14
 
 # A placement blockage along each strip's pin edge keeps room for the hold
 # buffers that the macros' 50 ps hold needs. It is hard through placement

@@ -53,6 +53,19 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $build_dir/reports/pdn_$net.rpt
 }
 
+# A followpin that no strap crosses is fed only from its ends. Build A's
+# last row under the digit buffer had its VSS rail 58 nm below the halo,
+# the strap ended at the rail before, and the rail ran 178 um without a
+# via (11.2% static drop at sign-off).
+source flow/rail_gaps.tcl
+foreach net {VDD VSS} {
+    lassign [rail_gap $net] gap place
+    puts [format "rail gap %s %8.3f um at %s" $net $gap $place]
+    if {$gap > $pdn_rail_gap_max} {
+        error [format "%s followpin runs %.1f um between strap vias at %s (at most %.1f um)" $net $gap $place $pdn_rail_gap_max]
+    }
+}
+
 set unconnected 0
 foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {

@@ -106,6 +106,9 @@ set pdn_m9_pitch    21.6
 set pdn_cut_m6_m7   {0.078 0.078}
 set pdn_cut_m8_m9   {0.114 0.114}
 
+# Two M5 strap pitches of one net, as a followpin length between vias
+set pdn_rail_gap_max 10.8
+
 # ---- placement -------------------------------------------------------
 
 set place_density   0.62
