@@ -376,4 +376,9 @@ The trials found three more faults, which were fixed before build A.
      - Medium
      - Each SRAM is aimed 5 ps before its earliest launch register, within 60 um.
      - Tree stage summary (trial O3: 1 SRAM hold cell against 34 in O2) and ``make measure`` on build A
+   * - O14
+     - Found on run A1 (build A). The last row under the digit buffer had its VSS followpin 58 nm below the macro's halo. The M5 straps stop at the halo, so they gave that rail no via, and it ran 178.2 um fed only from its ends. Sign-off read 11.2% static drop on VSS against 3%.
+     - High
+     - Rows above and below a macro stop half a row short of its halo, and the power grid stage stops on a followpin that runs more than 10.8 um between strap vias.
+     - The power grid stage's rail check (5.430 um on trial O5) with its failing case in CI, and sign-off's drop check on the next build
 

@@ -105,6 +105,11 @@ O3      94a5d65  global route    +12.2     0           +10.0     0         \-   
                                                                                              529.8 ps at the estimate
 O4      94a5d65  clock tree      +5.5      0           \-        \-        \-     \-         Small clock repeaters
                                                                                              upsized: no gain, dropped
+A1      2cb823c  sign-off        +25.0     0           +9.8      0         0      57,878     Build A: SIGNOFF FAIL, VSS
+                                                                                             drop 11.2% (rail without
+                                                                                             vias), rebuilt
+O5      f95f020  power grid      \-        \-          \-        \-        \-     \-         Rows cut half a row short:
+                                                                                             rail gap 5.43 um
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest released run (Z4, release 1.2), written by ``signoff run --record``, and the sign-off's record check compares later runs with it. Runs Y1, Z1 and Z3 also ran with ``--record``, but their figures were not committed, because none of them is a release.

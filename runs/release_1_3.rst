@@ -62,3 +62,59 @@ On O3 the port registers spread to 40.9 ps from their mean at the estimate, agai
 The SRAM clocks of N10 were traced on Z4's databases and sign-off parasitics. Each input's hold is set by its own launch register, often one of the earliest, while the rule held each SRAM near the mean of its launch registers. Lane 0's even bank passed the rule, 6.0 ps after that mean at the SS estimate, and still had all 74 inputs behind hold cells. The 16 SRAM input pins of N10 each sat behind two hold cells, one at the flip-flop output and one at the SRAM pin, and the tree stage's tally counted only the second. Judging at FF would have moved fewer SRAMs, since the FF lateness was 0.61 to 0.66 of the SS lateness, and the estimate-to-routed change was small. The cause is the rule's target, which now is the earliest launch register less 5 ps. The worst setup slack into any SRAM input at SS on Z4 was 293.9 ps, so clocking an SRAM earlier costs no setup.
 
 Z4's worst data slew, 89.8 ps at SS, was on ``_67970_/C``, driven by ``place19486``, a ``BUFx2`` that timing-driven global placement inserted, over 46.2 um of routed wire. It was 71.7 ps at the placement estimate, inside the 72 ps that the 20% margin allows. No stage after routing resized it. The routed ECO stage runs ``repair_design`` only when setup or hold failed before it, which on Z4 they had not, and the finish stage swapped drivers to SLVT only above 90 ps. The finish stage now swaps from 95% of the limit (85.5 ps). On Z4's final database at SS, swapping the 9 drivers of the 11 pins over 85.5 ps took them to 61.7 to 76.9 ps. Hold at FF after such swaps is checked by the stage, which undoes a swap that takes hold below zero.
+
+4. Run A1 (build A)
+===================
+
+Run A1 is one ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit 2cb823c with an empty HOME. It exited 2 after 152 minutes. Its tree stage and global route repeated trial O3's figures exactly. The clock route left 12 upper nets off M5 to M7 (4.9 um), against 22 (14.4 um) on Z4, and the clock fix passes brought them to none in three passes.
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 809 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL bsf (not signed off): 26 passed; failed: ir, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+   drop/VDD  pass  1.0739 % (at most 3), 7.52 mV at clkbuf_leaf_243_clk_regs (134.244, 41.58)
+   drop/VSS  fail  11.216 % (at most 3), 78.5 mV at delaybuf_1_core_clk (184.95, 74.79)
+
+Rebuilt failed as expected, since the committed views are release 1.2's. The goals passed, with the die at 394.2 x 98.55 um. Every own check passed: the reset simulations on RTL and netlist, the scan shift of all 8 chains on the final netlist, the scan rule, the SLVT share (3.30%), clock slew at SS, TT and FF in every mode, and clock layers. ``views_compare`` ran, and the early and late arcs lay within 2.7 ps of flat timing at SS and FF.
+
+The VSS drop was traced on A1's power grid database. The last row under the digit buffer (``ROW_271``, 74.52 to 74.79 um) had its top VSS followpin at 74.79 um, 58 nm below the digit buffer's halo at 74.848 um. The M5 VSS straps ended at the rail below it (74.273 um), since they stop at the halo and a via to that rail would cross it, so the rail ran 178.2 um along the digit buffer without a via, fed only from its ends. On Z4 the last rail lay 80 nm below the halo and every strap reached it. Two fixes went in (commit f95f020). Rows above and below a macro now stop half a row short of its halo, and the power grid stage stops on any M2 followpin that runs more than 10.8 um (two strap pitches of one net) between strap vias. On A1's grid the check reads 178.2 um, on Z4's 5.424 um, and on the new rows of trial O5 (``make pdn``) 5.430 um. Its failing case (tests/cases/pdn_rail_gap.tcl, in CI) removes the VSS straps between x 150 and 250 um and reads 102.6 um.
+
+The other figures of A1 are given below against Z4. They are not those of a signed-off build, and the next build changes the rows beside the macros, so they will move.
+
+=============================================  =================  =================
+Figure                                         Z4                 A1
+=============================================  =================  =================
+Die                                            389.934 x 99.630   394.2 x 98.55
+Setup WNS, SS aged, func and capture           +28.1 ps           +25.0 ps
+Hold WNS, SS, TT and FF                        +18.6, +18.5,      +32.4, +18.3,
+                                               +8.7 ps            +9.8 ps
+Worst data slew, SS                            89.8 ps            85.0 ps
+Clock slew, own check, SS, TT and FF           48.6, 47.0,        35.9, 33.1,
+                                               48.1 ps            32.7 ps
+Clock slew at TT, sign-off                     36.0 ps            26.7 ps
+Port registers from their mean, SS, TT, FF     35.9, 27.8,        39.5, 30.0,
+                                               24.2 ps            24.7 ps
+Register insertion at SS (cell report)         381.0 to 497.3 ps  408.1 to 512.9 ps
+Power, workload, TT                            69.14 mW           69.09 mW
+Clock power                                    10.44 mW           10.61 mW
+Cell area                                      8,810 um2          8,775 um2
+Placed cells                                   58,250             57,878
+Wire                                           418,039 um         371,284 um
+SLVT share                                     3.40%              3.30%
+Static drop, VDD and VSS                       0.98%, 1.03%       1.07%, 11.2%
+=============================================  =================  =================
+
+The own clock slew met the 47 ps aim at every corner and mode, with 14.1 ps of margin to the limit. The register insertion missed its target of 509.3 ps by 3.6 ps, for the cause given in section 2. ``make measure`` was not run on A1, so its hold cells between registers are not known. The views of A1 were not committed, since its sign-off failed on the drop.
+
+The final layout picture of A1, written by flow/picture.tcl in the finish stage, is runs/a1_layout.png.
+
+5. What is left
+===============
+
+- Build A on commit f95f020 (run A2), which started after A1. If only rebuilt fails, ``make views_commit`` and the views are landed with its record.
+- Build B, one clean ``make signoff`` of the commit that carries build A's views, and the release bars on it.
+- ``make measure`` on build B, with the hold cells between registers (target at most 800) and the SRAM input hold cells against Z4's.
+- The register insertion target (below 509.3 ps) was missed by 3.6 ps on A1.
+- The integration datasheet, the README's figures and the layout picture are still release 1.2's.

@@ -8,7 +8,9 @@ The picture shows the final database of run Z4: the digit buffer flush north wit
 
 ## Status
 
-The block is signed off as release 1.2, commit 94df43f. Run Z4 is one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty HOME. It ended `SIGNOFF PASS bsf: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`, every own check passed on the same build, and `make signoff` exited 0 after 173 minutes. The release bars on that build (`signoff run signoff/bsf.toml -D build=<Z4's build>/bsf -j 8 --release`, from the project checkout with runs/signoff.csv as Z4 wrote it) ended `SIGNOFF PASS bsf: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock, rebuilt (9 of 9 views) and record (17 of 17 figures) checks passed. `signoff/pending` holds one row of the project's own, the outline's aspect ratio (open items below). Every figure below is run Z4's, from its sign-off or from the project's own checks and `make measure` on its build.
+The block is signed off as release 1.2, commit 94df43f. Run Z4 is one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty HOME. It ended `SIGNOFF PASS bsf: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`, every own check passed on the same build, and `make signoff` exited 0 after 173 minutes. The release bars on that build (`signoff run signoff/bsf.toml -D build=<Z4's build>/bsf -j 8 --release`, from the project checkout with runs/signoff.csv as Z4 wrote it) ended `SIGNOFF PASS bsf: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock, rebuilt (9 of 9 views) and record (17 of 17 figures) checks passed. Every figure below is run Z4's, from its sign-off or from the project's own checks and `make measure` on its build.
+
+Release 1.3, on the 4:1 outline of the requirements (394.2 x 98.55 um), is in progress and not signed off. Its flow is at the head of main. Its first full build, run A1, passed the die goals and every own check but failed sign-off's static drop on VSS (11.2%), because one followpin under the digit buffer had no strap via, and rebuilt, because the committed views are release 1.2's. The fix is in the flow, and `signoff/pending` lists rebuilt until a build on the new outline lands its views (runs/release_1_3.rst).
 
 Release 1.2 keeps release 1.1's RTL, outline, pins and port budgets. It cuts the scan chains again in clock tree order, clusters the tree's leaves by 20 registers within 30 um and its clock gates by eight within 80 um, and fixes at the tree stage the three causes that run Y1 showed (plan, section 7.1). Against release 1.1 (run X1) it has 660 hold cells between registers instead of 4,844, register insertion at SS up to 497.3 ps instead of 509.3 ps, and 69.1 mW at TT instead of 71.9 mW (runs/release_1_2.rst, section 10).
 
@@ -31,7 +33,7 @@ Release 1.2 keeps release 1.1's RTL, outline, pins and port budgets. It cuts the
 | Static IR drop, TT | at most 3% per rail | 0.98% (VDD), 1.03% (VSS), estimate |
 | SLVT share (own check) | at most 35% of cells | 3.40% (1,980 of 58,250) |
 | Die area | at most 38,850 um2 | 38,849 um2 (389.934 x 99.630 um) |
-| Outline aspect ratio | 4:1 | 3.91:1 (open, see below) |
+| Outline aspect ratio | 4:1 | 3.91:1 (release 1.3 moves to 4:1, see below) |
 | Size after scan insertion, before the tree | about 50,000 instances | 53,192 cells (58,250 routed, without taps and fill) |
 | Router violations, DRC, LVS | none beyond a stock block's | 0 router violations; DRC passed on 78 of the die's 390 windows, with 49,312 markers in 18 rules that stock blocks also break left unjudged; LVS passed |
 | Bench mutants caught, all modules and control | at least 85% and 70% | 29 of 30 (96.7%) and 19 of 20 (95%) |
@@ -48,10 +50,10 @@ Release 1.2 keeps release 1.1's RTL, outline, pins and port budgets. It cuts the
 - Hold at SS is timed with the aged late derate on the capture clock. This is pessimistic for a new part and is kept on purpose, at a cost of about 33 ps at the input port registers (plan, section 8).
 - The routed ECO stage is in the chain. Its repair path has run in the chain on one build, run Z1, whose hold misses it repaired once `repair_design` estimated from placement (commit 0c6e2b8). On the other clean runs since it joined (T1, U1, V2, V3, X1, Z3, Z4) its own timing found no violation. Earlier, on R5's and S1's routed databases, its repairs left 4 and 1 M2 shorts (Closure runs after R5, sections 6 and 8).
 - The early timing models, which carry the early clock-to-output for hold at the top, read up to 2.1 ps later than flat timing of the same database on the outputs compared (integration datasheet, section 6.2).
-- Release 1.2 has 1,506 hold cells, 561 of them at port inputs and 285 at SRAM inputs (`make measure` on Z4, runs/measure_z4). Sixteen SRAM input pins are driven directly by hold cells, because three SRAMs are clocked 10.6 to 28.3 ps after the launch registers of those pins at FF, and the tree stage moves an SRAM's driver only when it is more than 10 ps late against the mean of all its launching registers (Lunette-BSF design review, section 5, N10). This and the next item come from `flow/clock_trace.tcl` on Z3's final database (runs/z3_clock_trace), which Z4's repeats byte for byte.
-- The own clock-slew check passes with 1.4 ps of margin. Its worst pins are the inputs of three gate-tree leaf buffers, driven by a trunk net (`net25845`, a `BUFx24` with four loads over 59.2 um) that the tree stage estimated at 42.0 ps against its 25 ps target and could not size further. The tree stage leaves 50 nets over their targets, and it has no remedy for a net already at `BUFx24` (design review N1 and N4).
-- One leaf buffer (`clknet_leaf_7_u_ingress.scalar_clock`) drives no load, because the tree stage's port step moved all its registers. It still switches and takes its area, and the tree stage does not remove it (design review N17).
-- The die is 389.934 x 99.630 um, 3.91:1, against the requirements' 4:1 outline. The core was sized at 4:1 and the 1.35 um margins were added around it. The outline was fixed at RTL freeze and published with release 1.1, and release 1.2 keeps it. No own check holds the aspect ratio, and `signoff/pending` lists it (design review N16).
+- Release 1.2 has 1,506 hold cells, 561 of them at port inputs and 285 at SRAM inputs (`make measure` on Z4, runs/measure_z4). Sixteen SRAM input pins are driven directly by hold cells, because three SRAMs are clocked 10.6 to 28.3 ps after the launch registers of those pins at FF, and the tree stage moves an SRAM's driver only when it is more than 10 ps late against the mean of all its launching registers (Lunette-BSF design review, section 5, N10). The flow at the head aims each SRAM 5 ps before its earliest launch register instead, which left one SRAM input hold cell at the tree stage of trial O3, but no signed-off build has it yet. This and the next item come from `flow/clock_trace.tcl` on Z3's final database (runs/z3_clock_trace), which Z4's repeats byte for byte.
+- The own clock-slew check passes with 1.4 ps of margin. Its worst pins are the inputs of three gate-tree leaf buffers, driven by a trunk net (`net25845`, a `BUFx24` with four loads over 59.2 um) that the tree stage estimated at 42.0 ps against its 25 ps target and could not size further. The tree stage leaves 50 nets over their targets, and it has no remedy for a net already at `BUFx24` (design review N1 and N4). The flow at the head centres such a net's driver on its loads and adds a twin on the parent net, and run A1 read 35.9 ps at worst in this check, but no signed-off build has it yet.
+- One leaf buffer (`clknet_leaf_7_u_ingress.scalar_clock`) drives no load, because the tree stage's port step moved all its registers. It still switches and takes its area (design review N17). The flow at the head removes such buffers.
+- The die is 389.934 x 99.630 um, 3.91:1, against the requirements' 4:1 outline. The core was sized at 4:1 and the 1.35 um margins were added around it. The outline was fixed at RTL freeze and published with release 1.1, and release 1.2 keeps it (design review N16). The flow at the head builds the 4:1 die of 394.2 x 98.55 um, which the locked limits now hold as goals and the floorplan rule check holds in CI. The top's slot for the block changes with it when release 1.3 is published.
 - Two mutants of the draw survive. The design review shows by the RTL that neither can change an output (Lunette-BSF design review, section 3), but the draw's own proof did not finish on them.
 
 ## Build, test and sign-off
