@@ -25,7 +25,7 @@ Every floorplan rule passed, and the new ``outline`` rule read the die as 4.000:
 
 The pin-access trial of plan section 6.2 was repeated on O1's placement with the router's ``pin_access``. No pin was left without an access point (no DRT-0073), but 79 pins of the digit buffer lay on no routing grid (DRT-0418), which release 1.2 did not show. The buffer sits flush north, and on the new core height its pins lay 10 nm above one M4 track and 38 nm below the next. The floorplan now moves a strip whose pins miss the M4 tracks into the core until their centres sit on one, 22 nm for the digit buffer, and the flush tolerance of the rule check is half an M4 pitch. On trial O3's placement ``make pin_access`` passed, with no DRT-0073 or DRT-0418. The 154 DRT-0419 warnings left (pin centres off the M4 tracks, on the two index lists) were also present on Z4, which had 233 with the digit buffer's.
 
-The power grid's straps and M9 supply pins are built by pitch from the core's edge, so they follow the new width and height. ``pdn`` passed its grid and supply checks on O1 and O3, and the tap cells were placed by ``tapcell`` on the new rows.
+The power grid's straps and M9 supply pins are built by pitch from the core's edge, so they follow the new width and height. ``pdn`` passed its grid and supply checks on O1 and O3. Run A1's abstract has 18 M9 straps of each supply, as Z4's, on the 394.2 x 98.55 um outline. ``tapcell`` placed 1,270 tap cells and 1,208 end caps on A1's rows (Z4: 1,300 and 884), and sign-off's well check passed on A1. The rows were not read for why the end caps rose. The static drop was not judged before routing, and run A1 found the fault that section 4 describes.
 
 2. Tree stage trials
 ====================
