@@ -347,7 +347,7 @@ Plan sections 6.1 to 6.3 and 7.1 were revised for the 4:1 die of 394.2 x 98.55 u
    * - O10
      - The throughput figures of plan section 3.7 do not reconcile: (10 x 5,138 + 15,509) / 11 is 6,081, not 6,006.
      - Low
-     - Open. The figures were not traced again for this release. The 6,200-cycle bound is met by the bench's ``pass_cycles`` in either reading.
+     - Fixed in the plan. The bench's ``workload`` test was run at commit bd8a6a2 and printed all 12 intervals. The mean leaves out the first interval after reset, which is the 5,138-cycle one, and the ten normal intervals in it take 5,015 to 5,112 cycles, 50,561 together, so (50,561 + 15,509) / 11 = 6,006. Plan section 3.7 now gives the range and the arithmetic.
      - ``workload`` (``FIGURE pass_cycles``)
 
 The trials found three more faults, which were fixed before build A.

@@ -138,16 +138,18 @@ Window 21 holds only scalar bits [254:252] plus a carry, so its digits are 0 to 
 
 The phase lengths measured on the RTL for 2,048 uniformly random scalars with both lanes ready are given below (Verilator, 64 cursors, commit 64038b4, unit runs of the datapath). The bench's figures at 48 cursors follow them, on commit 9fd6504 (registered port boundary) with the figures of commit a644877 in parentheses.
 
-=========================================  ===========================
-Phase                                      Cycles
-=========================================  ===========================
-Count, from the configuration beat         2,170 to 2,282 (mean 2,250)
-Prefix                                     520 to 523 (538 for window 21)
-Scatter                                    2,178 to 2,271 (mean 2,247)
-Normal pass interval, bench workload       5,138 (5,138)
-``pass_cycles``, bench workload            6,006 (5,982)
-Largest interval, bench workload           15,509 (15,239)
-=========================================  ===========================
+=============================================  ===============================
+Phase                                          Cycles
+=============================================  ===============================
+Count, from the configuration beat             2,170 to 2,282 (mean 2,250)
+Prefix                                         520 to 523 (538 for window 21)
+Scatter                                        2,178 to 2,271 (mean 2,247)
+Pass interval, windows 0 to 20, bench          5,015 to 5,138 (5,015 to 5,138)
+Interval after the window 20/21 pass, bench    15,509 (15,239)
+``pass_cycles``, bench                         6,006 (5,982)
+=============================================  ===============================
+
+The bench's ``pass_cycles`` is the mean of the 11 intervals from the configuration of pass (2, 3) of the first batch to that of pass (0, 1) of the second, rounded to a whole cycle. The ten normal intervals among them take 5,015 to 5,112 cycles, 50,561 cycles together, so the mean is (50,561 + 15,509) / 11 = 6,006 cycles, and (50,561 + 15,239) / 11 = 5,982 cycles at commit a644877. The longest normal interval, 5,138 cycles, is that of pass (0, 1) after reset, which the mean leaves out.
 
 4. Timing budgets
 =================
