@@ -468,7 +468,7 @@ read_sdc $sdc_flow
 set_dont_use $timing_dont_use
 estimate_parasitics -placement
 set port_lines [balance_port_registers [$clock_pin getNet] $cts_port_window_ps $cts_port_reach_um \
-    $cts_leaf_span_um $cts_cluster_size]
+    $cts_leaf_span_um $cts_port_max_loads]
 set sram_balance_lines [balance_sram_clocks [$clock_pin getNet] [lmap entry $srams {lindex $entry 0}] \
     $cts_sram_window_ps $cts_sram_reach_um]
 foreach line [concat $port_lines $sram_balance_lines] {
@@ -494,7 +494,7 @@ estimate_parasitics -placement
 # held to the window once more. These moves add a load or two to nets
 # already sized, and no sizing follows.
 lappend port_lines {*}[balance_port_registers [$clock_pin getNet] $cts_port_window_ps $cts_port_reach_um \
-    $cts_leaf_span_um $cts_cluster_size ", sized"]
+    $cts_leaf_span_um $cts_port_max_loads ", sized"]
 estimate_parasitics -placement
 
 # ---- unloaded clock buffers ------------------------------------------

@@ -56,6 +56,12 @@ set cts_leaf_span_um   [expr {[info exists ::env(BSF_CTS_LEAF_SPAN)] ? $::env(BS
 set cts_port_window_ps [expr {[info exists ::env(BSF_CTS_PORT_WINDOW)] ? $::env(BSF_CTS_PORT_WINDOW) : 35}]
 set cts_port_reach_um  40
 
+# A port register may join a full leaf. Leaves are built with 20
+# registers, so a limit of 20 loads left only split leaves as candidates,
+# and in run A3 two chain ends at x 361 um stayed 76.7 ps late although
+# 40 full leaves within reach lay 18 to 20 ps from the mean.
+set cts_port_max_loads 22
+
 # An SRAM's clock pin is held within this of a target lead_ps before the
 # earliest register that launches into it, by moving its clock driver to
 # another upper net in reach. Each input's hold is set by its own launch
