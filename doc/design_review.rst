@@ -350,7 +350,7 @@ Plan sections 6.1 to 6.3 and 7.1 were revised for the 4:1 die of 394.2 x 98.55 u
      - Fixed in the plan. The bench's ``workload`` test was run at commit bd8a6a2 and printed all 12 intervals. The mean leaves out the first interval after reset, which is the 5,138-cycle one, and the ten normal intervals in it take 5,015 to 5,112 cycles, 50,561 together, so (50,561 + 15,509) / 11 = 6,006. Plan section 3.7 now gives the range and the arithmetic.
      - ``workload`` (``FIGURE pass_cycles``)
 
-The trials found three more faults, which were fixed before build A.
+The trials and the builds found five more faults, each fixed before the next build.
 
 .. list-table::
    :header-rows: 1
@@ -381,4 +381,9 @@ The trials found three more faults, which were fixed before build A.
      - High
      - Rows above and below a macro stop half a row short of its halo, and the power grid stage stops on a followpin that runs more than 10.8 um between strap vias.
      - The power grid stage's rail check (5.430 um on trial O5) with its failing case in CI, and sign-off's drop check on the next build
+   * - O15
+     - Found on run A3 (build A on commit bd8a6a2). The port step moved a register only to a net of fewer than 20 loads, and every full leaf holds 20, so only split leaves were candidates. The scan cut left the ends of chains 3 and 4 on a leaf at x 361 um, 538.7 ps at the estimate, 76.7 ps after the port registers' mean, and the step moved neither, although 40 full leaves within reach lay 18 to 20 ps from the mean.
+     - High
+     - A port register may join a net of up to 22 loads, so a full leaf can take two (commit 7105240). The same placement then gave a worst port register 32.7 ps from the mean at the estimate (run A4).
+     - Tree stage's port register report, and sign-off's port register check on build A
 

@@ -18,14 +18,14 @@ The block is a rectangle with its long edges north and south. Its outline and pl
 ==================================  ==============================================
 Item                                Value
 ==================================  ==============================================
-Outline (die)                       389.934 x 99.630 um, 38,849 um2
-Core                                387.234 x 96.930 um, 1.35 um in from each edge
+Outline (die)                       394.200 x 98.550 um, 38,848 um2, 4:1
+Core                                391.500 x 95.850 um, 1.35 um in from each edge
 Orientation                         R0 only
 Origin                              On a multiple of 0.192 um in x and in y
 Pins                                North, south and west edges, none east
 ==================================  ==============================================
 
-The north edge must face the scalar fetch unit and the south edge the adder array, so R180 and MX are excluded. MY is excluded as well, because for no origin do the mirrored M5 and M7 pins both land on the platform's tracks. The signal pins sit on the tracks of M4 and M5 (0.048 um pitch) and of M6 and M7 (0.064 um pitch). With the origin on a multiple of 0.192 um, the common multiple of the two pitches, every signal pin lies on a track of its layer, with the platform's track offsets.
+Release 1.3 moved the block from release 1.2's outline of 389.934 x 99.630 um to the 4:1 outline of the requirements, so the top's slot for each copy must follow the new outline, pins and supply straps. The north edge must face the scalar fetch unit and the south edge the adder array, so R180 and MX are excluded. MY is excluded as well, because for no origin do the mirrored M5 and M7 pins both land on the platform's tracks. The signal pins sit on the tracks of M4 and M5 (0.048 um pitch) and of M6 and M7 (0.064 um pitch). With the origin on a multiple of 0.192 um, the common multiple of the two pitches, every signal pin lies on a track of its layer, with the platform's track offsets.
 
 2. Pins
 =======

@@ -110,6 +110,9 @@ A1      2cb823c  sign-off        +25.0     0           +9.8      0         0    
                                                                                              vias), rebuilt
 O5      f95f020  power grid      \-        \-          \-        \-        \-     \-         Rows cut half a row short:
                                                                                              rail gap 5.43 um
+A3      bd8a6a2  global route    +6.1      0           +10.0     0         \-     \-         Build A, stopped: two chain
+                                                                                             ends 76.7 ps from the port
+                                                                                             registers' mean (O15)
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest released run (Z4, release 1.2), written by ``signoff run --record``, and the sign-off's record check compares later runs with it. Runs Y1, Z1 and Z3 also ran with ``--record``, but their figures were not committed, because none of them is a release.

@@ -110,10 +110,26 @@ The own clock slew met the 47 ps aim at every corner and mode, with 14.1 ps of m
 
 The final layout picture of A1, written by flow/picture.tcl in the finish stage, is runs/a1_layout.png.
 
-5. What is left
+5. Runs A2 and A3
+=================
+
+Run A2, build A on commit f95f020, was still in its clock fix passes when its session ended, which ended the run, and none of its results was kept. Run A3 was build A again, a clean ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` of commit bd8a6a2, which differs from f95f020 only in documents and ``signoff/pending``. Its tree stage summary showed the following.
+
+.. code-block:: text
+
+   insertion, min and max        415.3  552.1 ps
+   port registers before, mean  461.9 ps,  440.2 to  516.9 ps, worst  55.1 ps from the mean
+   port registers moved                   4
+   port registers, sized after, mean  461.9 ps,  440.2 to  538.7 ps, worst  76.7 ps from the mean
+
+The two late registers were ``u_lane1.u_prefix.buffer_offset[0][40]`` and ``[43]``, the end of chain 3 and the start of chain 4 after the cut in tree order, on leaf ``clknet_leaf_156_clk_regs`` at x 361 um. The rows that f95f020 cut half a row short beside the macros had moved the placement, so the chains were cut at other registers than on A1. The port step moves a register only to a net of fewer than 20 loads, while every full leaf holds 20, so only split leaves were candidates, and those within reach were as late. A probe on A3's tree database found 40 full leaves within 40 um of the two registers whose estimate lay 18 to 20 ps from the mean. The step now lets a port register join a net of up to 22 loads (commit 7105240, design review O15). A3 was stopped in its clock route, since sign-off's port register check could not pass at 76.7 ps. Its global route had read setup +6.1 ps and hold +10.0 ps with no overflow.
+
+On the same placement the new rule moved 8 port registers, and the worst came to 32.7 ps from the mean at the estimate (run A4's tree stage). The register insertion reached 552.1 ps on both runs, 22 ps above trial O3's 529.8 ps. The latest registers sit at the east end of the register tree. From the tree's root ``clk_regs``, reached at 244.9 ps at x 188 um, their clock passes ten buffer levels to x 361 um, among them two levels that the tree stage adds and one repeater of ``repair_clock_nets``.
+
+6. What is left
 ===============
 
-- Build A on commit f95f020 (run A2), which started after A1. If only rebuilt fails, ``make views_commit`` and the views are landed with its record.
+- Build A on commit 7105240 (run A4). If only rebuilt fails, ``make views_commit`` and the views are landed with its record.
 - Build B, one clean ``make signoff`` of the commit that carries build A's views, and the release bars on it.
 - ``make measure`` on build B, with the hold cells between registers (target at most 800) and the SRAM input hold cells against Z4's.
 - The register insertion target (below 509.3 ps) was missed by 3.6 ps on A1.
