@@ -382,7 +382,7 @@ The trials and the builds found five more faults, each fixed before the next bui
      - Rows above and below a macro stop half a row short of its halo, and the power grid stage stops on a followpin that runs more than 10.8 um between strap vias.
      - The power grid stage's rail check (5.430 um on trial O5) with its failing case in CI, and sign-off's drop check on the next build
    * - O15
-     - Found on run A3 (build A on commit bd8a6a2). The port step moved a register only to a net of fewer than 20 loads, and every full leaf holds 20, so only split leaves were candidates. The scan cut left the ends of chains 3 and 4 on a leaf at x 361 um, 538.7 ps at the estimate, 76.7 ps after the port registers' mean, and the step moved neither, although 40 full leaves within reach lay 18 to 20 ps from the mean.
+     - Found on run A3 (build A on commit bd8a6a2). The port step moved a register only to a net of fewer than 20 loads, and every full leaf holds 20, so only split leaves were candidates. The scan cut left the ends of chains 3 and 4 on a leaf at x 361 um, 538.7 ps at the estimate, 76.7 ps after the port registers' mean, and the step moved neither, although 19 full leaves in reach, with spans within 40 um, lay 12.8 to 22.1 ps from the mean.
      - High
      - A port register may join a net of up to 22 loads, so a full leaf can take two (commit 7105240). The same placement then gave a worst port register 32.7 ps from the mean at the estimate (run A4).
      - Tree stage's port register report, and sign-off's port register check on build A

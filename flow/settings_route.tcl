@@ -59,7 +59,7 @@ set cts_port_reach_um  40
 # A port register may join a full leaf. Leaves are built with 20
 # registers, so a limit of 20 loads left only split leaves as candidates,
 # and in run A3 two chain ends at x 361 um stayed 76.7 ps late although
-# 40 full leaves within reach lay 18 to 20 ps from the mean.
+# 19 full leaves in reach lay 12.8 to 22.1 ps from the mean.
 set cts_port_max_loads 22
 
 # An SRAM's clock pin is held within this of a target lead_ps before the

@@ -122,7 +122,7 @@ Run A2, build A on commit f95f020, was still in its clock fix passes when its se
    port registers moved                   4
    port registers, sized after, mean  461.9 ps,  440.2 to  538.7 ps, worst  76.7 ps from the mean
 
-The two late registers were ``u_lane1.u_prefix.buffer_offset[0][40]`` and ``[43]``, the end of chain 3 and the start of chain 4 after the cut in tree order, on leaf ``clknet_leaf_156_clk_regs`` at x 361 um. The rows that f95f020 cut half a row short beside the macros had moved the placement, so the chains were cut at other registers than on A1. The port step moves a register only to a net of fewer than 20 loads, while every full leaf holds 20, so only split leaves were candidates, and those within reach were as late. A probe on A3's tree database found 40 full leaves within 40 um of the two registers whose estimate lay 18 to 20 ps from the mean. The step now lets a port register join a net of up to 22 loads (commit 7105240, design review O15). A3 was stopped in its clock route, since sign-off's port register check could not pass at 76.7 ps. Its global route had read setup +6.1 ps and hold +10.0 ps with no overflow.
+The two late registers were ``u_lane1.u_prefix.buffer_offset[0][40]`` and ``[43]``, the end of chain 3 and the start of chain 4 after the cut in tree order, on leaf ``clknet_leaf_156_clk_regs`` at x 361 um. The rows that f95f020 cut half a row short beside the macros had moved the placement, so the chains were cut at other registers than on A1. The port step moves a register only to a net of fewer than 20 loads, while every full leaf holds 20, so only split leaves were candidates, and those within reach were as late. A probe on A3's tree database found 19 full leaves within 40 um of the two registers, with spans within 40 um, whose estimate lay 12.8 to 22.1 ps from the mean. The step now lets a port register join a net of up to 22 loads (commit 7105240, design review O15). A3 was stopped in its clock route, since sign-off's port register check could not pass at 76.7 ps. Its global route had read setup +6.1 ps and hold +10.0 ps with no overflow.
 
 On the same placement the new rule moved 8 port registers, and the worst came to 32.7 ps from the mean at the estimate (run A4's tree stage). The register insertion reached 552.1 ps on both runs, 22 ps above trial O3's 529.8 ps. The latest registers sit at the east end of the register tree. From the tree's root ``clk_regs``, reached at 244.9 ps at x 188 um, their clock passes ten buffer levels to x 361 um, among them two levels that the tree stage adds and one repeater of ``repair_clock_nets``.
 
