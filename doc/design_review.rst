@@ -202,8 +202,8 @@ Plan sections 7.1 to 7.3 were revised for the tree as built in commit 9b1b40e, w
    * - N1
      - A net that misses its target at a ``BUFx24`` with loads that are not all buffers is kept. On Y1's worst ratio, a 28 ps net estimated at 33 ps would route to 51.5 ps, and Y1's own leaf might fall under the 40 um cut.
      - High
-     - Y1's leaf is cut (its loads spanned 45.0 by 5.7 um). The stage now counts the nets left over their target (50 in trial Z2f, worst 42.0 ps). In Y1 the 19 nets that were estimated over 30 ps at a ``BUFx24`` routed at most 42.6 ps (a leaf estimated at 31.3 ps), since the load more than the wire set their slew. The stage does not stop on them. In run Z3 the 50 nets over their targets routed at most 48.6 ps at SS. The worst is the trunk net ``net25845``, whose ``BUFx24`` drives four gate-tree leaf buffers over 59.2 um. It was estimated at 42.0 ps, and its loads are the own check's worst pins. Open: the stage has no remedy for a net that is over its target at ``BUFx24``, such as splitting it or adding a level, and the own check's margin on Z3 is 1.4 ps.
-     - ``check_clock_slew`` (SS, TT and FF in func, shift and capture) and sign-off's clock slew, on run Z3
+     - Y1's leaf is cut (its loads spanned 45.0 by 5.7 um). The stage now counts the nets left over their target (50 in trial Z2f, worst 42.0 ps). In Y1 the 19 nets that were estimated over 30 ps at a ``BUFx24`` routed at most 42.6 ps (a leaf estimated at 31.3 ps), since the load more than the wire set their slew. The stage does not stop on them. In run Z3 the 50 nets over their targets routed at most 48.6 ps at SS. The worst is the trunk net ``net25845``, whose ``BUFx24`` drives four gate-tree leaf buffers over 59.2 um. It was estimated at 42.0 ps, and its loads are the own check's worst pins. Fixed for release 1.3. The tree stage centres the driver of a net over its target at ``BUFx24`` on its loads, or shares the loads with a twin on the parent net, and lists every net left over with its reason (plan section 7.1, step 2). On run A4 18 nets were left over, worst 34.4 ps at the estimate, and the own check read 32.6 ps at worst at SS, 30.0 ps at TT and 29.7 ps at FF, against 48.6, 47.0 and 48.1 ps on Z4.
+     - ``check_clock_slew`` (SS, TT and FF in func, shift and capture) and sign-off's clock slew, on runs Z3 and A4, and ``cts_over_target.txt``
    * - N2
      - Nets that drive clock gates cannot be given a level, since their loads are not buffers.
      - Medium
@@ -247,7 +247,7 @@ Plan sections 7.1 to 7.3 were revised for the tree as built in commit 9b1b40e, w
    * - N10
      - The SRAM step compares against the launching registers' mean at SS and bounds only the late side, while hold binds at FF against the earliest register.
      - Medium
-     - No change in release 1.2. The SRAM-input hold cells are counted at each stage (16 in trial Z2f against 18 in T9).
+     - No change in release 1.2. The SRAM-input hold cells are counted at each stage (16 in trial Z2f against 18 in T9). Fixed for release 1.3 (O13): each SRAM is aimed 5 ps before its earliest launch register. ``make measure`` counts 189 hold cells on paths into SRAM inputs on run A4 against 285 on Z4, and one SRAM input pin of A4's final netlist is driven by a hold cell, against 16 on Z4.
      - Sign-off's hold checks, ``make measure`` on the release build
    * - N11
      - The SRAM driver's first parent could lie below a clock gate or on the gate tree.
@@ -283,7 +283,7 @@ Plan sections 7.1 to 7.3 were revised for the tree as built in commit 9b1b40e, w
      - Found on run Z3, not by the review. The port step can move every register off a leaf, and the leaf's buffer then drives nothing. In Z3 the early leaf ``clknet_leaf_7_u_ingress.scalar_clock`` lost all its registers, and its ``BUFx16f`` stayed in the tree with no load and no wire.
      - Low
      - Fixed for release 1.3. The tree stage removes a buffer that it leaves without a load, and then any parent that this empties.
-     - ``make measure`` lists such nets (one on Z3), and the tree stage's summary counts the removed buffers
+     - ``make measure`` lists such nets (one on Z3, none on A4), and the tree stage's summary counts the removed buffers (none on A4)
 
 6. The 4:1 outline
 ==================
@@ -303,12 +303,12 @@ Plan sections 6.1 to 6.3 and 7.1 were revised for the 4:1 die of 394.2 x 98.55 u
      - The band table leaves out the 5 um pin channels. With both channels the banks with their halos (46.0 um) have 41.19 um between the channels.
      - High
      - Plan corrected. The banks reach 2.41 um into each channel over their own 16.7 um width, against 1.87 um on the old outline, and the channels keep their depth elsewhere. The flow has placed the banks so since release 1.1, and no channel or halo is cut for it.
-     - Floorplan rules ``pin_channels`` and ``halos`` in CI, and the SRAM hold cells of ``make measure`` on build A
+     - Floorplan rules ``pin_channels`` and ``halos`` in CI, and the SRAM hold cells of ``make measure`` on build A (run A4: 189 against Z4's 285)
    * - O2
      - Trunk repeaters every 40 um at mid-height could land inside a lane 0 bank.
      - Medium
      - No change. The trunk stops once the next repeater would fall within 20 um of the roots' mean, and in trials O2 and O3 it had three repeaters at x = 10.2, 50.2 and 92.9 um, none in a macro or halo. Legalization moves any cell out of a macro.
-     - Trials O2 and O3, sign-off's clock checks on build A
+     - Trials O2 and O3, sign-off's clock checks on build A (passed on run A4)
    * - O3
      - The relief's twin was described as taking the loads farther from the driver, which can leave the twin's net as wide as before, and its net was not said to be judged.
      - Medium
@@ -375,15 +375,15 @@ The trials and the builds found five more faults, each fixed before the next bui
      - The SRAM rule aimed at the launch registers' mean, while each input's hold is set by its own launch register. On Z4 a bank 6 ps after that mean had all 74 inputs behind hold cells, and in trial O2 an index list 63 ps late had no candidate within 40 um.
      - Medium
      - Each SRAM is aimed 5 ps before its earliest launch register, within 60 um.
-     - Tree stage summary (trial O3: 1 SRAM hold cell against 34 in O2) and ``make measure`` on build A
+     - Tree stage summary (trial O3: 1 SRAM hold cell against 34 in O2; run A4: 1) and ``make measure`` on build A (run A4: 189 hold cells into SRAM inputs against Z4's 285)
    * - O14
      - Found on run A1 (build A). The last row under the digit buffer had its VSS followpin 58 nm below the macro's halo. The M5 straps stop at the halo, so they gave that rail no via, and it ran 178.2 um fed only from its ends. Sign-off read 11.2% static drop on VSS against 3%.
      - High
      - Rows above and below a macro stop half a row short of its halo, and the power grid stage stops on a followpin that runs more than 10.8 um between strap vias.
-     - The power grid stage's rail check (5.430 um on trial O5) with its failing case in CI, and sign-off's drop check on the next build
+     - The power grid stage's rail check (5.430 um on trial O5) with its failing case in CI, and sign-off's drop check (run A4: 1.28% on VDD, 1.46% on VSS)
    * - O15
      - Found on run A3 (build A on commit bd8a6a2). The port step moved a register only to a net of fewer than 20 loads, and every full leaf holds 20, so only split leaves were candidates. The scan cut left the ends of chains 3 and 4 on a leaf at x 361 um, 538.7 ps at the estimate, 76.7 ps after the port registers' mean, and the step moved neither, although 19 full leaves in reach, with spans within 40 um, lay 12.8 to 22.1 ps from the mean.
      - High
      - A port register may join a net of up to 22 loads, so a full leaf can take two (commit 7105240). The same placement then gave a worst port register 32.7 ps from the mean at the estimate (run A4).
-     - Tree stage's port register report, and sign-off's port register check on build A
+     - Tree stage's port register report, and sign-off's port register check on build A (run A4: 42.1 ps at SS, 31.2 ps at TT, 25.3 ps at FF)
 

@@ -113,6 +113,8 @@ O5      f95f020  power grid      \-        \-          \-        \-        \-   
 A3      bd8a6a2  global route    +6.1      0           +10.0     0         \-     \-         Build A, stopped: two chain
                                                                                              ends 76.7 ps from the port
                                                                                              registers' mean (O15)
+A4      7105240  sign-off        +7.6      0           +8.0      0         0      58,186     Build A: only rebuilt open;
+                                                                                             views landed in 55e0ed8
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest released run (Z4, release 1.2), written by ``signoff run --record``, and the sign-off's record check compares later runs with it. Runs Y1, Z1 and Z3 also ran with ``--record``, but their figures were not committed, because none of them is a release.

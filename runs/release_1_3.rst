@@ -126,11 +126,43 @@ The two late registers were ``u_lane1.u_prefix.buffer_offset[0][40]`` and ``[43]
 
 On the same placement the new rule moved 8 port registers, and the worst came to 32.7 ps from the mean at the estimate (run A4's tree stage). The register insertion reached 552.1 ps on both runs, 22 ps above trial O3's 529.8 ps. The latest registers sit at the east end of the register tree. From the tree's root ``clk_regs``, reached at 244.9 ps at x 188 um, their clock passes ten buffer levels to x 361 um, among them two levels that the tree stage adds and one repeater of ``repair_clock_nets``.
 
-6. What is left
+6. Run A4 (build A)
+===================
+
+Run A4 is build A on commit 7105240: one ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone with an empty HOME. It exited 0 after 177 minutes. Its tree stage read as follows at SS on the placement estimate.
+
+.. code-block:: text
+
+   insertion, min and max        415.3  552.1 ps
+   worst clock slew, SS                34.4 ps
+   unloaded buffers removed               0
+   clock nets over their target          18, worst 34.4 ps
+   port registers moved                   8
+   port registers, sized after, mean  461.3 ps,  440.2 to  494.0 ps, worst  32.7 ps from the mean
+   hold cells, port                      447
+   hold cells, sram                        1
+   hold cells, register                 1321
+
+Global route had no overflow, 481,739 um of wire, and setup +11.7 ps and hold +10.0 ps after its repair. The clock route left 13 upper nets off M5 to M7 (11.3 um), and the clock fix passes brought them to none in six passes. The routed ECO stage timed setup +28.9 ps and hold +1.4 ps and changed nothing, and the finish stage moved 5 drivers to SLVT for data slew. Sign-off ended as follows.
+
+.. code-block:: text
+
+   OPEN  rebuilt      0 of 9 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF OPEN bsf (not signed off): 27 passed; open: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+Rebuilt was open, as ``signoff/pending`` listed it: the committed views were release 1.2's, and all nine differed from A4's. Every other check passed, and so did every own check: the reset simulations on RTL and netlist, the scan shift of all 8 chains on the final netlist, the scan rule, the SLVT share (3.31%), the clock slew at SS, TT and FF in every mode (32.6, 30.0 and 29.7 ps at worst), and the clock layers (0 of 766 upper nets off). ``views_compare`` ran, and the models lay within 3.9 ps of flat timing. Sign-off's static drop read 1.28% on VDD and 1.46% on VSS, against A1's 11.2% on VSS, so the row fix of section 4 holds. The port registers lay 42.1 ps from their mean at SS, 31.2 ps at TT and 25.3 ps at FF, against 76.7 ps at the estimate on run A3. The nine views of A4 were copied with ``make views_commit`` and committed in 55e0ed8, with A4's recorded figures in runs/signoff.csv, and ``signoff/pending`` was emptied.
+
+``make measure`` ran on A4's build (runs/measure_a4), and ``flow/clock_trace.tcl`` on its final database at SS and FF (runs/a4_clock_trace). Their findings on the release 1.3 targets are given below.
+
+- No clock net of the tree is left without a load (N17).
+- 189 hold cells lie on paths into SRAM inputs, against 285 on Z4, and one SRAM input pin is driven by a hold cell (a pin of lane 0's even bank), against 16 on Z4 (N10).
+- The hold cells between registers number 1,205 (185 on scan links and 1,020 at register inputs), against the target of at most 800 and Z4's 660 (179 and 481). The register inputs' cells lie mostly in the two streamers (591 of the 1,020, by the capture register's name). The register skew rose from 116.3 to 151.4 ps at SS and from 75.4 to 94.6 ps at FF against Z4. The hold paths were not traced one by one, so the skew is the likely cause but not a shown one.
+- Register clock insertion at SS is 394.0 to 545.4 ps, against the target of below 509.3 ps, a miss of 36.1 ps, and 478 register clock pins lie at 509.3 ps or later. The latest are lane 0's streamer slot registers (``u_lane0.u_streamer.g_slot[1].entry[28]`` at 545.4 ps), 20 nets from ``clk``. Their path passes the three trunk repeaters, five repeaters that ``repair_clock_nets`` added for wire length (``max_length25125``, ``wire25124``, ``wire25126``, ``max_length25121`` and ``wire25119``), three of the builder's delay buffers, the slot's clock gate and two buffer levels below it. The latest register of the register tree, ``u_lane1.u_prefix.fifo_offset[0][69]`` at 533.6 ps, 19 nets deep, passes two delay buffers and the two small repeaters of section 2 before ``clk_regs``, then ten buffer levels, among them two added levels and the repeater ``wire25128``. The trace was not compared with Z4's latest registers, whose paths were not traced, so which of these cells are new against Z4 is not known. No fix is in release 1.3.
+
+7. What is left
 ===============
 
-- Build A on commit 7105240 (run A4). If only rebuilt fails, ``make views_commit`` and the views are landed with its record.
-- Build B, one clean ``make signoff`` of the commit that carries build A's views, and the release bars on it.
-- ``make measure`` on build B, with the hold cells between registers (target at most 800) and the SRAM input hold cells against Z4's.
-- The register insertion target (below 509.3 ps) was missed by 3.6 ps on A1.
+- Build B (run B1), one clean ``make signoff`` of commit 55e0ed8, which carries A4's views, and the release bars on it. It was started when A4's views were committed.
+- The register insertion target (below 509.3 ps) and the target for hold cells between registers (at most 800) are missed on A4, for the causes given in section 6, and release 1.3 has no fix for them.
 - The integration datasheet, the README's figures and the layout picture are still release 1.2's.
