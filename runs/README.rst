@@ -115,6 +115,9 @@ A3      bd8a6a2  global route    +6.1      0           +10.0     0         \-   
                                                                                              registers' mean (O15)
 A4      7105240  sign-off        +7.6      0           +8.0      0         0      58,186     Build A: only rebuilt open;
                                                                                              views landed in 55e0ed8
+O6      dcb57f5  global route    +10.9     0           +10.0     0         \-     \-         Clock repeaters at 100 um:
+                                                                                             insertion 501.2 ps, clock
+                                                                                             net 43.4 ps at the estimate
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest released run (Z4, release 1.2), written by ``signoff run --record``, and the sign-off's record check compares later runs with it. Runs Y1, Z1 and Z3 also ran with ``--record``, but their figures were not committed, because none of them is a release.

@@ -160,9 +160,31 @@ Rebuilt was open, as ``signoff/pending`` listed it: the committed views were rel
 - The hold cells between registers number 1,205 (185 on scan links and 1,020 at register inputs), against the target of at most 800 and Z4's 660 (179 and 481). The register inputs' cells lie mostly in the two streamers (591 of the 1,020, by the capture register's name). The register skew rose from 116.3 to 151.4 ps at SS and from 75.4 to 94.6 ps at FF against Z4. The hold paths were not traced one by one, so the skew is the likely cause but not a shown one.
 - Register clock insertion at SS is 394.0 to 545.4 ps, against the target of below 509.3 ps, a miss of 36.1 ps, and 478 register clock pins lie at 509.3 ps or later. The latest are lane 0's streamer slot registers (``u_lane0.u_streamer.g_slot[1].entry[28]`` at 545.4 ps), 20 nets from ``clk``. Their path passes the three trunk repeaters, five repeaters that ``repair_clock_nets`` added for wire length (``max_length25125``, ``wire25124``, ``wire25126``, ``max_length25121`` and ``wire25119``), three of the builder's delay buffers, the slot's clock gate and two buffer levels below it. The latest register of the register tree, ``u_lane1.u_prefix.fifo_offset[0][69]`` at 533.6 ps, 19 nets deep, passes two delay buffers and the two small repeaters of section 2 before ``clk_regs``, then ten buffer levels, among them two added levels and the repeater ``wire25128``. The trace was not compared with Z4's latest registers, whose paths were not traced, so which of these cells are new against Z4 is not known. No fix is in release 1.3.
 
-7. What is left
+7. Trial O6: fewer clock repeaters
+==================================
+
+Section 6 found five repeaters of ``repair_clock_nets`` on the path to the latest registers. The tree stage runs it with a maximum wire length of 60 um after the builder has balanced the tree, so each repeater that it adds delays only the branch below it. On A4 it found 11 long wires and added 15 buffers. Trial O6 ran the tree stage and global route of commit dcb57f5 on A4's placement (a copy of A4's build up to ``3_3_place.odb``) at 8 threads, with ``BSF_CTS_MAX_WIRE=100``, and otherwise the flow of A4. The repair then found 1 long wire and added 1 buffer. The figures are the tree stage's own at the SS estimate and the global route's after its repair.
+
+==========================================  ===============  ===============
+Figure                                      A4               O6
+==========================================  ===============  ===============
+Repeaters from ``repair_clock_nets``        15 in 11 nets    1 in 1 net
+Register insertion, min and max             415.3, 552.1 ps  401.1, 501.2 ps
+Worst clock slew at the estimate            34.4 ps          43.4 ps
+Clock nets over their sizing target         18               26
+Port registers, worst from the mean         32.7 ps          29.2 ps
+Hold cells, port, SRAM and register         447, 1, 1,321    469, 2, 985
+Global route overflow                       0                0
+Global route wire                           481,739 um       481,011 um
+Setup WNS after the global route repair     +11.7 ps         +10.9 ps
+Hold WNS at global route                    +10.0 ps         +10.0 ps
+==========================================  ===============  ===============
+
+The insertion fell by 50.9 ps at the estimate, below the 509.3 ps target, and the register hold cells of the tree stage by 336, towards Z4's 861. The worst clock net rose to 43.4 ps: ``delaynet_73_core_clk``, a builder's delay buffer at ``BUFx24`` whose loads the repeater had split on A4. The relief gave 4 of its 7 loads to a twin (51.1 to 44.3 ps), and its 3 left stayed at 43.4 ps. On Z3 a net estimated at 42.0 ps routed at 48.6 ps at SS, so this net would put the 47 ps aim and perhaps the 50 ps limit at risk. O6 was not routed, and the change was not taken into release 1.3, whose build B had already started. It is the candidate for the next build, with a remedy for such a net.
+
+8. What is left
 ===============
 
 - Build B (run B1), one clean ``make signoff`` of commit 55e0ed8, which carries A4's views, and the release bars on it. It was started when A4's views were committed.
-- The register insertion target (below 509.3 ps) and the target for hold cells between registers (at most 800) are missed on A4, for the causes given in section 6, and release 1.3 has no fix for them.
+- The register insertion target (below 509.3 ps) and the target for hold cells between registers (at most 800) are missed on A4, for the causes given in section 6, and release 1.3 has no fix for them. Trial O6 (section 7) points at a fix for both, to be routed and judged on a full build.
 - The integration datasheet, the README's figures and the layout picture are still release 1.2's.
