@@ -54,6 +54,18 @@ module bsf_count (
     logic [3:0]  stamp;
   } request_t;
 
+  // Simulation only: a scan test leaves the state undefined until the next
+  // reset (Lunette-BSF interface, section 6), so the checks stay off from the
+  // first edge with scan_en at 1 until rst_n is next 0. Synthesis removes the
+  // checks, and with them this flag, which then drives nothing.
+  logic scan_test = 1'b0;
+
+  always_ff @(posedge clk)
+    if (port_reset)
+      scan_test <= 1'b0;
+    else if (scan_en)
+      scan_test <= 1'b1;
+
   // ----------------------------------------------------------------------
   // Slots and bank clear
   // ----------------------------------------------------------------------
@@ -310,7 +322,7 @@ module bsf_count (
     assign latency = cycle - modify_entry.stamp;
 
     always_ff @(posedge clk)
-      if (!(reset | port_reset)) begin
+      if (!(reset | port_reset | scan_en | scan_test)) begin
         assert (!(push & ~pop & (count == 4'(QUEUE_DEPTH))));
         assert (!(modify & (slot == bank[0])));
         assert (!(modify & modify_entry.prompt & (latency > 4'd4)));
@@ -344,7 +356,7 @@ module bsf_count (
   assign result_bucket   = {modify_request[result_bank].word, modify_request[result_bank].field, result_bank};
 
   always_ff @(posedge clk)
-    if (!(reset | port_reset))
+    if (!(reset | port_reset | scan_en | scan_test))
       assert (!(&modify_valid));
 
 endmodule

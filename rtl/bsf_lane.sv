@@ -148,9 +148,21 @@ module bsf_lane #(
     else
       entry <= (phase == PHASE_COUNT) & lane_digit_valid & lane_digit[12];
 
+  // Simulation only: a scan test leaves the state undefined until the next
+  // reset (Lunette-BSF interface, section 6), so the checks stay off from the
+  // first edge with scan_en at 1 until rst_n is next 0. Synthesis removes the
+  // checks, and with them this flag, which then drives nothing.
+  logic scan_test = 1'b0;
+
+  always_ff @(posedge clk)
+    if (port_reset)
+      scan_test <= 1'b0;
+    else if (scan_en)
+      scan_test <= 1'b1;
+
   // The checks start once the reset has acted
   always_ff @(posedge clk)
-    if (!(reset | port_reset)) begin
+    if (!(reset | port_reset | scan_en | scan_test)) begin
       assert (!(lane_pass_start & (phase != PHASE_IDLE)));
       assert (!(lane_digit_valid & ((phase == PHASE_IDLE) | (phase == PHASE_COUNT_FLUSH) | (phase == PHASE_PREFIX))));
     end
@@ -244,6 +256,7 @@ module bsf_lane #(
     .clk          (clk),
     .reset        (reset),
     .port_reset   (port_reset),
+    .scan_en      (scan_en),
     .parity       (lane_parity),
     .pass_start   (lane_pass_start),
     .entry        (entry),
@@ -277,6 +290,7 @@ module bsf_lane #(
     .clk               (clk),
     .reset             (reset),
     .port_reset        (port_reset),
+    .scan_en           (scan_en),
     .result_valid      (result_valid),
     .result_offset     (result_offset),
     .result_first      (result_first),

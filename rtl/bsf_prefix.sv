@@ -9,6 +9,7 @@ module bsf_prefix #(
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   port_reset,
+  input  logic                   scan_en,
   input  logic                   parity,
   input  logic                   pass_start,
   input  logic                   entry,
@@ -381,8 +382,20 @@ module bsf_prefix #(
 
   assign regions = (entries != 12'd0) ? {1'b0, region} + 1'b1 : '0;
 
+  // Simulation only: a scan test leaves the state undefined until the next
+  // reset (Lunette-BSF interface, section 6), so the checks stay off from the
+  // first edge with scan_en at 1 until rst_n is next 0. Synthesis removes the
+  // checks, and with them this flag, which then drives nothing.
+  logic scan_test = 1'b0;
+
   always_ff @(posedge clk)
-    if (!(reset | port_reset)) begin
+    if (port_reset)
+      scan_test <= 1'b0;
+    else if (scan_en)
+      scan_test <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!(reset | port_reset | scan_en | scan_test)) begin
       assert (!(read & write));
       assert (!(step_valid[5] & (fifo_count == 3'(FIFO_DEPTH))));
     end

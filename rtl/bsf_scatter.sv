@@ -6,6 +6,7 @@ module bsf_scatter (
   input  logic        clk,
   input  logic        reset,
   input  logic        port_reset,
+  input  logic        scan_en,
 
   input  logic        result_valid,
   input  logic [11:0] result_offset,
@@ -51,8 +52,20 @@ module bsf_scatter (
   assign list_port_address = list_write ? entry_address : list_address;
   assign busy              = list_write;
 
+  // Simulation only: a scan test leaves the state undefined until the next
+  // reset (Lunette-BSF interface, section 6), so the checks stay off from the
+  // first edge with scan_en at 1 until rst_n is next 0. Synthesis removes the
+  // checks, and with them this flag, which then drives nothing.
+  logic scan_test = 1'b0;
+
   always_ff @(posedge clk)
-    if (!(reset | port_reset)) begin
+    if (port_reset)
+      scan_test <= 1'b0;
+    else if (scan_en)
+      scan_test <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!(reset | port_reset | scan_en | scan_test)) begin
       assert (!(result_valid & result_offset[11]));
       assert (!(list_write & list_read));
     end

@@ -581,8 +581,20 @@ module bsf_streamer #(
     end
   end
 
+  // Simulation only: a scan test leaves the state undefined until the next
+  // reset (Lunette-BSF interface, section 6), so the checks stay off from the
+  // first edge with scan_en at 1 until rst_n is next 0. Synthesis removes the
+  // checks, and with them this flag, which then drives nothing.
+  logic scan_test = 1'b0;
+
+  always_ff @(posedge clk)
+    if (port_reset)
+      scan_test <= 1'b0;
+    else if (scan_en)
+      scan_test <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!reset && !port_reset) begin
+    if (!(reset | port_reset | scan_en | scan_test)) begin
       assert (!(drain_load && drain_busy));
       assert (!(data_valid && queue_tail == {!queue_head[QUEUE_BITS], queue_head[QUEUE_BITS-1:0]}));
       assert (occupancy <= (QUEUE_BITS + 1)'(QUEUE_DEPTH));
