@@ -91,14 +91,14 @@ Field          Bits        Meaning
 ``window``     [39:35]     The lane's window for this pass
 =============  ==========  ============================================================
 
-``m_axisL_tlast`` is 1 on the last entry of each bucket that the lane sends in the pass and 0 on every other entry, so each bucket that holds an entry gets exactly one ``tlast``. The order of entries on a lane is free, across buckets and within a bucket, subject only to the spacing rule of section 2.6. Entries of one pass never mix with those of another pass on the same lane: a lane sends every entry of pass N before the first entry of pass N + 1. The two lanes are independent.
+``m_axisL_tlast`` is 1 on the last entry of each bucket that the lane sends in the pass and 0 on every other entry, so each bucket that holds an entry gets exactly one ``tlast``. No signal marks the end of a pass on a lane. The order of entries on a lane is free, across buckets and within a bucket, subject only to the spacing rule of section 2.6. Entries of one pass never mix with those of another pass on the same lane: a lane sends every entry of pass N before the first entry of pass N + 1. The two lanes are independent.
 
 2.6 Same-bucket spacing
 -----------------------
 
 The bucket adder array adds each entry into its bucket through a 48-stage pipeline, so two entries of one bucket must not meet in it. A counted cycle of lane L is every cycle except those in which ``m_axisL_tvalid`` is 1 and ``m_axisL_tready`` is 0. If two entries of the same bucket leave on one lane at edges t1 < t2, at least 48 counted cycles lie in t1 < t <= t2. The same holds between the last entry of a pass and the first entry of the next pass on that lane, whatever their buckets, which covers a window pair that repeats. Without stalls this gives t2 - t1 >= 48.
 
-The adder array must advance its pipeline by one stage in every counted cycle, including cycles with ``m_axisL_tvalid`` at 0. A receiver may hold ``m_axisL_tready`` at 0 until it sees ``m_axisL_tvalid`` at 1: the hold then expires through the cycles with ``tvalid`` at 0, and the next entry is offered within a bounded time.
+The adder array must advance its pipeline by one stage in every counted cycle, including cycles with ``m_axisL_tvalid`` at 0. A receiver may hold ``m_axisL_tready`` at 0 until it sees ``m_axisL_tvalid`` at 1: the hold then expires through the cycles with ``tvalid`` at 0. When the lane has no other entry to send, the next entry of the bucket can leave on the 49th counted cycle after the previous one.
 
 2.7 Stream rules
 ----------------
@@ -123,8 +123,8 @@ Data beat while waiting for configuration       Accepted and discarded.
 Configuration beat in the data phase            Taken as a scalar.
 Configuration while a lane drains               Accepted once both lanes have finished scatter. The drain keeps
                                                 its own pass's window, base and entries.
-Next scatter while either lane drains           Waits until both lanes have sent every entry of the previous
-                                                pass. Both lanes then scatter together.
+Next scatter while either lane drains           Waits until every entry of the previous pass has been
+                                                transferred on both lanes. Both lanes then scatter together.
 Reset in any phase                              See section 4.
 ==============================================  ==============================================================
 
@@ -140,11 +140,11 @@ The minimum length of 2 edges follows from the registered reset: the first edge 
 5. Throughput
 =============
 
-A pass of 2,048 uniformly random scalars, with both lanes always ready, takes about 5,100 cycles from configuration beat to configuration beat. Window 21 holds only scalar bits [254:252] plus a carry, so its digits are 0 to 8 and its entries fall in 8 buckets of about 256 each. Its drain cannot take less than 48 times its largest bucket (about 13,500 cycles), and the next scatter into that lane waits for it. The interval that starts with the configuration beat of the pass after the window 20/21 pass (the first pass of the next batch, whose scatter waits for that drain) is therefore about 16,300 cycles. It is called the interval after the window 20/21 pass below.
+A pass of 2,048 uniformly random scalars, with both lanes always ready, takes about 5,100 cycles from configuration beat to configuration beat. Window 21 holds only scalar bits [254:252] plus a carry, so its digits are 0 to 8 and its entries fall in buckets 0 to 6, about 256 each, and bucket 7, about 128. Its drain cannot take less than 48 times its largest bucket (about 13,500 cycles), and the next scatter into that lane waits for it. The interval that starts with the configuration beat of the pass after the window 20/21 pass (the first pass of the next batch, whose scatter waits for that drain) is therefore about 16,300 cycles. It is called the interval after the window 20/21 pass below.
 
 The throughput figure ``pass_cycles`` is the mean of 11 consecutive configuration-to-configuration intervals of back-to-back 2,048-point batches in the window order (0, 1) to (20, 21), taken so that it includes the interval after the window 20/21 pass. It must not exceed 6,200 cycles. The per-pass requirement of 6,200 cycles cannot hold for the interval after the window 20/21 pass. This conflict between the throughput requirement and the 48-stage spacing rule is recorded in the plan, section 3, with its figures.
 
 6. Test mode
 ============
 
-With ``scan_en`` at 1 the registers form eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, shifted by ``clk`` at up to 200 MHz. The chains invert, because the scan flip-flops have only an inverted output. The SRAMs are disabled while ``scan_en`` is 1. In functional operation ``scan_en`` must be 0.
+With ``scan_en`` at 1 the registers form eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, shifted by ``clk`` at up to 200 MHz. Chains 1 to 7 invert and chain 0 does not, because every scan flip-flop inverts and chain 0 has an even length. The SRAMs are disabled while ``scan_en`` is 1. In functional operation ``scan_en`` must be 0. A scan test leaves the state undefined, so a reset (section 4) must follow it before functional operation.

@@ -131,7 +131,7 @@ Interval after the window 20/21 pass             about 16,300
 Mean over one 11-pass batch                      about 6,100, against 6,200
 ===============================================  ============================
 
-Window 21 holds only scalar bits [254:252] plus a carry, so its digits are 0 to 8 and its entries fall in 8 buckets of about 256 each. At one transfer per bucket every 48 cycles, its drain cannot take less than 48 times its largest bucket, about 13,500 cycles, whatever the streamer does, and the next scatter into that lane waits for it. The per-pass bound of 6,200 cycles therefore cannot hold for the pass that follows the window 20/21 pass. This is a conflict between the throughput requirement and the 48-stage spacing rule, and it is recorded here rather than resolved. The figure ``pass_cycles`` is the mean of 11 consecutive configuration-to-configuration intervals of back-to-back batches in the window order (0, 1) to (20, 21), taken so that it includes the interval after the window 20/21 pass. With that interval at about 16,300 cycles, the other ten may take at most (11 x 6,200 - 16,300) / 10 = 5,190 cycles each, so the normal pass must stay within about 90 cycles of its budget.
+Window 21 holds only scalar bits [254:252] plus a carry, so its digits are 0 to 8 and its entries fall in buckets 0 to 6, about 256 each, and bucket 7, about 128. At one transfer per bucket every 48 cycles, its drain cannot take less than 48 times its largest bucket, about 13,500 cycles, whatever the streamer does, and the next scatter into that lane waits for it. The per-pass bound of 6,200 cycles therefore cannot hold for the pass that follows the window 20/21 pass. This is a conflict between the throughput requirement and the 48-stage spacing rule, and it is recorded here rather than resolved. The figure ``pass_cycles`` is the mean of 11 consecutive configuration-to-configuration intervals of back-to-back batches in the window order (0, 1) to (20, 21), taken so that it includes the interval after the window 20/21 pass. With that interval at about 16,300 cycles, the other ten may take at most (11 x 6,200 - 16,300) / 10 = 5,190 cycles each, so the normal pass must stay within about 90 cycles of its budget.
 
 3.7 Measured phases
 -------------------
@@ -149,7 +149,7 @@ Interval after the window 20/21 pass, bench    15,509 (15,239)
 ``pass_cycles``, bench                         6,006 (5,982)
 =============================================  ===============================
 
-The bench's ``pass_cycles`` is the mean of the 11 intervals from the configuration of pass (2, 3) of the first batch to that of pass (0, 1) of the second, rounded to a whole cycle. The ten normal intervals among them take 5,015 to 5,112 cycles, 50,561 cycles together, so the mean is (50,561 + 15,509) / 11 = 6,006 cycles, and (50,561 + 15,239) / 11 = 5,982 cycles at commit a644877. The longest normal interval, 5,138 cycles, is that of pass (0, 1) after reset, which the mean leaves out.
+The bench's ``pass_cycles`` is the mean of the 11 intervals from the configuration of pass (2, 3) of the first batch to that of pass (2, 3) of the second, rounded to a whole cycle. The ten normal intervals among them take 5,015 to 5,112 cycles, 50,561 cycles together, so the mean is (50,561 + 15,509) / 11 = 6,006 cycles, and (50,561 + 15,239) / 11 = 5,982 cycles at commit a644877. The longest normal interval, 5,138 cycles, is that of pass (0, 1) after reset, which the mean leaves out.
 
 4. Timing budgets
 =================
@@ -290,7 +290,7 @@ The tree stage then works on the builder's tree in four steps, each judged at th
 1. **Leaves by span.** The builder's clusters can hold two groups of registers far apart. In run Y1 one leaf held 13 registers beside its buffer and 7 more 24 to 38 um away, and those seven broke the slew limit. A leaf whose loads span more than 40 um (half perimeter) is therefore cut at its widest gap along its longer side, again until every part is within 40 um. The first part keeps the buffer, moved to its centre, and each other part gets a buffer of the same size at its centre on the same parent net, so that no register changes depth.
 2. **Sizes and levels to a derived target.** Drivers move up through ``BUFx12``, ``BUFx16f`` and ``BUFx24`` until their loads' slew at the estimate is within the target. A net whose loads are buffers and which misses it with a ``BUFx24`` gets one more level, with at most four loads a buffer. The target comes from run Y1, whose tree-stage database and routed block were compared net by net (1,188 leaves and 745 upper nets): the routed slew at SS was at most 1.56 times the estimate on nets whose pins span 40 um or less, and at most 1.78 times on longer ones. TT and FF were at most 0.954 times SS on every net, so SS binds at every corner and in every mode, since the modes share the tree. With 5 ps kept under the 50 ps limit, the targets are 45 / 1.56 = 28.8 ps and 45 / 1.78 = 25.3 ps, rounded down to 28 and 25 ps. A net at ``BUFx24`` whose loads are all buffers or clock gates and which still misses its target, with too few loads for a level, is relieved in two moves. Its driver first moves to the centre of its loads. If the net still misses, its loads are halved by position along the longer side of their box, a second ``BUFx24`` on the parent net takes one half, and each driver sits at its own half's centre. The relief applies at any load count, so it also covers a net that drives clock gates, which no level splits. Each move is kept only if the worse of the net and its parent net, each taken against its own target, improves. The case comes from run Z3, whose worst tree pin (48.6 ps at SS, routed) sat below ``net25845``: a ``BUFx24`` repeater that ``repair_clock_nets`` had placed 23 to 46 um east of its four leaf buffers, 42.0 ps at the estimate against 25 ps. A leaf that misses its target at ``BUFx24`` is left as it is, since cutting it would change its registers' depth. The routed slew at every tree pin is read by the project's clock slew check at SS, TT and FF in every mode, beside sign-off's own clock checks.
 3. **Port registers as a group.** At every corner sign-off holds the clock arrival at each register on a port path within 5% of the period (50 ps) of those registers' mean. The port registers are the endpoints of paths from input ports and the startpoints of paths to output ports in the func mode, 373 of them. Each chain's first and last flip-flops are among them, on the ``scan_in`` and ``scan_out`` paths, so the tree stage finds them only after the scan chains have been cut in tree order (section 7.3). In run Y1 the late register was the first flip-flop of chain 0 after that cut. The stage moves each one further than 35 ps from their mean to the leaf or clock gate output of its own gate that brings it nearest the mean, within 40 um of it, on a net whose span stays within 40 um and which holds at most 22 loads after the move, for up to three rounds. A full leaf of 20 registers can thus take two port registers. With a limit of 20 loads only split leaves were candidates, and in run A3 two chain ends at the east end stayed 76.7 ps late although 19 full leaves in reach lay 12.8 to 22.1 ps from the mean. The 35 ps come from run Y1: from the estimate to the routed block each port register's distance from the mean moved by -9.7 to +5.8 ps at SS, the binding corner (Y1's worst was 53.1 ps at SS, 37.9 ps at TT and 31.3 ps at FF), and 5 ps more are kept. The stage writes each port register's arrival against the mean at SS (``cts_port_registers.txt``). TT and FF are read on the routed block by ``flow/clock_trace.tcl`` and by sign-off.
-4. **SRAM clocks.** Each SRAM clock pin (25 fF, as much as 54 flip-flop clock pins) has its own driver, placed at the pin and hung on the parent net of the nearest leaf of the ungated register tree, so that it is one level deep like the registers and the 50 ps slew holds there too. Where the pin then arrives more than 10 ps after the mean clock arrival of the registers that launch into the SRAM, its driver moves to the upper net of the register tree, within 40 um, that brings it nearest that mean, and back if no nearer. An SRAM clocked early is left, since its inputs' hold only gains. In run Y1 one bank hung below a net of an added level, 23 to 28 ps after its launching registers at FF, and 18 of its inputs took two hold cells each. The gate tree is no candidate: an SRAM moved there was balanced at SS but not at FF, where hold binds, and its driver slowed the gates' clock (trial Z2b).
+4. **SRAM clocks.** Each SRAM clock pin (25 fF, as much as 54 flip-flop clock pins) has its own driver, placed at the pin and hung on the parent net of the nearest leaf of the ungated register tree, so that it is one level deep like the registers and the 50 ps slew holds there too. Each input's hold is set by its own launch register, so the pin is aimed 5 ps before the earliest register that launches into the SRAM. Where it arrives more than 10 ps after that aim, its driver moves to the upper net of the register tree, within 60 um, that brings it nearest the aim, and back if no nearer. An SRAM clocked early is left, since its inputs' hold only gains. In run Y1 one bank hung below a net of an added level, 23 to 28 ps after its launching registers at FF, and 18 of its inputs took two hold cells each. The gate tree is no candidate: an SRAM moved there was balanced at SS but not at FF, where hold binds, and its driver slowed the gates' clock (trial Z2b).
 
 The steps run in the order given, with the scan chains cut between steps 2 and 3. After step 4 the drivers are sized once more, which may change a size but adds no level. A buffer that the moves of steps 3 and 4 leave without a load is removed, and then any parent that this empties, since in run Z3 one leaf buffer of the ingress lost all its registers to the port moves and stayed in the block. The stage lists every clock net still over its sizing target after the last moves with the reason (``cts_over_target.txt``): a leaf at ``BUFx24``, a net driven by a clock gate, which the stage does not size, a net whose loads the port moves added after the last sizing, or a net of clock cells that stayed over after both relief moves.
 
