@@ -118,6 +118,9 @@ check_run cell_report {
     read_sdc [check_file [sdc_of $mode]]
     set_propagated_clock [all_clocks]
     set network [clock_network]
+    set insertion_limit [check_env CHECK_INSERTION_PS $insertion_ps]
+    set over  0
+    set worst 0.0
 
     # Pin arrivals read before a full timing update crashed OpenROAD
     sta::find_timing_cmd 1
@@ -126,6 +129,7 @@ check_run cell_report {
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
         set arrivals [dict create register {} macro {}]
+        set late {}
         dict for {name entry} $network {
             foreach load [dict get $entry loads] {
                 lassign $load pin kind
@@ -135,6 +139,9 @@ check_run cell_report {
                     check_fail "no clock arrival at [get_full_name $pin] in mode $mode"
                 }
                 dict lappend arrivals $kind $arrival
+                if {$kind eq "register" && $arrival >= $insertion_limit} {
+                    lappend late [list [get_full_name $pin] $arrival]
+                }
             }
         }
         if {[llength [dict get $arrivals register]] == 0} {
@@ -147,6 +154,26 @@ check_run cell_report {
             puts [format "%-10s %-6s %-9s %7d %9.1f %9.1f %9.1f %9.1f" \
                 $clock_name $mode ${kind}s [llength $values] $low $mean $high [expr {$high - $low}]]
         }
+
+        # ---- insertion limit ----------------------------------------
+
+        set late [lsort -real -decreasing -index 1 $late]
+        foreach item [lrange $late 0 9] {
+            puts [format "late       %-60s %9.1f" {*}$item]
+        }
+        if {[llength $late] > 0} {
+            puts [format "cell_report: %d register clock pins of %s at or over %.1f ps in mode %s" \
+                [llength $late] $clock_name $insertion_limit $mode]
+        }
+        incr over [llength $late]
+        if {[llength $late] > 0 && [lindex $late 0 1] > $worst} {
+            set worst [lindex $late 0 1]
+        }
     }
+    if {$over > 0} {
+        check_fail [format "register clock insertion at SS reaches %.1f ps, limit below %.1f ps" \
+            $worst $insertion_limit]
+    }
+    puts [format "cell_report: register clock insertion at SS below %.1f ps in mode %s" $insertion_limit $mode]
     puts "PASS"
 }

@@ -6,6 +6,10 @@
 
 set max_slvt_share  0.35
 set clock_slew_ps   50
+
+# Release 1.1's highest register clock insertion at SS (run X1)
+set insertion_ps    509.3
+
 set clock_layers    {M5 M7}
 set timing_modes    {func capture shift}
 set sram_masters    {fakeram7_2048x39 fakeram_256x64}
