@@ -31,10 +31,11 @@ early: $(B)/3_3_place.odb
 
 # ---- continuous integration ------------------------------------------
 
-# Function checks, the flow through placement with its own stops, the
-# floorplan and scan rules with their failing case, and the early sign-off
-ci: bench mutants flow floorplan_check_bad flow_checks_bad early
-	@echo "ci: 6 passed, 0 failed"
+# Function checks, the RTL scan test with its failing case, the flow
+# through placement with its own stops, the floorplan and scan rules with
+# their failing case, and the early sign-off
+ci: bench mutants check_scan_test case_scan_test_checks_live flow floorplan_check_bad flow_checks_bad early
+	@echo "ci: 8 passed, 0 failed"
 
 # ---- full sign-off ---------------------------------------------------
 
