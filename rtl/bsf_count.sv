@@ -2,12 +2,6 @@
 // bsf_count.sv: bank queues and count read-modify-write
 // ----------------------------------------------------------------------
 
-`ifdef SYNTHESIS
-`define BSF_CHECKS_LIVE
-`else
-`define BSF_CHECKS_LIVE && !(scan_en | scan_test)
-`endif
-
 module bsf_count (
   input  logic             clk,
   input  logic             reset,
@@ -60,19 +54,17 @@ module bsf_count (
     logic [3:0]  stamp;
   } request_t;
 
-  // A scan test leaves the state undefined until the next reset, so the
-  // checks stay off from the first edge with scan_en at 1 until rst_n is
-  // next 0. The flag and its term are hidden from synthesis, which then sees
-  // the same text as before them and maps the same netlist.
-`ifndef SYNTHESIS
-  logic scan_test;
+  // Simulation only: a scan test leaves the state undefined until the next
+  // reset (Lunette-BSF interface, section 6), so the checks stay off from the
+  // first edge with scan_en at 1 until rst_n is next 0. Synthesis removes the
+  // checks, and with them this flag, which then drives nothing.
+  logic scan_test = 1'b0;
 
   always_ff @(posedge clk)
     if (port_reset)
       scan_test <= 1'b0;
     else if (scan_en)
       scan_test <= 1'b1;
-`endif
 
   // ----------------------------------------------------------------------
   // Slots and bank clear
@@ -330,7 +322,7 @@ module bsf_count (
     assign latency = cycle - modify_entry.stamp;
 
     always_ff @(posedge clk)
-      if (!(reset | port_reset) `BSF_CHECKS_LIVE) begin
+      if (!(reset | port_reset | scan_en | scan_test)) begin
         assert (!(push & ~pop & (count == 4'(QUEUE_DEPTH))));
         assert (!(modify & (slot == bank[0])));
         assert (!(modify & modify_entry.prompt & (latency > 4'd4)));
@@ -364,7 +356,7 @@ module bsf_count (
   assign result_bucket   = {modify_request[result_bank].word, modify_request[result_bank].field, result_bank};
 
   always_ff @(posedge clk)
-    if (!(reset | port_reset) `BSF_CHECKS_LIVE)
+    if (!(reset | port_reset | scan_en | scan_test))
       assert (!(&modify_valid));
 
 endmodule

@@ -2,12 +2,6 @@
 // bsf_lane.sv: one window's count, prefix, scatter and drain
 // ----------------------------------------------------------------------
 
-`ifdef SYNTHESIS
-`define BSF_CHECKS_LIVE
-`else
-`define BSF_CHECKS_LIVE && !(scan_en | scan_test)
-`endif
-
 module bsf_lane #(
   parameter int CURSORS     = 64,
   parameter int CURSOR_BITS = $clog2(CURSORS)
@@ -154,23 +148,21 @@ module bsf_lane #(
     else
       entry <= (phase == PHASE_COUNT) & lane_digit_valid & lane_digit[12];
 
-  // A scan test leaves the state undefined until the next reset, so the
-  // checks stay off from the first edge with scan_en at 1 until rst_n is
-  // next 0. The flag and its term are hidden from synthesis, which then sees
-  // the same text as before them and maps the same netlist.
-`ifndef SYNTHESIS
-  logic scan_test;
+  // Simulation only: a scan test leaves the state undefined until the next
+  // reset (Lunette-BSF interface, section 6), so the checks stay off from the
+  // first edge with scan_en at 1 until rst_n is next 0. Synthesis removes the
+  // checks, and with them this flag, which then drives nothing.
+  logic scan_test = 1'b0;
 
   always_ff @(posedge clk)
     if (port_reset)
       scan_test <= 1'b0;
     else if (scan_en)
       scan_test <= 1'b1;
-`endif
 
   // The checks start once the reset has acted
   always_ff @(posedge clk)
-    if (!(reset | port_reset) `BSF_CHECKS_LIVE) begin
+    if (!(reset | port_reset | scan_en | scan_test)) begin
       assert (!(lane_pass_start & (phase != PHASE_IDLE)));
       assert (!(lane_digit_valid & ((phase == PHASE_IDLE) | (phase == PHASE_COUNT_FLUSH) | (phase == PHASE_PREFIX))));
     end

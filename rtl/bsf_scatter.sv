@@ -2,12 +2,6 @@
 // bsf_scatter.sv: index-list writes and list port sharing
 // ----------------------------------------------------------------------
 
-`ifdef SYNTHESIS
-`define BSF_CHECKS_LIVE
-`else
-`define BSF_CHECKS_LIVE && !(scan_en | scan_test)
-`endif
-
 module bsf_scatter (
   input  logic        clk,
   input  logic        reset,
@@ -58,22 +52,20 @@ module bsf_scatter (
   assign list_port_address = list_write ? entry_address : list_address;
   assign busy              = list_write;
 
-  // A scan test leaves the state undefined until the next reset, so the
-  // checks stay off from the first edge with scan_en at 1 until rst_n is
-  // next 0. The flag and its term are hidden from synthesis, which then sees
-  // the same text as before them and maps the same netlist.
-`ifndef SYNTHESIS
-  logic scan_test;
+  // Simulation only: a scan test leaves the state undefined until the next
+  // reset (Lunette-BSF interface, section 6), so the checks stay off from the
+  // first edge with scan_en at 1 until rst_n is next 0. Synthesis removes the
+  // checks, and with them this flag, which then drives nothing.
+  logic scan_test = 1'b0;
 
   always_ff @(posedge clk)
     if (port_reset)
       scan_test <= 1'b0;
     else if (scan_en)
       scan_test <= 1'b1;
-`endif
 
   always_ff @(posedge clk)
-    if (!(reset | port_reset) `BSF_CHECKS_LIVE) begin
+    if (!(reset | port_reset | scan_en | scan_test)) begin
       assert (!(result_valid & result_offset[11]));
       assert (!(list_write & list_read));
     end
