@@ -8,7 +8,7 @@ Lunette-BSF integration
 
 Lunette-BSF is one flat hard macro on ASAP7, clocked at 1.0 GHz and placed eight times on the die between the scalar fetch unit (north) and the bucket adder array (south). It takes 256-bit scalar beats on its north edge and sends sorted bucket entries south on two 40-bit lanes. This datasheet gives what the top level needs to place, route, power, clock and time the block. The port behaviour is specified in the Lunette-BSF interface document, and the design behind it in the Lunette-BSF plan.
 
-Every figure below comes from the release build of release 1.2 (run Z4, commit 94df43f), its sign-off and the project's own checks on it, unless the figure names another source. A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
+Every figure below comes from run A4 (commit 7105240), the build whose hand-off views are committed, its sign-off and the project's own checks and ``make measure`` on it, unless the figure names another source. Release 1.3 is not yet signed off, and its views can still change with the build of the head (run B2). A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
 
 1. Outline and placement
 ========================
@@ -25,7 +25,7 @@ Origin                              On a multiple of 0.192 um in x and in y
 Pins                                North, south and west edges, none east
 ==================================  ==============================================
 
-Release 1.3 moved the block from release 1.2's outline of 389.934 x 99.630 um to the 4:1 outline of the requirements, so the top's slot for each copy must follow the new outline, pins and supply straps. The north edge must face the scalar fetch unit and the south edge the adder array, so R180 and MX are excluded. MY is excluded as well, because for no origin do the mirrored M5 and M7 pins both land on the platform's tracks. The signal pins sit on the tracks of M4 and M5 (0.048 um pitch) and of M6 and M7 (0.064 um pitch). With the origin on a multiple of 0.192 um, the common multiple of the two pitches, every signal pin lies on a track of its layer, with the platform's track offsets.
+Release 1.3 moved the block from release 1.2's outline of 389.934 x 99.630 um to the 4:1 outline of the requirements, so the top's slot for each copy must follow the new outline, pins and supply straps. The north edge must face the scalar fetch unit and the south edge the adder array, so R180 and MX are excluded. MY is excluded as well, because for no origin do the mirrored M5 and M7 pins both land on the platform's tracks: the M5 pins lie 0.012 um and the M7 pins 0.016 um past a multiple of their pitch, so mirrored about the 394.2 um width the M5 pins need an origin on a multiple of 0.048 um and the M7 pins one 0.008 um past a multiple of 0.064 um. A multiple of 0.048 um is a multiple of 0.016 um and a number 0.008 um past a multiple of 0.064 um is not, so no origin meets both. The signal pins sit on the tracks of M4 and M5 (0.048 um pitch) and of M6 and M7 (0.064 um pitch). With the origin on a multiple of 0.192 um, the common multiple of the two pitches, every signal pin lies on a track of its layer, with the platform's track offsets.
 
 2. Pins
 =======
@@ -38,13 +38,13 @@ All signal pins are 0.4 um deep from the outline. The vertical pins on the north
 ======================================================  =====  =====  ======  ====================
 Group                                                   Pins   Edge   Layers  Position (um)
 ======================================================  =====  =====  ======  ====================
-``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``  3      north  M5, M7  x 108.156 to 110.172
-``s_axis_tdata``                                        256    north  M5, M7  x 113.004 to 276.944
-``m_axis0_tdata``, ``tlast``, ``tvalid``, ``tready``    43     south  M5, M7  x 186.108 to 194.844
-``m_axis1_tdata``, ``tlast``, ``tvalid``, ``tready``    43     south  M5, M7  x 195.088 to 203.856
-``rst_n``, ``scan_en``, ``scan_in``                     10     west   M4      y 38.364 to 48.252
-``clk``                                                 1      west   M6      y 49.808
-``scan_out``                                            8      west   M4      y 51.324 to 58.332
+``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``  3      north  M5, M7  x 110.268 to 112.284
+``s_axis_tdata``                                        256    north  M5, M7  x 115.116 to 279.056
+``m_axis0_tdata``, ``tlast``, ``tvalid``, ``tready``    43     south  M5, M7  x 188.220 to 197.004
+``m_axis1_tdata``, ``tlast``, ``tvalid``, ``tready``    43     south  M5, M7  x 197.200 to 206.032
+``rst_n``, ``scan_en``, ``scan_in``                     10     west   M4      y 37.836 to 47.724
+``clk``                                                 1      west   M6      y 49.296
+``scan_out``                                            8      west   M4      y 50.796 to 57.756
 ``VDD``, ``VSS``                                        18+18  top    M9      section 4
 ======================================================  =====  =====  ======  ====================
 
@@ -65,7 +65,8 @@ Layer    Blocked                                         Free for the top
 =======  ==============================================  ==========================================
 M1-M7    Whole outline                                   Nothing
 M8       Ten supply straps, 1.6 um wide, running east    The 17.6 um channels between strap pairs,
-         and west from x 3.078 to 382.294 um             and the ends east and west of the straps
+         and west, ``VDD`` from x 3.750 to 392.850 um    and the ends east and west of the straps
+         and ``VSS`` from x 3.078 to 392.422 um
 M9       The supply pins (section 4)                     The 17.6 um channels between pin pairs
 =======  ==============================================  ==========================================
 
@@ -79,10 +80,10 @@ The block has one supply pair. Its supply pins are the M9 straps of its own grid
 =======  ==================================  ==================================================
 Pin      Shapes                              Position (um)
 =======  ==================================  ==================================================
-``VSS``  18 straps, 1.6 x 96.948 um, on M9   x 4.55 + 21.6 k (left edge), k = 0 to 17,
-                                             y 1.341 to 98.289
-``VDD``  18 straps, 1.6 x 96.948 um, on M9   x 6.95 + 21.6 k (left edge), k = 0 to 17,
-                                             y 1.341 to 98.289
+``VSS``  18 straps, 1.6 x 95.868 um, on M9   x 4.55 + 21.6 k (left edge), k = 0 to 17,
+                                             y 1.341 to 97.209
+``VDD``  18 straps, 1.6 x 95.868 um, on M9   x 6.95 + 21.6 k (left edge), k = 0 to 17,
+                                             y 1.341 to 97.209
 =======  ==================================  ==================================================
 
 The top's grid must meet every strap. Within the block the supply runs from M9 through M8 and M7 straps to M5 and M6 and the M1 and M2 followpins, and the memories are joined from M5 and M6.
@@ -92,10 +93,10 @@ The static drop budget is 3% of the supply per rail at the typical corner, share
 ======================================  ===============================================
 Item                                    Value
 ======================================  ===============================================
-Worst static drop inside the block, TT  ``VDD`` 6.85 mV, 0.98% of 0.7 V (estimate)
-                                        ``VSS`` 7.18 mV, 1.03% of 0.7 V (estimate)
-Share of the 3% budget                  About 34% on ``VSS``, leaving 1.97% to the top
-Power, workload, TT                     69.1 mW, of which 46.9 mW in the SRAMs
+Worst static drop inside the block, TT  ``VDD`` 8.95 mV, 1.28% of 0.7 V (estimate)
+                                        ``VSS`` 10.2 mV, 1.46% of 0.7 V (estimate)
+Share of the 3% budget                  About 49% on ``VSS``, leaving 1.54% to the top
+Power, workload, TT                     68.9 mW, of which 46.9 mW in the SRAMs
                                         (estimate)
 ======================================  ===============================================
 
@@ -104,19 +105,19 @@ The drop and the power are estimates because the SRAMs' share comes from their t
 5. Clock
 ========
 
-``clk`` enters on M6 at the middle of the west edge (y 49.808 um) and drives one tree with its own trunk, so the top sees one clock pin of 2.2 fF at SS and 2.4 fF at FF. The insertion delay from ``clk`` to the registers and SRAM clock pins is given below for the top's balancing. The minimum and maximum are the timing models' clock tree paths, taken with the early and the late derate of each corner. The mean is sign-off's mean arrival at the registers, which is the reference of the port budgets.
+``clk`` enters on M6 at the middle of the west edge (y 49.296 um) and drives one tree with its own trunk, so the top sees one clock pin of 2.2 fF at SS and 2.5 fF at FF. The insertion delay from ``clk`` to the registers and SRAM clock pins is given below for the top's balancing. The minimum and maximum are the timing models' clock tree paths, taken with the early and the late derate of each corner. The mean is sign-off's mean arrival at the registers, which is the reference of the port budgets.
 
 =====================  ============  ============  =========
 Corner                 Minimum (ps)  Maximum (ps)  Mean (ps)
 =====================  ============  ============  =========
-SS 0.63 V 100 C, aged  304.2         481.7         395.4
-TT 0.70 V 25 C         \-            \-            302.6
-FF 0.77 V 0 C          205.7         305.2         259.5
+SS 0.63 V 100 C, aged  314.0         529.2         426.5
+TT 0.70 V 25 C         \-            \-            324.3
+FF 0.77 V 0 C          217.7         338.4         276.9
 =====================  ============  ============  =========
 
-The spread between minimum and maximum is the block's own skew (105.8 ps at SS between registers, in sign-off) plus the derates. Against flat timing of the same database the models' clock tree paths differ by at most 2.2 ps. The project's cell report, which times the tree at SS with the late derates of the functional SDC, places the register clock pins at 381.0 to 497.3 ps and the seven SRAM clock pins at 414.2 to 463.7 ps. The SRAM clock pins' part of the tree is an estimate, because their 25 fF pin load comes from the typical-only view. Each timing model carries the clock tree path, so a top that reads the models balances against them directly.
+The spread between minimum and maximum is the block's own skew (138.4 ps at SS between registers, in sign-off) plus the derates. Against flat timing of the same database the models' clock tree paths differ by at most 2.8 ps. The project's cell report, which times the tree at SS with the late derates of the functional SDC, places the register clock pins at 394.0 to 545.4 ps and the seven SRAM clock pins at 452.8 to 483.1 ps. The latest register clock pins lie at the east end of the registers' part of the tree, and release 1.3's target of below 509.3 ps at SS is missed by 36.1 ps (Release 1.3: the 4:1 outline, section 6). The SRAM clock pins' part of the tree is an estimate, because their 25 fF pin load comes from the typical-only view. Each timing model carries the clock tree path, so a top that reads the models balances against them directly.
 
-The tree meets the 50 ps clock slew limit at every corner. The project's clock-slew check, which covers every pin of the tree, finds 48.6 ps at worst at SS, 47.0 ps at TT and 48.1 ps at FF, and sign-off finds 36.0 ps at TT at the register clock pins. The check's worst pins are the inputs of buffers in the clock gates' part of the tree (``clkbuf_leaf_9_clk/A`` at SS), and no register clock pin sees more than 39.0 ps at SS.
+The tree meets the 50 ps clock slew limit at every corner. The project's clock-slew check, which covers every pin of the tree, finds 32.6 ps at worst at SS, 30.0 ps at TT and 29.7 ps at FF, and sign-off finds 27.5 ps at TT at the register clock pins. The check's worst pin at every corner is the input of the repeater ``wire25124`` in the registers' part of the tree, and no register clock pin sees more than 30.0 ps at SS.
 
 6. Port timing
 ==============
@@ -137,7 +138,7 @@ Ports                                                      Edge    Direction  Ma
 ``scan_out``                                               west    out        400           0
 =========================================================  ======  =========  ============  ============
 
-An input budget of 400 ps means that the top delivers the input at most 400 ps after the mean arrival, and an output budget of 450 ps that the top needs 450 ps of the cycle after the block's output. The committed SDC names the clock pin of ``u_lane1.u_prefix.low[17]$_DFFE_PP_`` as the reference, the register whose arrival at SS lies nearest the mean. The 373 port registers lie within 35.9 ps of the mean at SS, against sign-off's limit of 50 ps.
+An input budget of 400 ps means that the top delivers the input at most 400 ps after the mean arrival, and an output budget of 450 ps that the top needs 450 ps of the cycle after the block's output. The committed SDC names the clock pin of ``u_lane0.u_streamer.cursor_top[528]$_DFF_P_`` as the reference, the register whose arrival at SS lies nearest the mean. The 375 port registers lie within 42.1 ps of the mean at SS, 31.2 ps at TT and 25.3 ps at FF, against sign-off's limit of 50 ps.
 
 6.2 Hold assumption
 -------------------
@@ -147,19 +148,19 @@ The block's hold repair assumes a minimum input delay of 0 ps. No input may chan
 =======================  ==================  ==================  ===================  ===================
 Group                    Setup, SS aged      Hold, SS aged       Setup, FF            Hold, FF
 =======================  ==================  ==================  ===================  ===================
-``s_axis_tdata[254:0]``  -185.3 to 62.8      168.9 to 303.1      -163.8 to -74.5      154.5 to 215.6
-``s_axis_tvalid``        21.4                229.3               -80.4                180.1
-``s_axis_tuser``         -13.2               246.9               -98.2                188.1
-``m_axis0_tready``       12.9                277.6               -65.4                197.7
-``m_axis1_tready``       20.2                270.8               -55.6                197.8
-``rst_n``                7.4                 254.0               -65.1                188.3
-``scan_in``              -149.0 to -16.4     152.1 to 275.8      -138.8 to -55.9      116.5 to 196.7
-``scan_en``              785.9               149.6               341.2                130.8
+``s_axis_tdata[254:0]``  -203.2 to -44.7     208.4 to 314.6      -165.3 to -103.7     164.3 to 216.1
+``s_axis_tvalid``        24.8                233.3               -59.3                177.4
+``s_axis_tuser``         -2.4                262.9               -78.8                187.9
+``m_axis0_tready``       29.6                263.6               -54.5                187.3
+``m_axis1_tready``       49.6                257.2               -51.2                178.3
+``rst_n``                81.7                223.6               -31.9                166.0
+``scan_in``              -182.8 to -62.4     216.2 to 298.3      -147.8 to -80.0      146.7 to 207.0
+``scan_en``              717.8               264.1               314.0                192.2
 =======================  ==================  ==================  ===================  ===================
 
-A positive hold figure is the time after the clock edge at ``clk`` for which the input must stay stable. ``s_axis_tdata[255]`` is not read (Lunette-BSF interface, section 2.3) and has no arc. ``scan_en`` reaches every scan flip-flop and clock gate through 10 to 23 levels of repeaters and needs 785.9 ps of setup at SS, well within the 5,000 ps shift period. In functional operation it is held at 0.
+A positive hold figure is the time after the clock edge at ``clk`` for which the input must stay stable. ``s_axis_tdata[255]`` is not read (Lunette-BSF interface, section 2.3) and has no arc. ``scan_en`` reaches every scan flip-flop and clock gate through 8 to 22 levels of repeaters and needs 717.8 ps of setup at SS, well within the 5,000 ps shift period. In functional operation it is held at 0.
 
-Each corner has two models. The late model (``bsf_ss_aged.lib``, ``bsf_ff.lib``) gives every output its late clock-to-output table, and the early model (``bsf_ss_aged_early.lib``, ``bsf_ff_early.lib``) is the same model with every clock-to-output table moved to the early arrival, taken with the early cell and net derates. The moves are 97.0 to 164.1 ps at SS and 39.1 to 61.8 ps at FF. The input arcs and clock tree paths of the two models are the same. The top must read the early model as the min library of the corner and the late model as the max library, so that its hold checks against the block's outputs use the early arrivals. In OpenSTA the four models are read as shown below, and other tools have an equivalent.
+Each corner has two models. The late model (``bsf_ss_aged.lib``, ``bsf_ff.lib``) gives every output its late clock-to-output table, and the early model (``bsf_ss_aged_early.lib``, ``bsf_ff_early.lib``) is the same model with every clock-to-output table moved to the early arrival, taken with the early cell and net derates. The moves are 107.3 to 167.0 ps at SS and 42.3 to 62.7 ps at FF. The input arcs and clock tree paths of the two models are the same. The top must read the early model as the min library of the corner and the late model as the max library, so that its hold checks against the block's outputs use the early arrivals. In OpenSTA the four models are read as shown below, and other tools have an equivalent.
 
 .. code-block:: tcl
 
@@ -173,24 +174,24 @@ The early models were compared with flat timing of the same database and parasit
 =====================  ==========  =======  ==========  ==========  =======  ==========
 Output                 SS model    SS flat  Difference  FF model    FF flat  Difference
 =====================  ==========  =======  ==========  ==========  =======  ==========
-``s_axis_tready``      492.4       493.4    -1.0        311.3       312.5    -1.3
-``m_axis0_tdata[0]``   504.8       503.3    1.5         320.2       320.2    0.1
-``m_axis0_tvalid``     539.5       538.1    1.4         336.1       336.1    0.0
-``m_axis1_tdata[39]``  479.4       477.7    1.7         307.4       307.2    0.1
-``m_axis1_tlast``      584.1       582.8    1.2         358.4       358.5    -0.1
-``scan_out[0]``        630.3       628.2    2.1         388.8       388.6    0.2
-``scan_out[7]``        522.1       520.0    2.1         327.4       327.2    0.2
+``s_axis_tready``      601.5       601.6    -0.0        370.2       371.1    -0.8
+``m_axis0_tdata[0]``   504.7       503.3    1.4         314.9       315.0    -0.1
+``m_axis0_tvalid``     558.2       556.6    1.5         341.8       341.7    0.1
+``m_axis1_tdata[39]``  515.4       513.7    1.6         322.1       322.0    0.1
+``m_axis1_tlast``      552.3       550.8    1.5         339.8       339.9    -0.1
+``scan_out[0]``        742.3       740.3    2.0         451.5       451.4    0.1
+``scan_out[7]``        635.0       632.9    2.1         389.1       388.9    0.2
 =====================  ==========  =======  ==========  ==========  =======  ==========
 
-The models leave out the net derates of the functional SDC (0.95 early, 1.05 late) on the input arcs and on the late clock-to-output arcs. In the same comparison, which also covers eleven inputs of every group, the input arcs lie up to 2.9 ps (3.4 ps on ``scan_en``) on the optimistic side at FF and up to 2.1 ps (2.4 ps on ``scan_en``) at SS, and the late clock-to-output arcs up to 3.9 ps at FF and 4.7 ps at SS. Ports outside the comparison were not checked against flat timing. The margins that the top should keep against the differences of both comparisons are given below.
+The models leave out the net derates of the functional SDC (0.95 early, 1.05 late) on the input arcs and on the late clock-to-output arcs. In the same comparison, which also covers eleven inputs of every group, the input arcs lie up to 3.3 ps on the optimistic side at FF (``rst_n`` hold and ``scan_en`` setup) and up to 2.4 ps at SS (``rst_n`` hold), and the late clock-to-output arcs up to 3.9 ps at FF and 3.2 ps at SS, both on ``s_axis_tready``. Ports outside the comparison were not checked against flat timing. The margins that the top should keep against the differences of both comparisons are given below.
 
 ==============================  =========================================  ===========
 Check at the top                Largest optimistic difference              Margin (ps)
 ==============================  =========================================  ===========
-Hold, block output to the top   2.1 ps at SS, ``scan_out[0]`` and ``[7]``  3
-Hold, top to block input        3.3 ps at FF, ``scan_en``                  4
-Setup, top to block input       3.4 ps at FF, ``scan_en``                  4
-Setup, block output to the top  4.7 ps at SS, ``s_axis_tready``            5
+Hold, block output to the top   2.1 ps at SS, ``scan_out[7]``              3
+Hold, top to block input        3.3 ps at FF, ``rst_n``                    4
+Setup, top to block input       3.3 ps at FF, ``scan_en``                  4
+Setup, block output to the top  3.9 ps at FF, ``s_axis_tready``            4
 ==============================  =========================================  ===========
 
 7. Reset

@@ -118,6 +118,14 @@ A4      7105240  sign-off        +7.6      0           +8.0      0         0    
 O6      dcb57f5  global route    +10.9     0           +10.0     0         \-     \-         Clock repeaters at 100 um:
                                                                                              insertion 501.2 ps, clock
                                                                                              net 43.4 ps at the estimate
+B2      44452ea  clock repair    +3.6      0           +10.0     0         0      \-         Head's netlist; global-route
+                 (running)                                                                   figures, 3 nets off after
+                                                                                             three clock fix passes
+D1      127cfa2  clock tree      \-        \-          \-        \-        \-     \-         B2 with O6's repair: clock
+                 (stopped)                                                                   net 59.3 ps at the estimate
+B3      e6fa47e  clock route     \-        \-          \-        \-        \-     \-         Netlist of A4 through
+                 (stopped)                                                                   ifdef SYNTHESIS; design
+                                                                                             check failed in CI
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
-The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of the latest released run (Z4, release 1.2), written by ``signoff run --record``, and the sign-off's record check compares later runs with it. Runs Y1, Z1 and Z3 also ran with ``--record``, but their figures were not committed, because none of them is a release.
+The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of run A4, whose views are committed, written by ``signoff run --record``, and the sign-off's record check compares later runs with it. Runs Y1, Z1 and Z3 also ran with ``--record``, but their figures were not committed, because none of them is a release.

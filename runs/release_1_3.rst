@@ -182,9 +182,36 @@ Hold WNS at global route                    +10.0 ps         +10.0 ps
 
 The insertion fell by 50.9 ps at the estimate, below the 509.3 ps target, and the register hold cells of the tree stage by 336, towards Z4's 861. The worst clock net rose to 43.4 ps: ``delaynet_73_core_clk``, a builder's delay buffer at ``BUFx24`` whose loads the repeater had split on A4. The relief gave 4 of its 7 loads to a twin (51.1 to 44.3 ps), and its 3 left stayed at 43.4 ps. On Z3 a net estimated at 42.0 ps routed at 48.6 ps at SS, so this net would put the 47 ps aim and perhaps the 50 ps limit at risk. O6 was not routed, and the change was not taken into release 1.3, whose build B had already started. It is the candidate for the next build, with a remedy for such a net.
 
-8. What is left
+8. Scan-test checks and run B2
+==============================
+
+Run B1, build B on commit 55e0ed8, was lost with its machine before it finished, and nothing of it was kept. The next change was to the RTL's assertions, which fired in an RTL simulation of a scan test and are now held off from the first edge with ``scan_en`` at 1 until the next reset, through a flag in each module that has assertions (commit 44452ea). Synthesis removes the assertions and the flag, but ABC then maps a differently ordered network, and ``1_synth.v`` changed against A4's (AND2x2 cells 358 to 436, for example). A one-off Yosys proof, whose script was not kept in the project, showed the new netlist equal to A4's at all 15,431 points (10,185 flip-flops matched, 27 of them by function because their names are generated). The logic is the same, but A4's layout could not stand, so the change went through new runs at 8 threads from a clean clone with an empty HOME. Their tree stages read as follows at the SS estimate.
+
+.. code-block:: text
+
+   run B2, commit 44452ea        insertion 452.4 to 594.2 ps, worst clock slew 42.5 ps, 23 nets over target
+                                 hold cells: port 406, SRAM 0, register 1,627
+   run D1, commit 127cfa2        insertion 439.9 to 545.8 ps, worst clock slew 59.3 ps, 28 nets over target
+   (B2 with trial O6's repair
+   at 100 um)
+
+D1 was stopped after its tree stage, because its worst clock net was far over the 50 ps limit at the estimate, and its insertion was no better than A4's. So trial O6's change does not cure the insertion on another placement. A second form of the RTL change (commit e6fa47e) hid the flag and its enable term from synthesis with ``ifdef SYNTHESIS``, and its ``1_synth.v`` matched A4's byte for byte. Run B3 rebuilt A4's layout from it and reproduced A4's tree stage exactly, but CI's sign-off design check failed on that form: the RTL may switch on a tool only around assertions, and the flag is not one (10 places). B3 was stopped in its clock route, and the RTL returned to the first form (commit 4a51fb3), whose netlist is B2's.
+
+Run B2 carries on at the time of writing, so the head has no signed-off build yet. Its global route had no overflow and 485,966 um of wire, with setup +3.6 ps and hold +10.0 ps after its repair (setup -69.3 ps before it), against A4's +11.7 ps and +10.0 ps. Its tree stage's register hold cells (1,678 after global route) and its insertion estimate (up to 594.2 ps) are both worse than A4's (1,321 and 552.1 ps), so the head's layout will likely miss the insertion target by more than A4 does. The detailed route (82 minutes) ended with no router or antenna violation. The clock route left 18 upper nets off M5 to M7 (10.6 um), and the clock fix passes brought them to 9, 5 and then 3 nets (4.1 um) in their first three passes, which took 32, 16 and 15 minutes.
+
+The cell report check now fails when a register clock pin reaches 509.3 ps or later at SS. Its case, a copy of the database with the three trunk repeaters swapped to ``HB1xp67`` and the limit set 1 ps above the input's own latest pin, failed as expected on B2's tree-stage database (807.7 ps against 595.2 ps), and the check also failed on that database at its own figure (594.2 ps). ``make measure`` now fails when the hold cells between registers exceed 2,422. Its case, which adds register-input hold cells to the tables of a ``make measure`` run, has not run, because no build of this machine has reached ``make measure``.
+
+The RTL scan test (``make check_scan_test``) passed at the head in both CURSORS builds, and it failed on the RTL of commit 7d62d98, where 29,297 assertion messages came from the streamer and the prefix in the 48-cursor build. Its case, the head's RTL with the checks made live in scan again, failed as expected. CI (``.ci/run`` in a clean clone of commit 4a51fb3 with an empty HOME) ended ``ci: 8 passed, 0 failed``. Sign-off's coverage of the head's RTL reads 97.95% of lines and 97.82% of branches against A4's 99.4% and 99.3%, because the bench never sets the scan-test flags, and the mutants caught 29 of 30 and 19 of 20 as on A4.
+
+The following was not run or not checked.
+
+- Sign-off, the own checks on a routed database and ``make measure`` did not run on any build of the head.
+- The O6 change was routed on no build, and it stays off the flow.
+- The hold paths between registers were not traced one by one.
+
+9. What is left
 ===============
 
-- Build B (run B1), one clean ``make signoff`` of commit 55e0ed8, which carries A4's views, and the release bars on it. It was started when A4's views were committed.
-- The register insertion target (below 509.3 ps) and the target for hold cells between registers (at most 800) are missed on A4, for the causes given in section 6, and release 1.3 has no fix for them. Trial O6 (section 7) points at a fix for both, to be routed and judged on a full build.
-- The integration datasheet, the README's figures and the layout picture are still release 1.2's.
+- Run B2 to the end of ``make signoff``, then the head's own checks and ``make measure`` on it, the release bars, its views and the integration datasheet's figures from it. ``signoff/pending`` lists rebuilt until then.
+- The register insertion target (below 509.3 ps) is missed on A4, for the cause given in section 6, and ``signoff/pending`` lists it. Trial O6 (section 7) cut it at the estimate on A4's placement, but run D1 showed that the same change left a clock net at 59.3 ps on another placement, so a fix needs a remedy for such nets before it is routed.
+- The aim of at most 800 hold cells between registers is missed on A4 (1,205), within the README's limit of 2,422.
