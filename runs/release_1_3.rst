@@ -197,7 +197,7 @@ Run B1, build B on commit 55e0ed8, was lost with its machine before it finished,
 
 D1 was stopped after its tree stage, because its worst clock net was far over the 50 ps limit at the estimate, and its insertion was no better than A4's. So trial O6's change does not cure the insertion on another placement. A second form of the RTL change (commit e6fa47e) hid the flag and its enable term from synthesis with ``ifdef SYNTHESIS``, and its ``1_synth.v`` matched A4's byte for byte. Run B3 rebuilt A4's layout from it and reproduced A4's tree stage exactly, but CI's sign-off design check failed on that form: the RTL may switch on a tool only around assertions, and the flag is not one (10 places). B3 was stopped in its clock route, and the RTL returned to the first form (commit 4a51fb3), whose netlist is B2's.
 
-Run B2 carries on at the time of writing, so the head has no signed-off build yet. Its global route had no overflow and 485,966 um of wire, with setup +3.6 ps and hold +10.0 ps after its repair (setup -69.3 ps before it), against A4's +11.7 ps and +10.0 ps. Its tree stage's register hold cells (1,678 after global route) and its insertion estimate (up to 594.2 ps) are both worse than A4's (1,321 and 552.1 ps), so the head's layout will likely miss the insertion target by more than A4 does. The detailed route (82 minutes) ended with no router or antenna violation. The clock route left 18 upper nets off M5 to M7 (10.6 um), and the clock fix passes brought them to 9, 5 and then 3 nets (4.1 um) in their first three passes, which took 32, 16 and 15 minutes.
+Run B2 carries on at the time of writing, so the head has no signed-off build yet. Its global route had no overflow and 485,966 um of wire, with setup +3.6 ps and hold +10.0 ps after its repair (setup -69.3 ps before it), against A4's +11.7 ps and +10.0 ps. Its tree stage's register hold cells (1,678 after global route) and its insertion estimate (up to 594.2 ps) are both worse than A4's (1,321 and 552.1 ps), so the head's layout will likely miss the insertion target by more than A4 does. The detailed route (82 minutes) ended with no router or antenna violation. The clock route left 18 upper nets off M5 to M7 (10.6 um), and the clock fix passes brought them to 9, 5, 3, 1 and 1 net (3.4 um, with no router violation left) in their first five passes, which took 32, 16, 15, 18 and 18 minutes. B2 was in its sixth pass when this record was written, and the stop that lands it ends the run.
 
 The cell report check now fails when a register clock pin reaches 509.3 ps or later at SS. Its case, a copy of the database with the three trunk repeaters swapped to ``HB1xp67`` and the limit set 1 ps above the input's own latest pin, failed as expected on B2's tree-stage database (807.7 ps against 595.2 ps), and the check also failed on that database at its own figure (594.2 ps). ``make measure`` now fails when the hold cells between registers exceed 2,422. Its case, which adds register-input hold cells to the tables of a ``make measure`` run, has not run, because no build of this machine has reached ``make measure``.
 
