@@ -119,13 +119,19 @@ O6      dcb57f5  global route    +10.9     0           +10.0     0         \-   
                                                                                              insertion 501.2 ps, clock
                                                                                              net 43.4 ps at the estimate
 B2      44452ea  clock repair    +3.6      0           +10.0     0         0      \-         Head's netlist; global-route
-                 (running)                                                                   figures, 3 nets off after
-                                                                                             three clock fix passes
+                 (lost)                                                                      figures, 1 net off after
+                                                                                             five clock fix passes
 D1      127cfa2  clock tree      \-        \-          \-        \-        \-     \-         B2 with O6's repair: clock
                  (stopped)                                                                   net 59.3 ps at the estimate
 B3      e6fa47e  clock route     \-        \-          \-        \-        \-     \-         Netlist of A4 through
                  (stopped)                                                                   ifdef SYNTHESIS; design
                                                                                              check failed in CI
+E1      908669b  GDS (lost)      +26.8     0           +2.8      0         0      \-         B2 repeated; ECO-stage
+                                                                                             figures, 1 upper clock net
+                                                                                             off after nine passes
+E2      908669b  detailed route  \-        \-          \-        \-        \-     \-         Lost with its machine
+                 (lost)
+E3      908669b  (running)       \-        \-          \-        \-        \-     \-         The head's build
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of run A4, whose views are committed, written by ``signoff run --record``, and the sign-off's record check compares later runs with it. Runs Y1, Z1 and Z3 also ran with ``--record``, but their figures were not committed, because none of them is a release.

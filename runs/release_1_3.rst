@@ -197,7 +197,7 @@ Run B1, build B on commit 55e0ed8, was lost with its machine before it finished,
 
 D1 was stopped after its tree stage, because its worst clock net was far over the 50 ps limit at the estimate, and its insertion was no better than A4's. So trial O6's change does not cure the insertion on another placement. A second form of the RTL change (commit e6fa47e) hid the flag and its enable term from synthesis with ``ifdef SYNTHESIS``, and its ``1_synth.v`` matched A4's byte for byte. Run B3 rebuilt A4's layout from it and reproduced A4's tree stage exactly, but CI's sign-off design check failed on that form: the RTL may switch on a tool only around assertions, and the flag is not one (10 places). B3 was stopped in its clock route, and the RTL returned to the first form (commit 4a51fb3), whose netlist is B2's.
 
-Run B2 carries on at the time of writing, so the head has no signed-off build yet. Its global route had no overflow and 485,966 um of wire, with setup +3.6 ps and hold +10.0 ps after its repair (setup -69.3 ps before it), against A4's +11.7 ps and +10.0 ps. Its tree stage's register hold cells (1,678 after global route) and its insertion estimate (up to 594.2 ps) are both worse than A4's (1,321 and 552.1 ps), so the head's layout will likely miss the insertion target by more than A4 does. The detailed route (82 minutes) ended with no router or antenna violation. The clock route left 18 upper nets off M5 to M7 (10.6 um), and the clock fix passes brought them to 9, 5, 3, 1 and 1 net (3.4 um, with no router violation left) in their first five passes, which took 32, 16, 15, 18 and 18 minutes. B2 was in its sixth pass when this record was written, and the stop that lands it ends the run.
+Run B2 did not finish. Its global route had no overflow and 485,966 um of wire, with setup +3.6 ps and hold +10.0 ps after its repair (setup -69.3 ps before it), against A4's +11.7 ps and +10.0 ps. Its tree stage's register hold cells (1,678 after global route) and its insertion estimate (up to 594.2 ps) are both worse than A4's (1,321 and 552.1 ps). The detailed route (82 minutes) ended with no router or antenna violation. The clock route left 18 upper nets off M5 to M7 (10.6 um), and the clock fix passes brought them to 9, 5, 3, 1 and 1 net (3.4 um, with no router violation left) in their first five passes. B2 was in its sixth pass when its machine was replaced, and nothing of it was kept.
 
 The cell report check now fails when a register clock pin reaches 509.3 ps or later at SS. Its case, a copy of the database with the three trunk repeaters swapped to ``HB1xp67`` and the limit set 1 ps above the input's own latest pin, failed as expected on B2's tree-stage database (807.7 ps against 595.2 ps), and the check also failed on that database at its own figure (594.2 ps). ``make measure`` now fails when the hold cells between registers exceed 2,422. Its case, which adds register-input hold cells to the tables of a ``make measure`` run, has not run, because no build of this machine has reached ``make measure``.
 
@@ -209,9 +209,22 @@ The following was not run or not checked.
 - The O6 change was routed on no build, and it stays off the flow.
 - The hold paths between registers were not traced one by one.
 
-9. What is left
-===============
+9. Runs E1 to E3
+================
 
-- Run B2 to the end of ``make signoff``, then the head's own checks and ``make measure`` on it, the release bars, its views and the integration datasheet's figures from it. ``signoff/pending`` lists rebuilt until then.
+Runs E1, E2 and E3 are ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` of commit 908669b, whose design and flow the later commits leave as they are, in a clean clone with an empty HOME, with B2's netlist. E1 reproduced B2 exactly as far as B2 had come: the same tree stage, global route and detailed route figures, and the same count of upper clock nets off after each clock fix pass. Its passes then went on as follows, with the time of each pass.
+
+.. code-block:: text
+
+   pass                  1     2     3     4     5     6     7     8     9
+   upper nets off        9     5     3     1     1     1     1     1     1
+   time (s)           1584   850  1187  1172   944   908   855    17    19
+
+The net left over is ``clknet_level_17``, with 3.36 um on M4, of 788 upper clock nets. The routed ECO stage timed setup +26.8 ps and hold +2.8 ps and changed nothing. E1 was lost with its machine after it had written the GDS, as its sign-off started, and E2 was lost with its machine after it had reached its detailed route. Run E3 started at the time of writing, and this record gives its results once it ends.
+
+10. What is left
+================
+
+- Run E3 to the end of ``make signoff``, then the head's own checks and ``make measure`` on it, the release bars, its views and the integration datasheet's figures from it. ``signoff/pending`` lists rebuilt until then.
 - The register insertion target (below 509.3 ps) is missed on A4, for the cause given in section 6, and ``signoff/pending`` lists it. Trial O6 (section 7) cut it at the estimate on A4's placement, but run D1 showed that the same change left a clock net at 59.3 ps on another placement, so a fix needs a remedy for such nets before it is routed.
 - The aim of at most 800 hold cells between registers is missed on A4 (1,205), within the README's limit of 2,422.

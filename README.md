@@ -12,7 +12,7 @@ The block signed off last as release 1.2, commit 94df43f (run Z4), on release 1.
 
 The hand-off views in views/ are those of run A4, one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` of commit 7105240 in a clean clone with an empty HOME. It ended `SIGNOFF OPEN bsf (not signed off): 27 passed; open: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record`, with rebuilt open only because its views were not yet committed, and every own check of that commit passed. The cell report of the head now fails on A4's register clock insertion (545.4 ps against below 509.3 ps), and `signoff/pending` lists that miss. Every figure below is run A4's, from its sign-off or from the project's own checks and `make measure` on its build, unless the row says otherwise.
 
-The RTL at the head holds its assertions off during a scan test, in simulation only (commit 44452ea). Synthesis removes that logic, but ABC then maps the same logic to another netlist, so A4's layout does not stand for the head, and `signoff/pending` lists rebuilt until a build of the head lands its views. That build is run B2. It had routed with one upper clock net left off M5 to M7 after five clock repair passes when this was written, and its sign-off has not run (Release 1.3: the 4:1 outline, section 8).
+The RTL at the head holds its assertions off during a scan test, in simulation only (commit 44452ea). Synthesis removes that logic, but ABC then maps the same logic to another netlist, so A4's layout does not stand for the head, and `signoff/pending` lists rebuilt until a build of the head lands its views. Runs B2, E1 and E2 of the head's netlist were lost with their machines before their sign-off. E1 had reached the GDS with one upper clock net of 788 left off M5 to M7, 3.36 um on M4, after nine clock repair passes. Run E3 repeats it and was running when this was written (Release 1.3: the 4:1 outline, sections 8 and 9).
 
 Release 1.3 moves the die to 4:1 and fixes at the tree stage the causes that Z4 showed: clock nets at `BUFx24` over their slew target, a leaf buffer without a load, and SRAMs clocked after the registers that launch into them (plan, section 7.1). Against release 1.2 (run Z4), A4's worst own clock slew falls from 48.6 to 32.6 ps, its SRAM input pins driven by a hold cell from 16 to 1, and its register clock insertion at SS rises from 497.3 to 545.4 ps (Release 1.3: the 4:1 outline, section 6).
 
