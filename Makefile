@@ -52,6 +52,15 @@ signoff: route_flow
 	$(MAKE) --no-print-directory views_compare || status=1; \
 	exit $$status
 
+# ---- datasheet figures -----------------------------------------------
+
+# The integration datasheet's figures that the hand-off views carry
+DATASHEET_VIEWS ?= views
+
+.PHONY: datasheet_figures
+datasheet_figures:
+	python3 flow/datasheet_figures.py $(DATASHEET_VIEWS)
+
 # ---- layout picture --------------------------------------------------
 
 # The picture in runs/ is generated here from the newest clock-tree database
