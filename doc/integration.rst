@@ -8,7 +8,7 @@ Lunette-BSF integration
 
 Lunette-BSF is one flat hard macro on ASAP7, clocked at 1.0 GHz and placed eight times on the die between the scalar fetch unit (north) and the bucket adder array (south). It takes 256-bit scalar beats on its north edge and sends sorted bucket entries south on two 40-bit lanes. This datasheet gives what the top level needs to place, route, power, clock and time the block. The port behaviour is specified in the Lunette-BSF interface document, and the design behind it in the Lunette-BSF plan.
 
-Every figure below comes from run A4 (commit 7105240), the build whose hand-off views are committed, its sign-off and the project's own checks and ``make measure`` on it, unless the figure names another source. Release 1.3 is not yet signed off, and its views can still change with the build of the head (run B2). A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
+Every figure below comes from run E3 (commit 908669b), the build whose hand-off views are committed, its sign-off and the project's own checks on it, unless the figure names another source. The figures that the views carry (sections 2.1, 3, 4, 5, 6.1 and 6.2) are printed from them by ``make datasheet_figures``. A figure marked *estimate* rests on the SRAMs' abstract or on their typical-only timing and power view, because the kit has no layout and no corner views of its memories.
 
 1. Outline and placement
 ========================
@@ -93,10 +93,10 @@ The static drop budget is 3% of the supply per rail at the typical corner, share
 ======================================  ===============================================
 Item                                    Value
 ======================================  ===============================================
-Worst static drop inside the block, TT  ``VDD`` 8.95 mV, 1.28% of 0.7 V (estimate)
-                                        ``VSS`` 10.2 mV, 1.46% of 0.7 V (estimate)
-Share of the 3% budget                  About 49% on ``VSS``, leaving 1.54% to the top
-Power, workload, TT                     68.9 mW, of which 46.9 mW in the SRAMs
+Worst static drop inside the block, TT  ``VDD`` 8.03 mV, 1.15% of 0.7 V (estimate)
+                                        ``VSS`` 7.81 mV, 1.12% of 0.7 V (estimate)
+Share of the 3% budget                  About 38% on ``VDD``, leaving 1.85% to the top
+Power, workload, TT                     69.2 mW, of which 46.9 mW in the SRAMs
                                         (estimate)
 ======================================  ===============================================
 
@@ -110,14 +110,14 @@ The drop and the power are estimates because the SRAMs' share comes from their t
 =====================  ============  ============  =========
 Corner                 Minimum (ps)  Maximum (ps)  Mean (ps)
 =====================  ============  ============  =========
-SS 0.63 V 100 C, aged  314.0         529.2         426.5
-TT 0.70 V 25 C         \-            \-            324.3
-FF 0.77 V 0 C          217.7         338.4         276.9
+SS 0.63 V 100 C, aged  352.7         565.7         447.9
+TT 0.70 V 25 C         \-            \-            341.5
+FF 0.77 V 0 C          237.5         363.0         291.7
 =====================  ============  ============  =========
 
-The spread between minimum and maximum is the block's own skew (138.4 ps at SS between registers, in sign-off) plus the derates. Against flat timing of the same database the models' clock tree paths differ by at most 2.8 ps. The project's cell report, which times the tree at SS with the late derates of the functional SDC, places the register clock pins at 394.0 to 545.4 ps and the seven SRAM clock pins at 452.8 to 483.1 ps. The latest register clock pins lie at the east end of the registers' part of the tree, and release 1.3's target of below 509.3 ps at SS is missed by 36.1 ps (Release 1.3: the 4:1 outline, section 6). The SRAM clock pins' part of the tree is an estimate, because their 25 fF pin load comes from the typical-only view. Each timing model carries the clock tree path, so a top that reads the models balances against them directly.
+The spread between minimum and maximum is the block's own skew (131.3 ps at SS between registers, in sign-off) plus the derates. Against flat timing of the same database the models' clock tree paths differ by at most 3.1 ps. The project's cell report, which times the tree at SS with the late derates of the functional SDC, places the register clock pins at 440.4 to 582.1 ps and the seven SRAM clock pins at 465.0 to 509.2 ps. Release 1.3's target of below 509.3 ps at SS is missed by 72.8 ps, and 2,153 register clock pins lie at 509.3 ps or later. The latest are two registers of lane 1's prefix (``u_lane1.u_prefix.region_index[3]`` and ``[4]``, 582.1 ps), and the next lie at 549.6 ps. Their clock paths were not traced (Release 1.3: the 4:1 outline, section 9). The SRAM clock pins' part of the tree is an estimate, because their 25 fF pin load comes from the typical-only view. Each timing model carries the clock tree path, so a top that reads the models balances against them directly.
 
-The tree meets the 50 ps clock slew limit at every corner. The project's clock-slew check, which covers every pin of the tree, finds 32.6 ps at worst at SS, 30.0 ps at TT and 29.7 ps at FF, and sign-off finds 27.5 ps at TT at the register clock pins. The check's worst pin at every corner is the input of the repeater ``wire25124`` in the registers' part of the tree, and no register clock pin sees more than 30.0 ps at SS.
+The tree meets the 50 ps clock slew limit at every corner. The project's clock-slew check, which covers every pin of the tree, finds 44.8 ps at worst at SS, 42.3 ps at TT and 42.1 ps at FF, and sign-off finds 42.3 ps at TT at the register clock pins. The worst pin at every corner is the clock pin of the register ``u_lane0.u_prefix.low[20]``.
 
 6. Port timing
 ==============
@@ -138,7 +138,7 @@ Ports                                                      Edge    Direction  Ma
 ``scan_out``                                               west    out        400           0
 =========================================================  ======  =========  ============  ============
 
-An input budget of 400 ps means that the top delivers the input at most 400 ps after the mean arrival, and an output budget of 450 ps that the top needs 450 ps of the cycle after the block's output. The committed SDC names the clock pin of ``u_lane0.u_streamer.cursor_top[528]$_DFF_P_`` as the reference, the register whose arrival at SS lies nearest the mean. The 375 port registers lie within 42.1 ps of the mean at SS, 31.2 ps at TT and 25.3 ps at FF, against sign-off's limit of 50 ps.
+An input budget of 400 ps means that the top delivers the input at most 400 ps after the mean arrival, and an output budget of 450 ps that the top needs 450 ps of the cycle after the block's output. The committed SDC names the clock pin of ``u_lane0.u_prefix.low[2]$_DFFE_PP_`` as the reference, the register whose arrival at SS lies nearest the mean. The 373 port registers lie within 40.0 ps of the mean at SS, 31.2 ps at TT and 26.7 ps at FF, against sign-off's limit of 50 ps.
 
 6.2 Hold assumption
 -------------------
@@ -148,19 +148,19 @@ The block's hold repair assumes a minimum input delay of 0 ps. No input may chan
 =======================  ==================  ==================  ===================  ===================
 Group                    Setup, SS aged      Hold, SS aged       Setup, FF            Hold, FF
 =======================  ==================  ==================  ===================  ===================
-``s_axis_tdata[254:0]``  -203.2 to -44.7     208.4 to 314.6      -165.3 to -103.7     164.3 to 216.1
-``s_axis_tvalid``        24.8                233.3               -59.3                177.4
-``s_axis_tuser``         -2.4                262.9               -78.8                187.9
-``m_axis0_tready``       29.6                263.6               -54.5                187.3
-``m_axis1_tready``       49.6                257.2               -51.2                178.3
-``rst_n``                81.7                223.6               -31.9                166.0
-``scan_in``              -182.8 to -62.4     216.2 to 298.3      -147.8 to -80.0      146.7 to 207.0
-``scan_en``              717.8               264.1               314.0                192.2
+``s_axis_tdata[254:0]``  -216.2 to -82.7     239.1 to 334.6      -174.2 to -114.6     172.5 to 227.4
+``s_axis_tvalid``        2.1                 264.0               -83.7                199.2
+``s_axis_tuser``         4.4                 253.2               -85.0                192.5
+``m_axis0_tready``       -16.4               326.9               -70.7                221.8
+``m_axis1_tready``       -52.0               304.6               -97.0                215.5
+``rst_n``                -8.9                278.7               -79.8                202.4
+``scan_in``              -195.8 to -86.5     228.9 to 319.0      -154.5 to -85.8      148.3 to 210.3
+``scan_en``              685.4               261.3               288.6                191.3
 =======================  ==================  ==================  ===================  ===================
 
-A positive hold figure is the time after the clock edge at ``clk`` for which the input must stay stable. ``s_axis_tdata[255]`` is not read (Lunette-BSF interface, section 2.3) and has no arc. ``scan_en`` reaches every scan flip-flop and clock gate through 8 to 22 levels of repeaters and needs 717.8 ps of setup at SS, well within the 5,000 ps shift period. In functional operation it is held at 0.
+A positive hold figure is the time after the clock edge at ``clk`` for which the input must stay stable. ``s_axis_tdata[255]`` is not read (Lunette-BSF interface, section 2.3) and has no arc. ``scan_en`` reaches every scan flip-flop and clock gate through a tree of repeaters and needs 685.4 ps of setup at SS, well within the 5,000 ps shift period. In functional operation it is held at 0.
 
-Each corner has two models. The late model (``bsf_ss_aged.lib``, ``bsf_ff.lib``) gives every output its late clock-to-output table, and the early model (``bsf_ss_aged_early.lib``, ``bsf_ff_early.lib``) is the same model with every clock-to-output table moved to the early arrival, taken with the early cell and net derates. The moves are 107.3 to 167.0 ps at SS and 42.3 to 62.7 ps at FF. The input arcs and clock tree paths of the two models are the same. The top must read the early model as the min library of the corner and the late model as the max library, so that its hold checks against the block's outputs use the early arrivals. In OpenSTA the four models are read as shown below, and other tools have an equivalent.
+Each corner has two models. The late model (``bsf_ss_aged.lib``, ``bsf_ff.lib``) gives every output its late clock-to-output table, and the early model (``bsf_ss_aged_early.lib``, ``bsf_ff_early.lib``) is the same model with every clock-to-output table moved to the early arrival, taken with the early cell and net derates. The moves are 109.2 to 173.6 ps at SS and 42.8 to 63.5 ps at FF. The input arcs and clock tree paths of the two models are the same. The top must read the early model as the min library of the corner and the late model as the max library, so that its hold checks against the block's outputs use the early arrivals. In OpenSTA the four models are read as shown below, and other tools have an equivalent.
 
 .. code-block:: tcl
 
@@ -174,24 +174,24 @@ The early models were compared with flat timing of the same database and parasit
 =====================  ==========  =======  ==========  ==========  =======  ==========
 Output                 SS model    SS flat  Difference  FF model    FF flat  Difference
 =====================  ==========  =======  ==========  ==========  =======  ==========
-``s_axis_tready``      601.5       601.6    -0.0        370.2       371.1    -0.8
-``m_axis0_tdata[0]``   504.7       503.3    1.4         314.9       315.0    -0.1
-``m_axis0_tvalid``     558.2       556.6    1.5         341.8       341.7    0.1
-``m_axis1_tdata[39]``  515.4       513.7    1.6         322.1       322.0    0.1
-``m_axis1_tlast``      552.3       550.8    1.5         339.8       339.9    -0.1
-``scan_out[0]``        742.3       740.3    2.0         451.5       451.4    0.1
-``scan_out[7]``        635.0       632.9    2.1         389.1       388.9    0.2
+``s_axis_tready``      632.5       632.7    -0.2        391.4       392.3    -0.9
+``m_axis0_tdata[0]``   536.8       535.5    1.3         339.4       339.5    -0.1
+``m_axis0_tvalid``     590.7       589.2    1.5         368.7       368.7    -0.0
+``m_axis1_tdata[39]``  533.2       531.6    1.6         335.7       335.5    0.2
+``m_axis1_tlast``      567.4       566.0    1.4         352.2       352.4    -0.1
+``scan_out[0]``        640.1       638.1    2.0         398.8       398.7    0.1
+``scan_out[7]``        754.9       753.0    1.9         450.9       450.8    0.1
 =====================  ==========  =======  ==========  ==========  =======  ==========
 
-The models leave out the net derates of the functional SDC (0.95 early, 1.05 late) on the input arcs and on the late clock-to-output arcs. In the same comparison, which also covers eleven inputs of every group, the input arcs lie up to 3.3 ps on the optimistic side at FF (``rst_n`` hold and ``scan_en`` setup) and up to 2.4 ps at SS (``rst_n`` hold), and the late clock-to-output arcs up to 3.9 ps at FF and 3.2 ps at SS, both on ``s_axis_tready``. Ports outside the comparison were not checked against flat timing. The margins that the top should keep against the differences of both comparisons are given below.
+The models leave out the net derates of the functional SDC (0.95 early, 1.05 late) on the input arcs and on the late clock-to-output arcs. In the same comparison, which also covers eleven inputs of every group, the input arcs lie up to 3.2 ps on the optimistic side at FF (``rst_n`` and ``scan_en`` hold, ``scan_en`` setup) and up to 2.2 ps at SS (``scan_in[0]``), and the late clock-to-output arcs up to 4.2 ps at FF and 3.1 ps at SS, both on ``s_axis_tready``. Ports outside the comparison were not checked against flat timing. The margins that the top should keep against the differences of both comparisons are given below.
 
 ==============================  =========================================  ===========
 Check at the top                Largest optimistic difference              Margin (ps)
 ==============================  =========================================  ===========
-Hold, block output to the top   2.1 ps at SS, ``scan_out[7]``              3
-Hold, top to block input        3.3 ps at FF, ``rst_n``                    4
-Setup, top to block input       3.3 ps at FF, ``scan_en``                  4
-Setup, block output to the top  3.9 ps at FF, ``s_axis_tready``            4
+Hold, block output to the top   2.0 ps at SS, ``scan_out[0]``              3
+Hold, top to block input        3.2 ps at FF, ``rst_n``                    4
+Setup, top to block input       3.2 ps at FF, ``scan_en``                  4
+Setup, block output to the top  4.2 ps at FF, ``s_axis_tready``            5
 ==============================  =========================================  ===========
 
 7. Reset
