@@ -131,7 +131,10 @@ E1      908669b  GDS (lost)      +26.8     0           +2.8      0         0    
                                                                                              off after nine passes
 E2      908669b  detailed route  \-        \-          \-        \-        \-     \-         Lost with its machine
                  (lost)
-E3      908669b  (running)       \-        \-          \-        \-        \-     \-         The head's build
+E3      908669b  sign-off        +26.8     0           +9.4      0         0      58,621     The head's layout: SIGNOFF
+                                                                                             PASS with its views in
+                                                                                             fa0b3c1; insertion and clock
+                                                                                             layer checks fail
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
-The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of run A4, whose views are committed, written by ``signoff run --record``, and the sign-off's record check compares later runs with it. Runs Y1, Z1 and Z3 also ran with ``--record``, but their figures were not committed, because none of them is a release.
+The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of run E3, whose views are committed, written by ``signoff run --record``, and the sign-off's record check compares later runs with it. Runs Y1, Z1 and Z3 also ran with ``--record``, but their figures were not committed, because none of them is a release.

@@ -199,13 +199,13 @@ D1 was stopped after its tree stage, because its worst clock net was far over th
 
 Run B2 did not finish. Its global route had no overflow and 485,966 um of wire, with setup +3.6 ps and hold +10.0 ps after its repair (setup -69.3 ps before it), against A4's +11.7 ps and +10.0 ps. Its tree stage's register hold cells (1,678 after global route) and its insertion estimate (up to 594.2 ps) are both worse than A4's (1,321 and 552.1 ps). The detailed route (82 minutes) ended with no router or antenna violation. The clock route left 18 upper nets off M5 to M7 (10.6 um), and the clock fix passes brought them to 9, 5, 3, 1 and 1 net (3.4 um, with no router violation left) in their first five passes. B2 was in its sixth pass when its machine was replaced, and nothing of it was kept.
 
-The cell report check now fails when a register clock pin reaches 509.3 ps or later at SS. Its case, a copy of the database with the three trunk repeaters swapped to ``HB1xp67`` and the limit set 1 ps above the input's own latest pin, failed as expected on B2's tree-stage database (807.7 ps against 595.2 ps), and the check also failed on that database at its own figure (594.2 ps). ``make measure`` now fails when the hold cells between registers exceed 2,422. Its case, which adds register-input hold cells to the tables of a ``make measure`` run, has not run, because no build of this machine has reached ``make measure``.
+The cell report check now fails when a register clock pin reaches 509.3 ps or later at SS. Its case, a copy of the database with the three trunk repeaters swapped to ``HB1xp67`` and the limit set 1 ps above the input's own latest pin, failed as expected on B2's tree-stage database (807.7 ps against 595.2 ps), and the check also failed on that database at its own figure (594.2 ps). ``make measure`` now fails when the hold cells between registers exceed 2,422. Its case, which adds register-input hold cells to the tables of a ``make measure`` run, ran on run E3 (section 9).
 
 The RTL scan test (``make check_scan_test``) passed at the head in both CURSORS builds, and it failed on the RTL of commit 7d62d98, where 29,297 assertion messages came from the streamer and the prefix in the 48-cursor build. Its case, the head's RTL with the checks made live in scan again, failed as expected. CI (``.ci/run`` in a clean clone of commit 4a51fb3 with an empty HOME) ended ``ci: 8 passed, 0 failed``. Sign-off's coverage of the head's RTL reads 97.95% of lines and 97.82% of branches against A4's 99.4% and 99.3%, because the bench never sets the scan-test flags, and the mutants caught 29 of 30 and 19 of 20 as on A4.
 
 The following was not run or not checked.
 
-- Sign-off, the own checks on a routed database and ``make measure`` did not run on any build of the head.
+- Sign-off, the own checks on a routed database and ``make measure`` did not run on B2. They ran on E3 (section 9).
 - The O6 change was routed on no build, and it stays off the flow.
 - The hold paths between registers were not traced one by one.
 
@@ -220,11 +220,63 @@ Runs E1, E2 and E3 are ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` of 
    upper nets off        9     5     3     1     1     1     1     1     1
    time (s)           1584   850  1187  1172   944   908   855    17    19
 
-The net left over is ``clknet_level_17``, with 3.36 um on M4, of 788 upper clock nets. The routed ECO stage timed setup +26.8 ps and hold +2.8 ps and changed nothing. E1 was lost with its machine after it had written the GDS, as its sign-off started, and E2 was lost with its machine after it had reached its detailed route. Run E3 started at the time of writing, and this record gives its results once it ends.
+The net left over is ``clknet_level_17``, with 3.36 um on M4, of 788 upper clock nets. The routed ECO stage timed setup +26.8 ps and hold +2.8 ps and changed nothing. E1 was lost with its machine after it had written the GDS, as its sign-off started, and E2 was lost with its machine after it had reached its detailed route.
+
+Run E3 repeated E1 to the GDS on the next machine, with the same synthesized netlist (md5 4fe1456b...), tree stage, global route, clock fix counts and ECO-stage timing. Its stage times in seconds were synthesis 113, global placement 251, tree 1,877, global route 785, clock route 2,272, detailed route 4,178 and the nine clock fix passes 2,030, 976, 831, 863, 831, 899, 1,045, 15 and 17, and ``make signoff`` exited after 363 minutes, failing on two own checks. The clock fix summaries read as follows.
+
+.. code-block:: text
+
+   pass 4: 71495 obstructions, 14.1 min, 4 violations, 1 nets off (3.4 um), 0 without wire
+   pass 7: 32411 obstructions, 17.1 min, 0 violations, 1 nets off (3.4 um), 0 without wire
+       still off: clknet_level_17
+
+The net's wire in ``5_2_fix_4.odb`` was read with a one-off OpenROAD script that was not kept in the project. Its load ``clkbuf_6_36_0_clk_regs`` has its input at x 317.4 um, y 72.4 to 72.6 um, under the M6 supply straps (``VSS`` at y 71.92 to 72.21 um, ``VDD`` at 72.30 to 72.59 um). The route leaves M5 at x 320.748 um, just east of the M5 strap pair at x 320.19 to 320.50 um and above the corner of lane 1's even count bank (top edge at y 70.08 um), and runs on M4 at y 70.86 um to x 317.388 um before it rises to the pin. Passes 5 to 7 routed the net again and left the same 3.36 um. Why the router takes no M6 path at y 70.86 um was not found.
+
+Sign-off ran twice on E3's build. E3's own run compared the build with release 1.3's earlier views (A4's) and ended as follows.
+
+.. code-block:: text
+
+   OPEN  rebuilt      2 of 9 items passed, 1 s
+   SIGNOFF OPEN bsf (not signed off): 27 passed; open: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+E3's nine views were then committed (commit fa0b3c1) with the rebuilt row taken out of ``signoff/pending``, and ``signoff run signoff/bsf.toml -D build=<E3's build> -j 6`` from a clean clone of that commit, with an empty HOME, ended as follows.
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   SIGNOFF PASS bsf: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The main figures of E3's sign-off are given below against A4's.
+
+==============================================  ==================  ==================
+Figure                                          A4                  E3
+==============================================  ==================  ==================
+Setup WNS, SS aged                              +7.6 ps             +26.8 ps
+Hold WNS, SS, TT and FF                         +26.4, +18.9,       +32.2, +17.6,
+                                                +8.0 ps             +9.4 ps
+Data slew, worst                                85.4 ps             84.7 ps
+Clock slew at the register pins, TT             27.5 ps             42.3 ps
+Port registers from the mean, SS                42.1 ps             40.0 ps
+Register skew, SS (sign-off)                    138.4 ps            131.3 ps
+Static drop, VDD and VSS                        1.28%, 1.46%        1.15%, 1.12%
+Power, workload, TT                             68.9 mW             69.2 mW
+Cells, routed                                   58,186              58,621
+==============================================  ==================  ==================
+
+The own checks on E3 gave the following. The reset simulations on RTL and netlist, the RTL scan test (both CURSORS builds, 3 seeds), the scan shift of all 8 chains on the final netlist, the scan rule, the SLVT share (3.31%) and the clock slew at SS, TT and FF in every mode (44.8, 42.3 and 42.1 ps at worst) passed. The cell report failed at 582.1 ps of register insertion at SS, with 2,153 register clock pins at 509.3 ps or later, against A4's 545.4 ps. The latest are ``u_lane1.u_prefix.region_index[3]`` and ``[4]``, and their clock paths were not traced. The clock layer check failed on ``clknet_level_17`` (1 of 788 upper nets). ``make views_compare`` ran, and the models lay within 4.2 ps of flat timing.
+
+``make measure MEASURE_RUN=e3 MEASURE_THREADS=4`` ran on E3's build (runs/measure_e3) and passed, with 1,472 hold cells between registers (191 scan, 1,281 register input) against the limit of 2,422, and 206 cells on paths into SRAM inputs. ``make case_measure_hold_over`` then added 2,423 register-input hold cells to each session's table of that run and ended ``measure: 1473 hold cells between registers over the limit``, ``FAIL``, as the case expects.
+
+The following was not run or not checked on E3.
+
+- The release bars (``signoff run --release``) were not run, because the two own misses stand.
+- ``flow/clock_trace.tcl`` did not run on E3, so the clock paths of the latest registers were not traced.
+- The hold paths between registers were not traced one by one.
+
 
 10. What is left
 ================
 
-- Run E3 to the end of ``make signoff``, then the head's own checks and ``make measure`` on it, the release bars, its views and the integration datasheet's figures from it. ``signoff/pending`` lists rebuilt until then.
-- The register insertion target (below 509.3 ps) is missed on A4, for the cause given in section 6, and ``signoff/pending`` lists it. Trial O6 (section 7) cut it at the estimate on A4's placement, but run D1 showed that the same change left a clock net at 59.3 ps on another placement, so a fix needs a remedy for such nets before it is routed.
-- The aim of at most 800 hold cells between registers is missed on A4 (1,205), within the README's limit of 2,422.
+- The register insertion target (below 509.3 ps) is missed on E3 (582.1 ps), as on A4 for the cause given in section 6, and ``signoff/pending`` lists it. The clock paths of E3's latest registers are still to be traced. Trial O6 (section 7) cut the insertion at the estimate on A4's placement, but run D1 showed that the same change left a clock net at 59.3 ps on another placement, so a fix needs a remedy for such nets before it is routed.
+- One upper clock net of E3 runs 3.36 um on M4, and ``signoff/pending`` lists it. The cause of the router's choice was not found.
+- The aim of at most 800 hold cells between registers is missed on E3 (1,472), within the README's limit of 2,422.

@@ -2,64 +2,64 @@
 
 Lunette-BSF is the bucket-sort front end of a multi-scalar-multiplication engine: one flat hard macro on ASAP7 at 1.0 GHz, placed eight times on the die between the scalar fetch unit (north) and the bucket adder array (south). It recodes each 255-bit scalar into 22 signed 12-bit window digits, sorts the points of two windows per pass into 2,048 buckets with three 2048x39 and four 256x64 SRAMs, and streams the sorted entries south on two 40-bit lanes, keeping two entries of one bucket at least 48 adder pipeline steps apart. Setup closes at SS with a 7% aging derate on top of 5% OCV, for a ten-year life at full load.
 
-![Routed layout, run B2](runs/layout.png)
+![Routed layout, run E3](runs/layout.png)
 
-The picture, made by flow/picture.tcl, shows run B2's routed database after its third clock repair pass (`5_2_fix_3.odb`), the layout of the head's netlist: the digit buffer flush north with the scalar pins crossing it, the two index lists flush south with the output gap between them, and the four count banks in the middle band.
+The picture, made by flow/picture.tcl, shows run E3's final database (`6_final.odb`), the layout of the head: the digit buffer flush north with the scalar pins crossing it, the two index lists flush south with the output gap between them, and the four count banks in the middle band.
 
 ## Status
 
-The block signed off last as release 1.2, commit 94df43f (run Z4), on release 1.2's outline of 389.934 x 99.630 um. Release 1.3, on the 4:1 outline of the requirements (394.2 x 98.55 um), is not signed off.
+The block signed off last as release 1.2, commit 94df43f (run Z4), on release 1.2's outline of 389.934 x 99.630 um. Release 1.3, on the 4:1 outline of the requirements (394.2 x 98.55 um), passes sign-off at the head but misses two of the project's own targets, so it is not released.
 
-The hand-off views in views/ are those of run A4, one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` of commit 7105240 in a clean clone with an empty HOME. It ended `SIGNOFF OPEN bsf (not signed off): 27 passed; open: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record`, with rebuilt open only because its views were not yet committed, and every own check of that commit passed. The cell report of the head now fails on A4's register clock insertion (545.4 ps against below 509.3 ps), and `signoff/pending` lists that miss. Every figure below is run A4's, from its sign-off or from the project's own checks and `make measure` on its build, unless the row says otherwise.
+The head's layout is run E3, one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` of commit 908669b in a clean clone with an empty HOME, whose design and flow the head holds unchanged. The hand-off views in views/ are E3's (commit fa0b3c1). E3's own sign-off ended `SIGNOFF OPEN bsf (not signed off): 27 passed; open: rebuilt`, because release 1.3's earlier views were still committed. Sign-off of E3's build from commit fa0b3c1, with its views committed, ended `SIGNOFF PASS bsf: 29 passed; not applicable: lock, frozen, antenna, levels, faults`. Of the project's own checks on E3, the cell report fails on the register clock insertion at SS (582.1 ps against below 509.3 ps) and the clock layer check fails on one upper clock net (3.36 um on M4), and `signoff/pending` lists both. Every other own check passed. Every figure below is run E3's, from its sign-off or from the project's own checks and `make measure` on its build, unless the row says otherwise.
 
-The RTL at the head holds its assertions off during a scan test, in simulation only (commit 44452ea). Synthesis removes that logic, but ABC then maps the same logic to another netlist, so A4's layout does not stand for the head, and `signoff/pending` lists rebuilt until a build of the head lands its views. Runs B2, E1 and E2 of the head's netlist were lost with their machines before their sign-off. E1 had reached the GDS with one upper clock net of 788 left off M5 to M7, 3.36 um on M4, after nine clock repair passes. Run E3 repeats it and was running when this was written (Release 1.3: the 4:1 outline, sections 8 and 9).
+The RTL at the head holds its assertions off during a scan test, in simulation only (commit 44452ea). Synthesis removes that logic, but ABC then maps the same logic to another netlist, so release 1.3's earlier layout (run A4) could not stand, and the change went through the new layout run E3 rather than an ECO. No ECO script or patch belongs to this change. Sign-off's equivalence check passed between the head's RTL and E3's netlists (Release 1.3: the 4:1 outline, sections 8 and 9).
 
-Release 1.3 moves the die to 4:1 and fixes at the tree stage the causes that Z4 showed: clock nets at `BUFx24` over their slew target, a leaf buffer without a load, and SRAMs clocked after the registers that launch into them (plan, section 7.1). Against release 1.2 (run Z4), A4's worst own clock slew falls from 48.6 to 32.6 ps, its SRAM input pins driven by a hold cell from 16 to 1, and its register clock insertion at SS rises from 497.3 to 545.4 ps (Release 1.3: the 4:1 outline, section 6).
+Release 1.3 moves the die to 4:1 and fixes at the tree stage the causes that Z4 showed: clock nets at `BUFx24` over their slew target, a leaf buffer without a load, and SRAMs clocked after the registers that launch into them (plan, section 7.1). Against release 1.2 (run Z4), E3's register clock insertion at SS rises from 497.3 to 582.1 ps and its hold cells between registers from 660 to 1,472 (Release 1.3: the 4:1 outline, section 9).
 
-The targets are listed below with the figures of run A4. A target that the build misses is in bold.
+The targets are listed below with the figures of run E3. A target that the build misses is in bold.
 
-| Target | Limit | Measured (run A4, commit 7105240) |
+| Target | Limit | Measured (run E3, commit 908669b) |
 |---|---|---|
 | Throughput, mean pass interval (`pass_cycles`) | at most 6,200 cycles | 6,006 |
 | Interval after the window 20/21 pass | none (recorded conflict) | 15,509 |
-| Setup, func and capture, SS aged, extracted | WNS at least 0 | +7.6 ps (`m_axis1_tready` to `u_lane1.u_streamer.m_axis_tdata[19]`) |
-| Setup, func and capture, TT and FF | WNS at least 0 | +201.7 ps (TT), +276.3 ps (FF) |
-| Setup, shift, every corner | WNS at least 0 | +3,381.9 ps (SS) |
-| Hold, every mode, SS, TT and FF | WNS at least 0 | +26.4 ps (SS), +18.9 ps (TT), +8.0 ps (FF) |
-| Data slew at SS, TT and FF | at most 90 ps | worst 85.4 ps (SS) |
-| Clock slew, register clock pins, TT (sign-off) | at most 50 ps | 27.5 ps |
-| Clock slew, every tree pin, SS, TT and FF (own check) | at most 50 ps | 32.6 ps, 30.0 ps, 29.7 ps |
-| Port register arrival against the mean | within 50 ps | 42.1 ps (SS), 31.2 ps (TT), 25.3 ps (FF) |
-| **Register clock insertion at SS (own check)** | **below 509.3 ps (release 1.2)** | **394.0 to 545.4 ps, skew 151.4 ps; 478 register clock pins at 509.3 ps or later** |
-| Hold cells between registers, scan and functional (`make measure`, fails over the limit) | at most 2,422 (release 1.2) | 1,205 (185 scan, 1,020 functional) |
-| Power, workload, TT | below 71.9 mW (release 1.2) | 68.9 mW, estimate |
-| Upper clock nets on M5 to M7 (own check) | every net | 0 of 766 nets off |
-| Static IR drop, TT | at most 3% per rail | 1.28% (VDD), 1.46% (VSS), estimate |
-| SLVT share (own check) | at most 35% of cells | 3.31% (1,927 of 58,186) |
+| Setup, func and capture, SS aged, extracted | WNS at least 0 | +26.8 ps (`u_lane1.u_streamer.picked[43]` to `u_lane1.u_streamer.list_address[9]`) |
+| Setup, func and capture, TT and FF | WNS at least 0 | +215.0 ps (TT), +279.1 ps (FF) |
+| Setup, shift, every corner | WNS at least 0 | +3,394.0 ps (SS) |
+| Hold, every mode, SS, TT and FF | WNS at least 0 | +32.2 ps (SS), +17.6 ps (TT), +9.4 ps (FF) |
+| Data slew at SS, TT and FF | at most 90 ps | worst 84.7 ps (SS) |
+| Clock slew, register clock pins, TT (sign-off) | at most 50 ps | 42.3 ps |
+| Clock slew, every tree pin, SS, TT and FF (own check) | at most 50 ps | 44.8 ps, 42.3 ps, 42.1 ps |
+| Port register arrival against the mean | within 50 ps | 40.0 ps (SS), 31.2 ps (TT), 26.7 ps (FF) |
+| **Register clock insertion at SS (own check)** | **below 509.3 ps (release 1.2)** | **440.4 to 582.1 ps; 2,153 register clock pins at 509.3 ps or later** |
+| Hold cells between registers, scan and functional (`make measure`, fails over the limit) | at most 2,422 (release 1.2) | 1,472 (191 scan, 1,281 functional) |
+| Power, workload, TT | below 71.9 mW (release 1.2) | 69.2 mW, estimate |
+| **Upper clock nets on M5 to M7 (own check)** | **every net** | **1 of 788 nets off (`clknet_level_17`, 3.36 um on M4)** |
+| Static IR drop, TT | at most 3% per rail | 1.15% (VDD), 1.12% (VSS), estimate |
+| SLVT share (own check) | at most 35% of cells | 3.31% (1,943 of 58,621) |
 | Die area | at most 38,850 um2 | 38,848 um2 (394.200 x 98.550 um) |
 | Outline aspect ratio | 4:1 | 4.000:1 |
-| Size after scan insertion, before the tree | about 50,000 instances | 52,896 cells (58,186 routed, without taps and fill) |
-| Router violations, DRC, LVS | none beyond a stock block's | 0 router violations; DRC passed on 80 of the die's 400 windows, with 49,058 markers in 19 rules that stock blocks also break left unjudged; LVS passed |
-| Bench mutants caught, all modules and control | at least 85% and 70% | 29 of 30 (96.7%) and 19 of 20 (95%); the same at the head |
-| RTL coverage, lines and branches | at least 90% | 99.4% and 99.3%; 97.95% and 97.82% at the head, whose scan-test flag the bench never sets |
+| Size after scan insertion, before the tree | about 50,000 instances | 52,976 cells (58,621 routed, without taps and fill) |
+| Router violations, DRC, LVS | none beyond a stock block's | 0 router violations; DRC passed on 80 of the die's 400 windows, with 49,109 markers in 19 rules that stock blocks also break left unjudged; LVS passed |
+| Bench mutants caught, all modules and control | at least 85% and 70% | 29 of 30 (96.7%) and 19 of 20 (95%) |
+| RTL coverage, lines and branches | at least 90% | 97.95% and 97.82%; the bench never sets the scan-test flags |
 | Bench, gate-level bench, equivalence | pass | passed |
 | Reset simulation, RTL and synthesized netlist (own check) | no unknown control output | passed |
-| Scan test simulation, RTL, assertions on (own check) | no assertion from a scan test until the next reset, and a correct pass after it | passed at the head, both CURSORS builds, 3 seeds each; A4's RTL fails it |
+| Scan test simulation, RTL, assertions on (own check) | no assertion from a scan test until the next reset, and a correct pass after it | passed, both CURSORS builds, 3 seeds each; the RTL of commit 7d62d98 fails it |
 | Scan shift, final netlist, eight chains (own check) | every chain shifts | passed (1,273 or 1,274 flip-flops a chain) |
 
 ## Open items and assumptions
 
-- The register clock insertion at SS reaches 545.4 ps, 36.1 ps over its target of below 509.3 ps, and 478 register clock pins lie at 509.3 ps or later. The latest are lane 0's streamer slot registers. Their clock passes five repeaters that `repair_clock_nets` adds for wire length after the tree builder has balanced the tree, three of the builder's delay buffers, the slot's clock gate and two buffer levels below it (Release 1.3: the 4:1 outline, section 6). The cell report check of the head fails at that figure, and `signoff/pending` lists the miss. A4's database was not kept on this machine, so the check ran on it only in A4's older form, which printed the figure and compared it with no limit. A longer wire limit for that repair cut the insertion estimate to 501.2 ps on A4's placement (trial O6) but left a delay buffer's net at 43.4 ps, and on another placement a net at 59.3 ps, so it is not in the flow.
-- The register skew at SS rose from 116.3 ps (Z4) to 151.4 ps, and with it the hold cells between registers from 660 to 1,205, most of them in the two streamers. That is within the limit of 2,422, but the hold paths were not traced one by one, so the skew is the likely cause and not a shown one.
+- The register clock insertion at SS reaches 582.1 ps, 72.8 ps over its target of below 509.3 ps, and 2,153 register clock pins lie at 509.3 ps or later. The latest are two registers of lane 1's prefix (`region_index[3]` and `[4]`), and the next lie at 549.6 ps. Their clock paths were not traced. On run A4 the latest registers lay behind five repeaters that `repair_clock_nets` adds for wire length after the tree builder has balanced the tree (Release 1.3: the 4:1 outline, section 6). The cell report check fails at that figure, and `signoff/pending` lists the miss. A longer wire limit for that repair cut the insertion estimate on A4's placement (trial O6) but left a clock net at 59.3 ps on another placement, so it is not in the flow.
+- One upper clock net of 788, `clknet_level_17`, runs 3.36 um on M4 away from its pins, so the clock layer check fails, and `signoff/pending` lists the miss. Its load `clkbuf_6_36_0_clk_regs` lies under the M6 supply strap pair at y 72 um, beside the corner of lane 1's even count bank and an M5 strap pair, and every clock fix pass from the fourth on routed the net back onto the same M4 jog. No fix is in the flow.
+- The register skew at SS is 141.7 ps (116.3 ps on Z4), and the hold cells between registers number 1,472 (660 on Z4). That is within the limit of 2,422 but over release 1.3's aim of 800. The hold paths were not traced one by one, so the skew is the likely cause and not a shown one.
 - The interval after the window 20/21 pass misses the per-pass bound of 6,200 cycles, because window 21 holds only scalar bits 254 to 252 plus a carry and its entries fall in 8 buckets, so its drain takes over 13,000 cycles at one transfer per bucket every 48 cycles. The throughput target is met as the mean over a full 11-pass batch. The plan records this conflict between the throughput requirement and the spacing rule (section 3.6).
 - The layout assumes that the 2048x39 SRAMs have no M4 shape other than their pins within 96 nm of the pin edge, because the run-time abstract clears that band for pin access. DRC and LVS see the SRAMs only as their abstract, so the assumption must be confirmed against the memory's layout (integration datasheet, section 11).
 - The kit has a typical-only timing and power view of its SRAMs. Their timing is derated from it at every corner, and the power and IR figures rest on it, so those figures are estimates.
 - Hold at SS is timed with the aged late derate on the capture clock. This is pessimistic for a new part and is kept on purpose, at a cost of about 33 ps at the input port registers (plan, section 8).
-- The routed ECO stage is in the chain. Its repair path has run in the chain on one build, run Z1, whose hold misses it repaired once `repair_design` estimated from placement (commit 0c6e2b8). On the other clean runs since it joined (T1, U1, V2, V3, X1, Z3, Z4, A4) its own timing found no violation. Earlier, on R5's and S1's routed databases, its repairs left 4 and 1 M2 shorts (Closure runs after R5, sections 6 and 8).
-- The early timing models, which carry the early clock-to-output for hold at the top, read up to 2.1 ps later than flat timing of the same database on the outputs compared (integration datasheet, section 6.2).
-- One SRAM input pin (of lane 0's even bank) is driven by a hold cell, and 189 hold cells lie on paths into SRAM inputs (`make measure` on A4).
+- The routed ECO stage is in the chain. Its repair path has run in the chain on one build, run Z1, whose hold misses it repaired once `repair_design` estimated from placement (commit 0c6e2b8). On the other clean runs since it joined (T1, U1, V2, V3, X1, Z3, Z4, A4, E3) its own timing found no violation. Earlier, on R5's and S1's routed databases, its repairs left 4 and 1 M2 shorts (Closure runs after R5, sections 6 and 8).
+- The early timing models, which carry the early clock-to-output for hold at the top, read up to 2.0 ps later than flat timing of the same database on the outputs compared (integration datasheet, section 6.2).
+- 206 hold cells lie on paths into SRAM inputs (`make measure` on E3), against 189 on A4.
 - Two mutants of the draw survive. The design review shows by the RTL that neither can change an output (Lunette-BSF design review, section 3), but the draw's own proof did not finish on them.
-- `make measure` fails when the hold cells between registers exceed 2,422, but its failing case (`make case_measure_hold_over`) has not run yet, because no build of the head has reached `make measure`. The cell report's failing case ran on run B2's tree-stage database.
 - The scan test simulation runs on the RTL, where the chains do not exist: a scan test there opens the clock gates, disables the SRAMs (whose models then read X) and captures that state. It does not load real shifted data, has no netlist form, and checks passes of at most 300 scalars, each ended by a reset, against its own simple model. Before the fix it caught assertions of the streamer and the prefix only, and it has not shown the scatter and count assertions firing in mid-traffic scan.
 
 ## Build, test and sign-off
@@ -70,7 +70,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench, coverage and mutants through `signoff`, the RTL scan test with its failing case (the design's assertions made live in a scan test again), the flow through placement with its own stops, the floorplan and scan rule check with its two failing cases (a turned digit buffer and release 1.2's 3.91:1 die), the router's pin access on the placed block (`make pin_access`, which fails on any pin without an access point or off the routing grid), and `signoff run --early` on the placed database. `make signoff` builds every result from a clean checkout to the GDS and the hand-off views (177 minutes at 8 threads for run A4), then runs the whole sign-off and the project's own checks. `SIGNOFF_FLAGS=--record` or `--release` passes a flag to the command. A given thread count (`NUM_THREADS`, 8) repeats exactly, and each stage is rebuilt only when the content of its inputs changes. `make signoff` also runs `make views_compare`, which compares the early timing models with flat timing of the same build, and `make measure` reports a signed-off build's hold cells, tree and power by class, and fails when the hold cells between registers exceed 2,422. `make views_commit` copies the nine committed views (LEF, pin tables, four Liberty models and three SDC files) into views/, where sign-off's rebuilt check compares them with the build.
+It runs the bench, coverage and mutants through `signoff`, the RTL scan test with its failing case (the design's assertions made live in a scan test again), the flow through placement with its own stops, the floorplan and scan rule check with its two failing cases (a turned digit buffer and release 1.2's 3.91:1 die), the router's pin access on the placed block (`make pin_access`, which fails on any pin without an access point or off the routing grid), and `signoff run --early` on the placed database. `make signoff` builds every result from a clean checkout to the GDS and the hand-off views (363 minutes at 8 threads for run E3, of which 27 in the sign-off command and about 30 in the own checks and the model comparison), then runs the whole sign-off and the project's own checks. `SIGNOFF_FLAGS=--record` or `--release` passes a flag to the command. A given thread count (`NUM_THREADS`, 8) repeats exactly, and each stage is rebuilt only when the content of its inputs changes. `make signoff` also runs `make views_compare`, which compares the early timing models with flat timing of the same build, and `make measure` reports a signed-off build's hold cells, tree and power by class, and fails when the hold cells between registers exceed 2,422. `make views_commit` copies the nine committed views (LEF, pin tables, four Liberty models and three SDC files) into views/, where sign-off's rebuilt check compares them with the build.
 
 ## Releases
 
