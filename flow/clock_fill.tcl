@@ -10,11 +10,13 @@
 
 # After the detailed route, a net still off the range loses its wire and is
 # routed again, one pass a session, with M2 to M4 filled over its guides
-# (grown by the zone margin, in um) except around its own pins, over the
-# memories (grown by the macro margin, in um: their pins lie on M4) and
-# around every other net's wire.
+# (grown by the zone margin, in um) except around its own pins, around
+# every other net's wire and around the memories' pins, which lie on M4.
+# The memories' pins are kept like wire, shape by shape, so that M4 is
+# filled along a memory's edges that have no pin: an opening over a whole
+# memory and a margin round it leaves M4 free there, and a clock net
+# routed again can run along it off the clock layers.
 set clock_fix_zone_um      2.0
-set clock_fill_macro_um    1.0
 
 # Closing whole areas does not hold such a net: the router counts a wide
 # obstruction as wide metal, which needs 72 nm on M4, and the openings
@@ -260,16 +262,39 @@ proc guide_zone {nets margin} {
     return $zone
 }
 
+# The pin shapes of the memories on the layers below the clock layers, each
+# as {layer x0 y0 x1 y1} in database units, in the die's coordinates. A
+# memory without a pin shape there stops the stage.
+proc macro_pin_boxes {allowed} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set count 0
+        foreach iterm [$inst getITerms] {
+            foreach {layer rect} [join [$iterm getGeometries]] {
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                if {[$layer getName] in $allowed} continue
+                lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            error "macro_pin_boxes: no pin shape below the clock layers on [$inst getName]"
+        }
+    }
+    return $boxes
+}
+
 # Routes the given upper clock nets again: each loses its wire and gets
 # guides lifted to the clock layers, and the tracks of M2 to M4 are filled
-# over the zone except within the windows around the nets' pins, over the
-# memories and around every other net's wire on each layer. Every other net
+# over the zone except within the windows around the nets' pins and around
+# the memories' pins and every other net's wire on each layer. Every other net
 # keeps its wire and loses its guides, so that the router's first pass
 # routes these nets alone; its repair passes work on the tiles with
 # violations. The zone is the nets' lifted guides grown by the margin.
 # Returns {obstructions violations}.
 proc route_clock_nets_again {nets zone_margin drc_report} {
-    global clock_fill_clearance_um clock_fill_corner_um clock_fill_macro_um
+    global clock_fill_clearance_um clock_fill_corner_um
     global clock_window_layers clock_repair_window_um
     global clock_pad_layers clock_pad_window_um clock_guide_reach_um
     set block   [ord::get_db_block]
@@ -293,14 +318,9 @@ proc route_clock_nets_again {nets zone_margin drc_report} {
             dict lappend kept [lindex $box 0] [lrange $box 1 end]
         }
     }
-    # No fill over the memories, whose pins lie on M4
-    set margin [expr {int(round($clock_fill_macro_um * $dbu))}]
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        lappend macros [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    # The memories' pin shapes, signal and supply, are kept like wire
+    foreach box [macro_pin_boxes $allowed] {
+        dict lappend kept [lindex $box 0] [lrange $box 1 end]
     }
     set closed {}
     foreach {layers window} [list $clock_window_layers $clock_repair_window_um \
@@ -310,7 +330,7 @@ proc route_clock_nets_again {nets zone_margin drc_report} {
             lassign [lmap um [dict get $clock_fill_clearance_um $layer] {expr {int(round($um * $dbu))}}] across along
             set corner [expr {int(round([dict get $clock_fill_corner_um $layer] * $dbu))}]
             set wire   [expr {[dict exists $kept $layer] ? [dict get $kept $layer] : {}}]
-            lappend closed {*}[fill_tracks $zone [concat $windows $macros] $wire $across $along $corner $layer]
+            lappend closed {*}[fill_tracks $zone $windows $wire $across $along $corner $layer]
         }
     }
     puts "clock_guides: [llength $nets] nets to route again, [llength $closed] obstructions"
