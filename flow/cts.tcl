@@ -334,13 +334,16 @@ proc load_centre {loads} {
     return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
-# A net at the largest size whose loads are all clock cells and that
-# still misses its target has no level left to add. In run Z3 the worst
-# (net25845, a repeater from repair_clock_nets 23 to 46 um east of its
-# four leaf buffers) routed at 48.6 ps. Its driver first moves to the
-# loads' centre; if the net is still over, a twin on the parent net takes
-# the half of the loads farther from the driver. Each step is kept only if
-# the worse of the net and its parent, each against its own target, drops.
+# A net at the largest size that still misses its target has no level left
+# to add. In run Z3 the worst (net25845, a repeater from repair_clock_nets
+# 23 to 46 um east of its four leaf buffers) routed at 48.6 ps. Its driver
+# first moves to the loads' centre; if the net is still over and its loads
+# are all clock cells, a twin on the parent net takes the half of the loads
+# farther from the driver. A leaf's driver moves too, which keeps its
+# registers' depth: without the repeaters that repair_clock_nets adds at
+# 60 um, a leaf's driver can lie far from its registers. Each step is kept
+# only if the worse of the net and its parent, each against its own
+# target, drops.
 proc relieve_clock_nets {clock_net} {
     global cts_sizes twin_serial
     if {![info exists twin_serial]} {
@@ -362,12 +365,11 @@ proc relieve_clock_nets {clock_net} {
             if {![$iterm isInputSignal]} continue
             if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
                 set clock_cells 0
-                break
             }
             lassign [$iterm getAvgXY] found x y
             lappend loads [list $iterm $x $y]
         }
-        if {!$clock_cells || [llength $loads] == 0} continue
+        if {[llength $loads] == 0} continue
         set before [worst_load_slew $net]
         set ratio  [local_slew $net]
         set home   [$driver getLocation]
@@ -386,8 +388,8 @@ proc relieve_clock_nets {clock_net} {
             set step kept
         }
 
-        # Twin for the farther half
-        if {[worst_load_slew $net] > [slew_target $net] && [llength $loads] > 1} {
+        # Twin for the farther half, of clock cells only
+        if {$clock_cells && [worst_load_slew $net] > [slew_target $net] && [llength $loads] > 1} {
             set home   [$driver getLocation]
             set parent [[$driver findITerm A] getNet]
             set groups [position_groups $loads [expr {([llength $loads] + 1) / 2}]]
@@ -545,7 +547,7 @@ proc over_target_reason {net} {
         }
     }
     if {$registers > 0} {
-        return "leaf at [lindex $cts_sizes end] with $registers register or SRAM loads of $loads, which no level may split without changing their depth"
+        return "leaf at [lindex $cts_sizes end] with $registers register or SRAM loads of $loads, which no level may split without changing their depth, still over after the relief moves"
     }
     return "[lindex $cts_sizes end] with $loads clock-cell loads, still over after the relief moves"
 }

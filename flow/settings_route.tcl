@@ -76,8 +76,12 @@ set cts_sram_reach_um  60
 # with at most this many loads on each new buffer
 set cts_split_loads    [expr {[info exists ::env(BSF_CTS_SPLIT_LOADS)] ? $::env(BSF_CTS_SPLIT_LOADS) : 4}]
 
-# Clock wires longer than this get repeaters after the tree
-set cts_max_wire_um    [expr {[info exists ::env(BSF_CTS_MAX_WIRE)] ? $::env(BSF_CTS_MAX_WIRE) : 60}]
+# Clock wires longer than this get repeaters after the tree. The builder
+# has balanced the tree by then, so each repeater delays only the branch
+# below it, and the register clock insertion rises with it: 80 um leaves
+# the repeaters that the clock slew needs (at 100 um one builder's net
+# stays far over its target after the relief moves)
+set cts_max_wire_um    [expr {[info exists ::env(BSF_CTS_MAX_WIRE)] ? $::env(BSF_CTS_MAX_WIRE) : 80}]
 
 # Trunk repeaters from the west clock pin toward the tree's root buffers
 set trunk_buffer       BUFx12_ASAP7_75t_SL
