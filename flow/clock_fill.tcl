@@ -11,11 +11,14 @@
 # After the detailed route, a net still off the range loses its wire and is
 # routed again, one pass a session, with M2 to M4 filled over its guides
 # (grown by the zone margin, in um) except around its own pins, around
-# every other net's wire and around the memories' pins, which lie on M4.
-# The memories' pins are kept like wire, shape by shape, so that M4 is
-# filled along a memory's edges that have no pin: an opening over a whole
-# memory and a margin round it leaves M4 free there, and a clock net
-# routed again can run along it off the clock layers.
+# every other net's wire and around every pin shape on those layers: the
+# memories' pins on M4, and the M2 pins of the scan flip-flops (D, SE and
+# SI), the clock gates (CLK) and a few NAND3 and NOR3 cells. Pin shapes are
+# kept like wire, shape by shape. An opening over a whole memory and a
+# margin round it would leave M4 free along its edges that have no pin,
+# where a clock net routed again can run off the clock layers; fill over
+# a cell's M2 pin that its net's wire does not cover takes away the pin's
+# access point, and the router stops (DRT-1231) when it reaches that net.
 set clock_fix_zone_um      2.0
 
 # Closing whole areas does not hold such a net: the router counts a wide
@@ -262,24 +265,41 @@ proc guide_zone {nets margin} {
     return $zone
 }
 
-# The pin shapes of the memories on the layers below the clock layers, each
-# as {layer x0 y0 x1 y1} in database units, in the die's coordinates. A
-# memory without a pin shape there stops the stage.
-proc macro_pin_boxes {allowed} {
-    set boxes {}
+# Every instance's pin shapes on the given layers, each as {layer x0 y0 x1
+# y1} in database units, in the die's coordinates; only masters with a pin
+# shape on those layers are read. A memory without a pin shape there stops
+# the stage.
+proc pin_shape_boxes {layer_names} {
+    set boxes   {}
+    set masters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set count 0
+        set master [$inst getMaster]
+        set name   [$master getName]
+        if {![dict exists $masters $name]} {
+            set found 0
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    foreach shape [$mpin getGeometry] {
+                        set layer [$shape getTechLayer]
+                        if {$layer ne "NULL" && [$layer getName] in $layer_names} {
+                            set found 1
+                        }
+                    }
+                }
+            }
+            dict set masters $name $found
+        }
+        if {![dict get $masters $name]} {
+            if {[$master isBlock]} {
+                error "pin_shape_boxes: no pin shape on [join $layer_names {, }] on [$inst getName]"
+            }
+            continue
+        }
         foreach iterm [$inst getITerms] {
             foreach {layer rect} [join [$iterm getGeometries]] {
-                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-                if {[$layer getName] in $allowed} continue
+                if {$layer eq "NULL" || [$layer getName] ni $layer_names} continue
                 lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-                incr count
             }
-        }
-        if {$count == 0} {
-            error "macro_pin_boxes: no pin shape below the clock layers on [$inst getName]"
         }
     }
     return $boxes
@@ -288,7 +308,7 @@ proc macro_pin_boxes {allowed} {
 # Routes the given upper clock nets again: each loses its wire and gets
 # guides lifted to the clock layers, and the tracks of M2 to M4 are filled
 # over the zone except within the windows around the nets' pins and around
-# the memories' pins and every other net's wire on each layer. Every other net
+# every pin shape and every other net's wire on each layer. Every other net
 # keeps its wire and loses its guides, so that the router's first pass
 # routes these nets alone; its repair passes work on the tiles with
 # violations. The zone is the nets' lifted guides grown by the margin.
@@ -318,8 +338,8 @@ proc route_clock_nets_again {nets zone_margin drc_report} {
             dict lappend kept [lindex $box 0] [lrange $box 1 end]
         }
     }
-    # The memories' pin shapes, signal and supply, are kept like wire
-    foreach box [macro_pin_boxes $allowed] {
+    # Pin shapes on the filled layers, signal and supply, are kept like wire
+    foreach box [pin_shape_boxes [concat $clock_window_layers $clock_pad_layers]] {
         dict lappend kept [lindex $box 0] [lrange $box 1 end]
     }
     set closed {}
