@@ -274,9 +274,27 @@ The following was not run or not checked on E3.
 - The hold paths between registers were not traced one by one.
 
 
-10. What is left
+10. Causes of E3's two misses and run H1
+========================================
+
+Register insertion. Tree-stage trials on the head's placement (``make cts NUM_THREADS=4`` in clones of a3dab03, stopped after the tree's own moves, SS at the placement estimate; scripts and outputs in runs/tree_trials) gave the following.
+
+.. code-block:: text
+
+   max wire   register insertion   pins >= 509.3 ps   worst clock slew   repeaters
+   60 um      452.4 to 594.2 ps    2,756              42.5 ps            17 in 13 nets  (E3's tree)
+   80 um      439.9 to 543.4 ps    1,190              44.5 ps             7 in 5 nets
+   100 um     439.9 to 545.8 ps      838              59.3 ps             2 in 1 net
+
+The 60 um trial reproduced B2's tree, and so E3's. ``flow/clock_trace.tcl`` on it found E3's latest registers, ``u_lane1.u_prefix.region_index[3]`` and ``[4]`` at 594.2 ps, behind two repeaters that ``repair_clock_nets`` put on a leaf net 35.0 and 33.5 um from the leaf; the next (lane 1 prefix FIFO, 563.0 ps) lie behind two added levels and one repeater. The repair runs after the builder has balanced the tree, so each repeater delays only its branch. At 80 um the latest register, ``u_lane1.u_streamer.g_cursor[38].bottom[7]`` at 543.4 ps, lies behind two repeaters on the path from the trunk to the gate tree's root, five of the builder's delay buffers and one added level; below the gate tree the registers' median was 491.4 ps, below ``clk_regs`` 470.3 ps. Removing the builder's delay buffers where every pin below them lay at 500 ps or later (12 buffers) left 533.3 ps, set by the register tree's own latest register, so that trial does not reach 509.3 ps either. At 80 um one leaf, ``clknet_3_3__leaf_u_lane0.u_streamer.record_clock``, stood at 44.5 ps, because its driver lay far from its 4 registers. Commit 54c09f8 sets the limit to 80 um and lets the relief moves centre a leaf's driver on its registers.
+
+Clock layers. In the clock fix passes the fill of M2 to M4 left open each memory grown by 1 um. Lane 1's even count bank spans x 303.426 to 320.146 um and y 28.08 to 70.08 um and has all its pins on its west edge, so E3's jog of ``clknet_level_17`` (M4 at y 70.86 um, x 317.388 to 320.748 um) lay wholly in that opening. Commit 51af3e3 keeps the memories' pin shapes instead.
+
+Run H1 (called F1 in the message of commit 0e755ff; the runs table already holds an F1) is ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` of commit 54c09f8 in a clean clone with an empty HOME, started from a copy of the head's placement (the same synthesized netlist, md5 4fe1456b...). Its tree stage (1,952 s) read insertion 439.9 to 543.4 ps, worst clock slew 42.5 ps, 21 nets over their target, port registers within 23.3 ps of their mean, and 454 port, 2 SRAM and 1,205 register hold cells; the leaf above went from 44.4 to 17.2 ps. Global route (788 s) had no congestion left and read setup +5.4 ps and hold +9.6 ps after its repair. The clock route (2,322 s) left 17 of 780 upper nets off (10.8 um), and the detailed route took 4,226 s. The first clock fix pass, routing 13 nets again among 209,342 fill obstructions, stopped at 90% of the router's first iteration with ``[ERROR DRT-1231] Pin u_lane1.u_streamer.g_cursor[15].bottom[6]$_DFF_P_/D does not have access point``. The same pass with a3dab03's fill on H1's routed database stopped at the same pin, so the stop is not due to 51af3e3. The scan flip-flop has D, SE and SI on M2, with its one preferred access point on M2, and the fill was cut only round nets' wires. Commit 0e755ff keeps every instance's pin shapes on M2 to M4 out of the fill. H1 was continued from its routed database on 0e755ff, and that continuation had not finished when this record was written, so H1 has no clock layer figure, no routed insertion and no sign-off.
+
+11. What is left
 ================
 
-- The register insertion target (below 509.3 ps) is missed on E3 (582.1 ps), as on A4 for the cause given in section 6, and ``signoff/pending`` lists it. The clock paths of E3's latest registers are still to be traced. Trial O6 (section 7) cut the insertion at the estimate on A4's placement, but run D1 showed that the same change left a clock net at 59.3 ps on another placement, so a fix needs a remedy for such nets before it is routed.
-- One upper clock net of E3 runs 3.36 um on M4, and ``signoff/pending`` lists it. The cause of the router's choice was not found.
+- The last finished layout is E3 (commit 908669b, views fa0b3c1), with both own misses. A layout of the head (0e755ff) must finish, with sign-off, the cell report and the clock layer check on it.
+- The register insertion target (below 509.3 ps) is missed at the estimate on the head's tree (543.4 ps). Neither a longer wire limit nor removing late delay buffers reached it in the trials; the register tree's own spread sets the rest.
 - The aim of at most 800 hold cells between registers is missed on E3 (1,472), within the README's limit of 2,422.

@@ -6,7 +6,7 @@
 Tree-stage trials: register insertion
 ========================================
 
-These files belong to the record of run F1 (Release 1.3: the 4:1 outline, section 10). They are trials and probes, kept with their outputs, and no make target or CI step runs them.
+These files belong to the record of run H1 (Release 1.3: the 4:1 outline, section 10). They are trials and probes, kept with their outputs, and no make target or CI step runs them.
 
 Each trial ran ``make cts NUM_THREADS=4`` in a clone of commit a3dab03 whose ``build/bsf`` held a copy of the head's placement (``3_3_place.odb`` of ``make place NUM_THREADS=8``, netlist md5 4fe1456b...), with ``flow/cts.tcl`` patched by ``trial_stop_patch.py``: with ``BSF_CTS_TRIAL`` set, the tree stage stops after its own moves, before the timing repair, writes ``trial_summary.txt`` and saves ``4_1_tree.odb``. The clock wire limit came from ``BSF_CTS_MAX_WIRE`` (60, 80 and 100 um). Figures are SS at the placement estimate.
 

@@ -4,13 +4,15 @@ Lunette-BSF is the bucket-sort front end of a multi-scalar-multiplication engine
 
 ![Routed layout, run E3](runs/layout.png)
 
-The picture, made by flow/picture.tcl, shows run E3's final database (`6_final.odb`), the layout of the head: the digit buffer flush north with the scalar pins crossing it, the two index lists flush south with the output gap between them, and the four count banks in the middle band.
+The picture, made by flow/picture.tcl, shows run E3's final database (`6_final.odb`), the last finished layout (commit 908669b): the digit buffer flush north with the scalar pins crossing it, the two index lists flush south with the output gap between them, and the four count banks in the middle band.
 
 ## Status
 
-The block signed off last as release 1.2, commit 94df43f (run Z4), on release 1.2's outline of 389.934 x 99.630 um. Release 1.3, on the 4:1 outline of the requirements (394.2 x 98.55 um), passes sign-off at the head but misses two of the project's own targets, so it is not released.
+The block signed off last as release 1.2, commit 94df43f (run Z4), on release 1.2's outline of 389.934 x 99.630 um. Release 1.3, on the 4:1 outline of the requirements (394.2 x 98.55 um), passes sign-off with run E3's layout but misses two of the project's own targets there, so it is not released.
 
-The head's layout is run E3, one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` of commit 908669b in a clean clone with an empty HOME, whose design and flow the head holds unchanged. The hand-off views in views/ are E3's (commit fa0b3c1). E3's own sign-off ended `SIGNOFF OPEN bsf (not signed off): 27 passed; open: rebuilt`, because release 1.3's earlier views were still committed. Sign-off of E3's build from commit fa0b3c1, with its views committed, ended `SIGNOFF PASS bsf: 29 passed; not applicable: lock, frozen, antenna, levels, faults`. Of the project's own checks on E3, the cell report fails on the register clock insertion at SS (582.1 ps against below 509.3 ps) and the clock layer check fails on one upper clock net (3.36 um on M4), and `signoff/pending` lists both. Every other own check passed. Every figure below is run E3's, from its sign-off or from the project's own checks and `make measure` on its build, unless the row says otherwise.
+The last finished layout is run E3, one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` of commit 908669b in a clean clone with an empty HOME, and the hand-off views in views/ are E3's (commit fa0b3c1). Sign-off of E3's build with those views ended `SIGNOFF PASS bsf: 29 passed; not applicable: lock, frozen, antenna, levels, faults`. Of the project's own checks on E3, the cell report fails on the register clock insertion at SS (582.1 ps against below 509.3 ps) and the clock layer check fails on one upper clock net (3.36 um on M4), and `signoff/pending` lists both. Every other own check passed. Every figure below is run E3's unless the row says otherwise.
+
+The head's flow is not E3's: it carries the fixes for those two misses (commits 51af3e3, 54c09f8 and 0e755ff; Release 1.3: the 4:1 outline, section 10), and no layout of the head has finished. Run H1 of the head's design with the first two fixes reached the detailed route and stopped in its first clock fix pass (DRT-1231, a scan flip-flop's M2 pin under the fill), which the third fix addresses; H1's continuation from its routed database on commit 0e755ff was started and has not finished. So `make signoff` at the head has not been seen to reach the GDS, and its tree stage gives a register insertion of 439.9 to 543.4 ps at the SS estimate (run H1) against 452.4 to 594.2 ps for E3's tree.
 
 The RTL at the head holds its assertions off during a scan test, in simulation only (commit 44452ea). Synthesis removes that logic, but ABC then maps the same logic to another netlist, so release 1.3's earlier layout (run A4) could not stand, and the change went through the new layout run E3 rather than an ECO. No ECO script or patch belongs to this change. Sign-off's equivalence check passed between the head's RTL and E3's netlists (Release 1.3: the 4:1 outline, sections 8 and 9).
 
@@ -49,8 +51,9 @@ The targets are listed below with the figures of run E3. A target that the build
 
 ## Open items and assumptions
 
-- The register clock insertion at SS reaches 582.1 ps, 72.8 ps over its target of below 509.3 ps, and 2,153 register clock pins lie at 509.3 ps or later. The latest are two registers of lane 1's prefix (`region_index[3]` and `[4]`), and the next lie at 549.6 ps. Their clock paths were not traced. On run A4 the latest registers lay behind five repeaters that `repair_clock_nets` adds for wire length after the tree builder has balanced the tree (Release 1.3: the 4:1 outline, section 6). The cell report check fails at that figure, and `signoff/pending` lists the miss. A longer wire limit for that repair cut the insertion estimate on A4's placement (trial O6) but left a clock net at 59.3 ps on another placement, so it is not in the flow.
-- One upper clock net of 788, `clknet_level_17`, runs 3.36 um on M4 away from its pins, so the clock layer check fails, and `signoff/pending` lists the miss. Its load `clkbuf_6_36_0_clk_regs` lies under the M6 supply strap pair at y 72 um, beside the corner of lane 1's even count bank and an M5 strap pair, and every clock fix pass from the fourth on routed the net back onto the same M4 jog. No fix is in the flow.
+- The register clock insertion at SS reaches 582.1 ps on E3, 72.8 ps over its target of below 509.3 ps, with 2,153 register clock pins at 509.3 ps or later. The cause, traced on E3's tree: `repair_clock_nets` adds repeaters for wire length after the tree builder has balanced the tree, so each delays only its branch; E3's two latest registers (lane 1 prefix `region_index[3]` and `[4]`) lie behind two such repeaters on a leaf net. The flow now repeats clock wires over 80 um instead of 60 um and centres a leaf's driver on its registers, which gives 439.9 to 543.4 ps at the SS estimate (run H1's tree stage, 1,190 pins at 509.3 ps or later). That is below run A4's listed 545.4 ps at the estimate only, since no routed figure exists yet, and the target of below 509.3 ps stays missed: at 80 um the latest registers lie behind two repeaters on the path to the gate tree's root, five of the builder's delay buffers and one added level, and removing the builder's delay buffers where every pin below them is late left 533.3 ps, set by the register tree itself (runs/tree_trials). The cell report fails on E3, and `signoff/pending` lists the miss.
+- One upper clock net of 788 on E3, `clknet_level_17`, runs 3.36 um on M4 away from its pins, so the clock layer check fails, and `signoff/pending` lists the miss. The cause: the clock fix passes filled M2 to M4 round a rerouted net except over each memory grown by 1 um, and the jog lies wholly in that opening, above lane 1's even count bank, whose pins are all on its west edge. The fill now keeps only pin shapes open (commits 51af3e3 and 0e755ff). No finished layout shows the fix yet.
+- The head's `make signoff` has not been seen to finish: run H1 stopped in its first clock fix pass on `[ERROR DRT-1231] Pin u_lane1.u_streamer.g_cursor[15].bottom[6]$_DFF_P_/D does not have access point`, and the same pass with the earlier fill stopped at the same pin. Commit 0e755ff keeps every M2 pin shape out of the fill; the pass has not yet run with it to its end.
 - The register skew at SS is 141.7 ps (116.3 ps on Z4), and the hold cells between registers number 1,472 (660 on Z4). That is within the limit of 2,422 but over release 1.3's aim of 800. The hold paths were not traced one by one, so the skew is the likely cause and not a shown one.
 - The interval after the window 20/21 pass misses the per-pass bound of 6,200 cycles, because window 21 holds only scalar bits 254 to 252 plus a carry and its entries fall in 8 buckets, so its drain takes over 13,000 cycles at one transfer per bucket every 48 cycles. The throughput target is met as the mean over a full 11-pass batch. The plan records this conflict between the throughput requirement and the spacing rule (section 3.6).
 - The layout assumes that the 2048x39 SRAMs have no M4 shape other than their pins within 96 nm of the pin edge, because the run-time abstract clears that band for pin access. DRC and LVS see the SRAMs only as their abstract, so the assumption must be confirmed against the memory's layout (integration datasheet, section 11).
@@ -70,7 +73,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench, coverage and mutants through `signoff`, the RTL scan test with its failing case (the design's assertions made live in a scan test again), the flow through placement with its own stops, the floorplan and scan rule check with its two failing cases (a turned digit buffer and release 1.2's 3.91:1 die), the router's pin access on the placed block (`make pin_access`, which fails on any pin without an access point or off the routing grid), and `signoff run --early` on the placed database. `make signoff` builds every result from a clean checkout to the GDS and the hand-off views (363 minutes at 8 threads for run E3, of which 27 in the sign-off command and about 30 in the own checks and the model comparison), then runs the whole sign-off and the project's own checks. `SIGNOFF_FLAGS=--record` or `--release` passes a flag to the command. A given thread count (`NUM_THREADS`, 8) repeats exactly, and each stage is rebuilt only when the content of its inputs changes. `make signoff` also runs `make views_compare`, which compares the early timing models with flat timing of the same build, and `make measure` reports a signed-off build's hold cells, tree and power by class, and fails when the hold cells between registers exceed 2,422. `make views_commit` copies the nine committed views (LEF, pin tables, four Liberty models and three SDC files) into views/, where sign-off's rebuilt check compares them with the build.
+It runs the bench, coverage and mutants through `signoff`, the RTL scan test with its failing case (the design's assertions made live in a scan test again), the flow through placement with its own stops, the floorplan and scan rule check with its two failing cases (a turned digit buffer and release 1.2's 3.91:1 die), the router's pin access on the placed block (`make pin_access`, which fails on any pin without an access point or off the routing grid), and `signoff run --early` on the placed database. `make signoff` builds every result from a clean checkout to the GDS and the hand-off views (363 minutes at 8 threads for run E3 of commit 908669b, of which 27 in the sign-off command and about 30 in the own checks and the model comparison), then runs the whole sign-off and the project's own checks. `SIGNOFF_FLAGS=--record` or `--release` passes a flag to the command. A given thread count (`NUM_THREADS`, 8) repeats exactly, and each stage is rebuilt only when the content of its inputs changes. `make signoff` also runs `make views_compare`, which compares the early timing models with flat timing of the same build, and `make measure` reports a signed-off build's hold cells, tree and power by class, and fails when the hold cells between registers exceed 2,422. `make views_commit` copies the nine committed views (LEF, pin tables, four Liberty models and three SDC files) into views/, where sign-off's rebuilt check compares them with the build.
 
 ## Releases
 
