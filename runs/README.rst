@@ -140,7 +140,7 @@ T80     a3dab03  clock tree      \-        \-          \-        \-        \-   
                                                                                              estimate (60 um: 594.2 ps)
 H1      54c09f8  detailed route  +5.4      0           +9.6      0         \-     \-         Global-route figures; stopped
                  (stopped)                                                                   in clock fix pass 1 on
-                                                                                             DRT-1231; continued on 0e755ff
+                                                                                             DRT-1231, again on 0e755ff
 ======  =======  ==============  ========  ==========  ========  ========  =====  =========  ==============================
 
 The records of the runs follow in this folder, one file each, with the records of releases 1.0 and 1.1 and the closure history that the README carried until release 1.1. runs/signoff.csv holds the main figures of run E3, whose views are committed, written by ``signoff run --record``, and the sign-off's record check compares later runs with it. Runs Y1, Z1 and Z3 also ran with ``--record``, but their figures were not committed, because none of them is a release.

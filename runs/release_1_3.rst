@@ -290,11 +290,11 @@ The 60 um trial reproduced B2's tree, and so E3's. ``flow/clock_trace.tcl`` on i
 
 Clock layers. In the clock fix passes the fill of M2 to M4 left open each memory grown by 1 um. Lane 1's even count bank spans x 303.426 to 320.146 um and y 28.08 to 70.08 um and has all its pins on its west edge, so E3's jog of ``clknet_level_17`` (M4 at y 70.86 um, x 317.388 to 320.748 um) lay wholly in that opening. Commit 51af3e3 keeps the memories' pin shapes instead.
 
-Run H1 (called F1 in the message of commit 0e755ff; the runs table already holds an F1) is ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` of commit 54c09f8 in a clean clone with an empty HOME, started from a copy of the head's placement (the same synthesized netlist, md5 4fe1456b...). Its tree stage (1,952 s) read insertion 439.9 to 543.4 ps, worst clock slew 42.5 ps, 21 nets over their target, port registers within 23.3 ps of their mean, and 454 port, 2 SRAM and 1,205 register hold cells; the leaf above went from 44.4 to 17.2 ps. Global route (788 s) had no congestion left and read setup +5.4 ps and hold +9.6 ps after its repair. The clock route (2,322 s) left 17 of 780 upper nets off (10.8 um), and the detailed route took 4,226 s. The first clock fix pass, routing 13 nets again among 209,342 fill obstructions, stopped at 90% of the router's first iteration with ``[ERROR DRT-1231] Pin u_lane1.u_streamer.g_cursor[15].bottom[6]$_DFF_P_/D does not have access point``. The same pass with a3dab03's fill on H1's routed database stopped at the same pin, so the stop is not due to 51af3e3. The scan flip-flop has D, SE and SI on M2, with its one preferred access point on M2, and the fill was cut only round nets' wires. Commit 0e755ff keeps every instance's pin shapes on M2 to M4 out of the fill. H1 was continued from its routed database on 0e755ff, and that continuation had not finished when this record was written, so H1 has no clock layer figure, no routed insertion and no sign-off.
+Run H1 (called F1 in the message of commit 0e755ff; the runs table already holds an F1) is ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` of commit 54c09f8 in a clean clone with an empty HOME, started from a copy of the head's placement (the same synthesized netlist, md5 4fe1456b...). Its tree stage (1,952 s) read insertion 439.9 to 543.4 ps, worst clock slew 42.5 ps, 21 nets over their target, port registers within 23.3 ps of their mean, and 454 port, 2 SRAM and 1,205 register hold cells; the leaf above went from 44.4 to 17.2 ps. Global route (788 s) had no congestion left and read setup +5.4 ps and hold +9.6 ps after its repair. The clock route (2,322 s) left 17 of 780 upper nets off (10.8 um), and the detailed route took 4,226 s. The first clock fix pass, routing 13 nets again among 209,342 fill obstructions, stopped at 90% of the router's first iteration with ``[ERROR DRT-1231] Pin u_lane1.u_streamer.g_cursor[15].bottom[6]$_DFF_P_/D does not have access point``. The same pass with a3dab03's fill on H1's routed database stopped at the same pin, so the stop is not due to 51af3e3. The scan flip-flop has D, SE and SI on M2, with its one preferred access point on M2, and the fill was cut only round nets' wires. Commit 0e755ff keeps every instance's pin shapes on M2 to M4 out of the fill. H1 was continued from its routed database on 0e755ff, and its first clock fix pass stopped again at 90% of the first iteration on the same pin with the same error, so the cause is not that fill over the pin shape; how the access point is lost was not found. H1 has no clock layer figure, no routed insertion and no sign-off.
 
 11. What is left
 ================
 
-- The last finished layout is E3 (commit 908669b, views fa0b3c1), with both own misses. A layout of the head (0e755ff) must finish, with sign-off, the cell report and the clock layer check on it.
+- The last finished layout is E3 (commit 908669b, views fa0b3c1), with both own misses. The head's flow stops in its first clock fix pass on H1 (DRT-1231 at ``u_lane1.u_streamer.g_cursor[15].bottom[6]$_DFF_P_/D``), with and without 0e755ff; that stop must be traced and fixed, and a layout of the head must then finish, with sign-off, the cell report and the clock layer check on it.
 - The register insertion target (below 509.3 ps) is missed at the estimate on the head's tree (543.4 ps). Neither a longer wire limit nor removing late delay buffers reached it in the trials; the register tree's own spread sets the rest.
 - The aim of at most 800 hold cells between registers is missed on E3 (1,472), within the README's limit of 2,422.

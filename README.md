@@ -12,7 +12,7 @@ The block signed off last as release 1.2, commit 94df43f (run Z4), on release 1.
 
 The last finished layout is run E3, one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` of commit 908669b in a clean clone with an empty HOME, and the hand-off views in views/ are E3's (commit fa0b3c1). Sign-off of E3's build with those views ended `SIGNOFF PASS bsf: 29 passed; not applicable: lock, frozen, antenna, levels, faults`. Of the project's own checks on E3, the cell report fails on the register clock insertion at SS (582.1 ps against below 509.3 ps) and the clock layer check fails on one upper clock net (3.36 um on M4), and `signoff/pending` lists both. Every other own check passed. Every figure below is run E3's unless the row says otherwise.
 
-The head's flow is not E3's: it carries the fixes for those two misses (commits 51af3e3, 54c09f8 and 0e755ff; Release 1.3: the 4:1 outline, section 10), and no layout of the head has finished. Run H1 of the head's design with the first two fixes reached the detailed route and stopped in its first clock fix pass (DRT-1231, a scan flip-flop's M2 pin under the fill), which the third fix addresses; H1's continuation from its routed database on commit 0e755ff was started and has not finished. So `make signoff` at the head has not been seen to reach the GDS, and its tree stage gives a register insertion of 439.9 to 543.4 ps at the SS estimate (run H1) against 452.4 to 594.2 ps for E3's tree.
+The head's flow is not E3's: it carries the fixes for those two misses (commits 51af3e3, 54c09f8 and 0e755ff; Release 1.3: the 4:1 outline, section 10), and no layout of the head has finished. Run H1 of the head's design with the first two fixes reached the detailed route and stopped in its first clock fix pass (DRT-1231 at a scan flip-flop's D pin on M2). Its continuation from its routed database on commit 0e755ff, which keeps every M2 pin shape out of the fill, stopped at the same pin in the same pass, so the cause of that stop is not found, and `make signoff` at the head does not reach the GDS; and its tree stage gives a register insertion of 439.9 to 543.4 ps at the SS estimate (run H1) against 452.4 to 594.2 ps for E3's tree.
 
 The RTL at the head holds its assertions off during a scan test, in simulation only (commit 44452ea). Synthesis removes that logic, but ABC then maps the same logic to another netlist, so release 1.3's earlier layout (run A4) could not stand, and the change went through the new layout run E3 rather than an ECO. No ECO script or patch belongs to this change. Sign-off's equivalence check passed between the head's RTL and E3's netlists (Release 1.3: the 4:1 outline, sections 8 and 9).
 
@@ -53,7 +53,7 @@ The targets are listed below with the figures of run E3. A target that the build
 
 - The register clock insertion at SS reaches 582.1 ps on E3, 72.8 ps over its target of below 509.3 ps, with 2,153 register clock pins at 509.3 ps or later. The cause, traced on E3's tree: `repair_clock_nets` adds repeaters for wire length after the tree builder has balanced the tree, so each delays only its branch; E3's two latest registers (lane 1 prefix `region_index[3]` and `[4]`) lie behind two such repeaters on a leaf net. The flow now repeats clock wires over 80 um instead of 60 um and centres a leaf's driver on its registers, which gives 439.9 to 543.4 ps at the SS estimate (run H1's tree stage, 1,190 pins at 509.3 ps or later). That is below run A4's listed 545.4 ps at the estimate only, since no routed figure exists yet, and the target of below 509.3 ps stays missed: at 80 um the latest registers lie behind two repeaters on the path to the gate tree's root, five of the builder's delay buffers and one added level, and removing the builder's delay buffers where every pin below them is late left 533.3 ps, set by the register tree itself (runs/tree_trials). The cell report fails on E3, and `signoff/pending` lists the miss.
 - One upper clock net of 788 on E3, `clknet_level_17`, runs 3.36 um on M4 away from its pins, so the clock layer check fails, and `signoff/pending` lists the miss. The cause: the clock fix passes filled M2 to M4 round a rerouted net except over each memory grown by 1 um, and the jog lies wholly in that opening, above lane 1's even count bank, whose pins are all on its west edge. The fill now keeps only pin shapes open (commits 51af3e3 and 0e755ff). No finished layout shows the fix yet.
-- The head's `make signoff` has not been seen to finish: run H1 stopped in its first clock fix pass on `[ERROR DRT-1231] Pin u_lane1.u_streamer.g_cursor[15].bottom[6]$_DFF_P_/D does not have access point`, and the same pass with the earlier fill stopped at the same pin. Commit 0e755ff keeps every M2 pin shape out of the fill; the pass has not yet run with it to its end.
+- The head's `make signoff` has not been seen to finish: run H1 stopped in its first clock fix pass on `[ERROR DRT-1231] Pin u_lane1.u_streamer.g_cursor[15].bottom[6]$_DFF_P_/D does not have access point`, and the same pass with the earlier fill stopped at the same pin. Commit 0e755ff keeps every M2 pin shape out of the fill, and the pass stopped at the same pin again on H1's routed database, so the pin's access point is lost some other way (not found). Until that is fixed the head's flow does not reach the GDS, and E3 stays the last finished layout.
 - The register skew at SS is 141.7 ps (116.3 ps on Z4), and the hold cells between registers number 1,472 (660 on Z4). That is within the limit of 2,422 but over release 1.3's aim of 800. The hold paths were not traced one by one, so the skew is the likely cause and not a shown one.
 - The interval after the window 20/21 pass misses the per-pass bound of 6,200 cycles, because window 21 holds only scalar bits 254 to 252 plus a carry and its entries fall in 8 buckets, so its drain takes over 13,000 cycles at one transfer per bucket every 48 cycles. The throughput target is met as the mean over a full 11-pass batch. The plan records this conflict between the throughput requirement and the spacing rule (section 3.6).
 - The layout assumes that the 2048x39 SRAMs have no M4 shape other than their pins within 96 nm of the pin edge, because the run-time abstract clears that band for pin access. DRC and LVS see the SRAMs only as their abstract, so the assumption must be confirmed against the memory's layout (integration datasheet, section 11).
